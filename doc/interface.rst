@@ -1,0 +1,556 @@
+Interface of the viewport-array multicast unit
+=============================================
+
+The unit takes meshlet triangles on one valid/ready input, sends each triangle to
+every viewport that it selects, and returns per-viewport batches of at most 32
+triangles and ``VERTS`` vertices on four raster ports. Vertices are deduplicated
+and renumbered inside each batch. This document gives what you see at the ports
+and registers of ``vpmc``, and the interface between the top and its partitions.
+It is written so that you can verify the unit from it.
+
+All signals are active high unless the name ends in ``_n``. Every port except the
+APB ports and the asynchronous inputs is timed to ``clk``.
+
+Triangle input
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``tri_valid``
+     - in
+     - 1
+     - A triangle word is offered
+   * - ``tri_data``
+     - in
+     - 64
+     - The triangle word
+   * - ``tri_ready``
+     - out
+     - 1
+     - The unit accepts the word in this cycle
+
+A word is accepted in every cycle in which ``tri_valid`` and ``tri_ready`` are
+both high. ``tri_ready`` does not depend on ``tri_valid`` in the same cycle, and
+you may hold or change ``tri_data`` freely while ``tri_ready`` is low.
+
+Triangle word
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``v0``
+     - Meshlet vertex index of corner 0
+   * - 15:8
+     - ``v1``
+     - Meshlet vertex index of corner 1
+   * - 23:16
+     - ``v2``
+     - Meshlet vertex index of corner 2
+   * - 27:24
+     - ``viewport``
+     - Viewport index, used when ``mask`` is zero
+   * - 38:28
+     - ``layer``
+     - Render target layer, passed through to the triangle record
+   * - 54:39
+     - ``mask``
+     - Viewport mask, bit n selects viewport n
+   * - 55
+     - ``last``
+     - Last triangle of the meshlet
+   * - 63:56
+     - reserved
+     - Ignored
+
+The effective mask of a triangle is ``mask``, or the one-hot mask of
+``viewport`` when ``mask`` is zero, ANDed with the ``VP_ENABLE`` register. The
+register value that applies is the one held when the triangle is accepted.
+
+A triangle whose effective mask is zero is dropped and counted in
+``DROP_COUNT``. Its ``last`` flag still ends the meshlet.
+
+A meshlet is the run of triangles up to and including one with ``last`` set. A
+meshlet also ends at its 256th triangle when that triangle does not carry
+``last``. The unit then sets ``ERROR.OVERLONG``, and the next triangle starts a
+new meshlet. A meshlet can also be closed by ``CONTROL.CLOSE_MESHLET`` (see
+`Power control`_).
+
+Each meshlet gets a 16-bit sequence number. The first meshlet after a core reset
+has number 0, and every meshlet end, forced or not, advances the number by one,
+wrapping at 65535. The number is kept on the always-on rail, so a power cycle of
+the partitions does not restart it.
+
+Corners may repeat a vertex (degenerate triangles). Such a triangle is passed on
+like any other, and its repeated corners get the same local index.
+
+Raster ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``rast_valid``
+     - out
+     - 4
+     - Bit k: port k holds a word
+   * - ``rast_last``
+     - out
+     - 4
+     - Bit k: the word is the last of its batch
+   * - ``rast_data``
+     - out
+     - 256
+     - Port k uses bits 64k+63 to 64k
+   * - ``rast_ready``
+     - in
+     - 4
+     - Bit k: the rasterizer takes port k's word in this cycle
+
+A word moves in every cycle in which ``rast_valid[k]`` and ``rast_ready[k]`` are
+both high. Once ``rast_valid[k]`` is high, it and the port's data stay unchanged
+until the word moves. Each port can move one word in every cycle.
+
+Batch format
+~~~~~~~~~~~~
+
+A batch is one header word, then its vertex words, then its triangle words, all
+on one port and without words of another batch in between. ``rast_last`` is high
+on the final word. With ``nv`` vertices and ``nt`` triangles a batch has
+``1 + ceil(nv/8) + ceil(nt/2)`` words.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - Viewport, 0 to 15
+   * - 7:4
+     - Zero
+   * - 23:8
+     - Meshlet sequence number
+   * - 31:24
+     - Vertex count ``nv``, 1 to ``VERTS``
+   * - 39:32
+     - Triangle count ``nt``, 1 to 32
+   * - 63:40
+     - Zero
+
+Vertex word j carries local vertices 8j to 8j+7. Byte b (bits 8b+7 to 8b) holds
+the meshlet vertex index of local vertex 8j+b. Bytes past ``nv`` are zero.
+
+Triangle word j carries triangle records 2j (bits 31:0) and 2j+1 (bits 63:32). A
+record past ``nt`` is all zeros.
+
+.. list-table:: Triangle record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - Local index of corner 0
+   * - 13:7
+     - Local index of corner 1
+   * - 20:14
+     - Local index of corner 2
+   * - 31:21
+     - Layer
+
+Batch building
+~~~~~~~~~~~~~~
+
+Each viewport builds its batches from the triangles that select it, in the order
+in which they were accepted. A batch opens with its first triangle, so an empty
+batch is never sent. Local vertex indices are given in order of first use: the
+corners of each triangle are taken in the order ``v0``, ``v1``, ``v2``, and a
+vertex that the open batch already holds keeps its index.
+
+An open batch closes:
+
+- right after its 32nd triangle;
+- when the next triangle for the viewport would take its vertex count past
+  ``VERTS``. That triangle then opens the next batch, and all of its vertices
+  are new in it;
+- at the end of a meshlet, after the meshlet's last triangle, whether or not
+  that triangle selected the viewport or was dropped.
+
+Batches of one viewport leave in the order in which they closed, and a batch
+never interleaves with another on its port. Which port carries a batch is free,
+and so is the order between batches of different viewports.
+
+Registers
+---------
+
+APB ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 200 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, asynchronous assertion
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - Read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - Ends the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - Error response, valid with ``apb_pready``
+
+The registers live in the ``clk`` domain, so every access crosses and takes
+several cycles of both clocks. ``apb_pready`` stays low until the access has
+been done on the ``clk`` side. An access to an unmapped address, or a write to a
+read-only register, ends with ``apb_pslverr`` high, does nothing and reads zero.
+``apb_pstrb`` and ``apb_pprot`` are not supported.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5650_4D43
+     - Identifies the unit
+   * - 0x004
+     - ``VP_ENABLE``
+     - RW
+     - 0x0000_FFFF
+     - Bits 15:0 enable viewports 15 to 0. Bits 31:16 read zero
+   * - 0x008
+     - ``CONTROL``
+     - WO
+     - 0
+     - Bit 0 ``CLOSE_MESHLET``: writing 1 closes an open meshlet. Reads zero
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - none
+     - Bit 0 store empty, bit 1 partitions on, bit 2 ``pwr_off_ack``, bit 3
+       meshlet open, bit 4 every partition idle
+   * - 0x010
+     - ``ERROR``
+     - RW1C
+     - 0
+     - Bit 0 ``OVERLONG``: a meshlet reached 256 triangles without ``last``.
+       Bit 1 ``CLOSED``: a meshlet was closed by ``CONTROL.CLOSE_MESHLET``
+   * - 0x014
+     - ``TRI_COUNT``
+     - RO
+     - 0
+     - Triangles accepted, dropped ones included
+   * - 0x018
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - Triangles dropped for an empty effective mask
+   * - 0x01C
+     - ``MESHLET_COUNT``
+     - RO
+     - 0
+     - Meshlets ended. Bits 15:0 are the sequence number of the next meshlet
+   * - 0x020
+     - ``BATCH_COUNT``
+     - RO
+     - 0
+     - Batches that have left on the raster ports (words with ``rast_last``)
+
+The counters are 32 bits wide and wrap. A read returns the value held in some
+cycle between the start of the access and ``apb_pready``, so an event in that
+window may or may not be counted. In ``ERROR``, an event in the same cycle as a
+write of 1 to its bit leaves the bit set.
+
+A write to ``VP_ENABLE`` applies to every triangle accepted after the write's
+``apb_pready``, and to none accepted before its ``apb_psel``. A triangle accepted
+in between may see either value.
+
+``CONTROL.CLOSE_MESHLET`` with no meshlet open does nothing. With a meshlet open,
+the meshlet ends as if its last accepted triangle had carried ``last``, and
+``ERROR.CLOSED`` is set. A triangle accepted in the same cycle as the command
+takes effect belongs to the closed meshlet.
+
+Power control
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``pwr_off_req``
+     - in
+     - 1
+     - Asynchronous. High asks the unit to make the partition rail safe to switch off
+   * - ``pwr_off_ack``
+     - out
+     - 1
+     - High while the partitions are clamped, in reset and without clock
+
+The partition rail may be switched off only while ``pwr_off_ack`` is high, and
+must be on again before ``pwr_off_req`` falls.
+
+Power-down
+  After ``pwr_off_req`` rises, the unit accepts triangles until no meshlet is
+  open, then drops ``tri_ready``. A meshlet that is open at that point keeps the
+  input open until its end arrives, or until software closes it with
+  ``CONTROL.CLOSE_MESHLET``. There is no time-out, because a meshlet may pause
+  for any number of cycles. The unit then drains the store and the partitions,
+  closes the clamps, asserts the partition reset, stops the partition clock, and
+  raises ``pwr_off_ack``. Every batch of the accepted triangles has left the
+  partitions by then. Words still in the raster FIFOs leave as usual.
+
+Power-up
+  When ``pwr_off_req`` falls, the partition clock runs with the partition reset
+  held for 8 cycles, the reset is released, the clamps open, ``pwr_off_ack``
+  falls and ``tri_ready`` may rise again.
+
+Withdrawn request
+  A request that falls before the clamps have closed returns the unit to normal
+  operation with no other effect. A request that falls after the clamps have
+  closed but before ``pwr_off_ack`` has risen completes as a power-up, and
+  ``pwr_off_ack`` does not rise.
+
+While the partitions are off, ``tri_ready`` is low, the registers work, and the
+raster ports show only what the raster FIFOs still hold.
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are asynchronous inputs. Each is
+synchronized to its own clock and acts synchronously.
+
+Core reset alone
+  While the synchronized ``rst_n`` is low, ``tri_ready`` and ``rast_valid`` are
+  low, and the store, the raster FIFOs, the distribution, the allocator and every
+  register in the ``clk`` domain return to their reset values. The sequencer
+  returns to partitions off (clamps closed, partition reset asserted, partition
+  clock stopped, ``pwr_off_ack`` high). After the reset it powers the partitions
+  up as above only if the synchronized ``pwr_off_req`` is low, so a core reset
+  while the rail is off never opens a clamp. Triangles and words in flight are
+  lost. An APB access waits with ``apb_pready`` low until the core reset has
+  ended and then completes normally. A read whose data had already been taken on
+  the ``clk`` side before the reset returns that data. The first triangle can be
+  accepted once ``tri_ready`` rises, 10 to 20 cycles after the reset ends.
+
+APB reset alone
+  While the synchronized ``presetn`` is low, ``apb_pready`` and ``apb_pslverr``
+  are low and the bridge returns to idle. An access in progress is either done
+  once or not done at all, and no other register changes. The ``clk`` domain
+  keeps running. An access that starts in the first ``pclk`` cycle after the
+  reset ends completes normally.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable of every chain
+   * - ``test_mode``
+     - in
+     - 1
+     - Opens the clamps, runs the partition clock, releases the partition reset
+       and enables every clock gate
+   * - ``scan_in``
+     - in
+     - 18
+     - Chains 0 to 15 run through the partitions (chain 4p+c in ``u_partp``),
+       chain 16 through the top's ``clk`` flops, chain 17 through its ``pclk``
+       flops
+   * - ``scan_out``
+     - out
+     - 18
+     - Chain outputs, in the same order
+
+Hold ``scan_en`` and ``test_mode`` low in functional operation.
+
+Partition interface
+-------------------
+
+Each partition ``u_partp`` serves viewports 4p to 4p+3, which it calls local
+viewports 0 to 3. Every partition output is a flop inside the partition, and the
+top takes every partition output through a clamp cell into a flop. No
+combinational path crosses the boundary, and both directions of data run on
+credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Partition clock, gated in the top
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset from the sequencer
+   * - ``part_id``
+     - in
+     - 2
+     - Partition number p, tied in the top
+   * - ``dist_valid``
+     - in
+     - 1
+     - A distribution entry is sent in this cycle
+   * - ``dist_data``
+     - in
+     - 56
+     - The entry
+   * - ``dist_credit``
+     - out
+     - 1
+     - One entry has left the input FIFO
+   * - ``bat_req``
+     - out
+     - 4
+     - Bit k: local viewport k holds a closed batch that has not been sent whole
+   * - ``bat_grant``
+     - in
+     - 4
+     - Bit k: local viewport k may send its oldest closed batch
+   * - ``bat_valid``
+     - out
+     - 4
+     - Bit k: a batch word of local viewport k
+   * - ``bat_last``
+     - out
+     - 4
+     - Bit k: the word is the last of its batch
+   * - ``bat_data``
+     - out
+     - 256
+     - Local viewport k uses bits 64k+63 to 64k
+   * - ``bat_credit``
+     - in
+     - 4
+     - Bit k: local viewport k may send one more word
+   * - ``part_idle``
+     - out
+     - 1
+     - No entry held, no triangle in flight, no open or closed batch
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - Test
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - Chains 4p to 4p+3
+
+Distribution entry
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - Corners ``v0``, ``v1``, ``v2``, 8 bits each, as in the triangle word
+   * - 34:24
+     - Layer
+   * - 38:35
+     - Partition mask, bit k selects local viewport k
+   * - 39
+     - Meshlet end
+   * - 55:40
+     - Meshlet sequence number
+
+The top sends an entry to every partition whose mask is not zero. At every
+meshlet end it sends an entry to all four partitions, with a zero mask
+(end-only) to those that the last triangle does not select. The input FIFO holds
+8 entries, so the top starts with 8 credits for a partition when the partition's
+reset is released, spends one for each entry and regains one for each
+``dist_credit`` pulse.
+
+Batch transfer
+~~~~~~~~~~~~~~
+
+The transfer of one viewport's batch follows these rules:
+
+1. The viewport raises ``bat_req[k]`` while it holds a closed batch that has not
+   been sent whole. It falls in the cycle after the last word when no other
+   closed batch waits.
+2. The top raises ``bat_grant[k]`` when it gives a raster port to the viewport,
+   and holds it until it has received the word with ``bat_last[k]``. It drops it
+   in the next cycle, and keeps it low for at least one cycle.
+3. While it holds the grant, the top sends a ``bat_credit[k]`` pulse for each
+   free entry of the port's raster FIFO, and none after it has received the last
+   word.
+4. The viewport counts credits only while it sees ``bat_grant[k]`` high, and
+   clears its count in every cycle in which it sees the grant low. It sends one
+   word for each credit, and nothing after its last word until it has seen the
+   grant low.
+5. When the top drops the grant, the credits that it sent but that brought no
+   word go back to the port. Because the grant and the credits travel through
+   the same number of flops, every such credit reaches the viewport while it still
+   sees the grant high, and is cleared with the count.
+6. A viewport's next batch is granted only after its previous batch's last word
+   has left the raster port, unless both go to the same port.
+
+Each raster FIFO holds 8 words, which covers the credit round trip of about 5
+cycles, so a granted port can carry one word in every cycle.
+
+While ``rst_n`` of the partition is low, every partition output is low, the
+input FIFO is empty and the partition accepts no entry.

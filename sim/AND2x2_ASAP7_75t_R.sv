@@ -1,0 +1,11 @@
+// Simulation model of the kit AND cell
+
+module AND2x2_ASAP7_75t_R (
+    input  logic A,
+    input  logic B,
+    output logic Y
+);
+
+    assign Y = A & B;
+
+endmodule
