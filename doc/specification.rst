@@ -1,0 +1,593 @@
+Specification of the viewport-array multicast unit
+==================================================
+
+The viewport-array multicast unit (``vpmc``) sits in the geometry cluster of the
+GPU, which has eight of them. It takes meshlet triangles on one 64-bit
+valid/ready input, sends each triangle to every viewport that it selects, and
+builds per-viewport batches of at most 32 triangles and ``VERTS`` vertices,
+deduplicated and renumbered, which leave on four 64-bit raster ports. Data
+flows from north to south through a central spine. The spine holds the top on
+the always-on rail (the input, the triangle store, mask expansion and
+distribution, the raster allocator and crossbar, the clamps, the power
+sequencer and the APB registers). Four identical partitions on a switched rail
+are placed 2x2 around the spine, and each serves four viewports.
+
+What you see at the ports and registers, with the bit layout of every word, is
+given in *Interface of the viewport-array multicast unit*. The partition
+pipeline, its forwarding and correction windows and its slot and ring rules are
+given in *Partition microarchitecture*.
+
+This specification is not frozen yet. It is frozen with the RTL at a later
+milestone. Until the first synthesis, the cell counts and ``VERTS`` below are
+estimates, and the sizes derived from them will be updated from that run.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Rail
+     - Cells (estimate)
+     - Macros
+   * - Top
+     - ``vpmc``
+     - 1
+     - VDD, always on
+     - 12,000
+     - 2 fakeram_256x64
+   * - Partition
+     - ``vpmc_part``
+     - ``u_part0`` to ``u_part3``
+     - VDDP, switched
+     - 26,000 each
+     - 3 fakeregfile_128x64, 4 fakeregfile_64x64
+
+The unit has about 116,000 cells and 30 macros. The partition is hardened once
+and placed four times. It is instantiated without parameter overrides, so its
+sizing parameter ``VERTS`` is set by its default in the RTL. ``u_partN`` serves
+viewports 4N to 4N+3 and learns N from its ``part_id`` input, which is tied in
+the top.
+
+``VERTS`` is planned at 64. The requirements accept 32 to 96 vertices per batch
+as a sizing range, but their function limits a batch to 64 vertices. The
+batch limit binds, so ``VERTS`` lies between 32 and 64. It must be a multiple
+of 8, so that the vertex ring holds whole groups of eight.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input
+     - ``vpmc_tri_in``
+     - Registers the input, writes the store, counts triangles per meshlet and
+       ends a meshlet at its 256th triangle
+   * - Triangle store
+     - ``vpmc_tri_store``
+     - Two 256x64 single-port banks used as one 512-entry queue, interleaved by
+       bit 0 of the triangle address. In every cycle one bank can read while the
+       other writes, and a small buffer on each side absorbs the phase
+   * - Distribution
+     - ``vpmc_dist``
+     - Reads the store, forms the effective mask, splits it into four partition
+       masks and sends each entry on credits with the meshlet sequence number.
+       Every meshlet end reaches all four partitions
+   * - Allocator and crossbar
+     - ``vpmc_xbar``
+     - Grants a raster port to a viewport with a closed batch, steers its words
+       and holds a FIFO of 8 words per raster port
+   * - Clamps
+     - ``vpmc_clamp`` (``u_clamp``)
+     - One ``vpmc_clamp_cell`` (a kit AND2 cell) on every partition output
+   * - Power sequencer
+     - ``vpmc_pwr_seq``
+     - Clamp flop, partition reset, partition clock gate and ``pwr_off_ack``.
+       It resets to partitions off
+   * - APB
+     - ``vpmc_apb_bridge``, ``vpmc_regs``
+     - Slave on ``pclk``, four-phase request and acknowledge to ``clk``, and the
+       registers and counters on ``clk``
+
+The requirements ask for a double-buffered store. The two 256x64 banks are
+kept, but they form one queue instead of one buffer per meshlet, because a
+buffer per meshlet stalls the input whenever a meshlet is shorter than the one
+before it (*Design review*, B1).
+
+Memories, clock gates, synchronizers and clamp cells sit behind wrappers
+(``vpmc_ram_256x64``, ``vpmc_ram_128x64``, ``vpmc_ram_64x64``,
+``vpmc_clock_gate``, ``vpmc_sync`` and ``vpmc_clamp_cell``).
+
+Partitions
+----------
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - P0
+     - Input FIFO of 8 entries in flops, bypassed when empty. A pop returns one
+       credit to the top
+   * - P1
+     - Read addresses of the three remap copies (word v[7:1] of each corner),
+       and the valid bits of the three corners in the four viewports
+   * - P2
+     - The remap loop. It selects the byte of each corner and viewport, corrects
+       it and the valid bits by every write, set and close not yet stored,
+       compares the corners, allocates local indices per viewport (closing a
+       full batch and opening the next in the same cycle) and forms the remap
+       write words and byte masks
+   * - P3
+     - Writes the first remap word into all three copies, sets the valid bits,
+       writes the vertex ring and writes the triangle record into the
+       viewport's batch macro
+
+A triangle always leaves P2 after one cycle with its record and its first remap
+word. When its new vertices lie in k distinct remap words, the other k-1 words
+wait in a write buffer and are written in the next k-1 cycles, while the next
+triangle waits in P2 and is forwarded from the buffer. The rate is therefore one
+triangle per cycle plus one cycle for each further remap word, and the latency
+does not depend on k.
+
+With an empty FIFO and a free slot, a triangle at the partition pins reaches
+its batch macro within 5 cycles. The top's flush ordering relies on this bound.
+The testbench asserts it on every triangle, and the worst case is a triangle
+with three new vertices in three remap words, such as (0, 2, 4), as the first
+triangle of a batch.
+
+Batch storage
+~~~~~~~~~~~~~
+
+Each viewport uses its 64x64 batch macro as four triangle slots of 16 words
+(32 records, two per word). Its vertex list is one ring of 2 x ``VERTS``
+entries of 8 bits in flops, allocated and freed in groups of eight. A batch
+takes the next free slot and the ring entries from the next group boundary.
+The groups are freed as its vertex words leave the partition, and the slot is
+freed with its last word. A batch opens only when a slot is free and the ring
+has ``VERTS`` free entries. A triangle that would open a batch without them
+waits in P2.
+
+Four slots are needed because a meshlet that ends with a short batch leaves
+two closed batches waiting, and two slots would then stall the next meshlet
+until the full batch had drained (*Design review*, S1). The requirements call
+the macro's batches ping-pong. The four slots keep that scheme, in which one
+slot fills while the others drain, and they keep one 64x64 macro per viewport.
+The ring has the same 2 x ``VERTS`` x 8 flops as two separate lists.
+
+A readout engine per viewport streams the header, the vertex words and the
+triangle words of the oldest closed batch.
+
+Batch transfer
+~~~~~~~~~~~~~~
+
+Batch words leave a partition on credits. The top holds ``bat_grant[k]`` as a
+level for the whole batch, sends a credit for each free entry of the granted
+port's FIFO, and takes back every credit that brought no word when it drops the
+grant. The viewport clears its credit count in every cycle in which it sees the
+grant low, so an unspent credit can never be used on another port (*Design
+review*, S3). The rules are given in *Interface of the viewport-array multicast
+unit*, section Batch transfer. The credit round trip is about 5 cycles, and each
+raster FIFO has 8 words, so a granted port can carry one word in every cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Triangle store
+     - fakeram_256x64 (1RW)
+     - 2 in the top
+     - One triangle a word, the banks interleaved by bit 0 of the triangle
+       address
+   * - Remap table
+     - fakeregfile_128x64 (1R1W)
+     - 3 per partition, 12 in all
+     - One copy per corner. Word v[7:1], byte 4 x v[0] + k holds local
+       viewport k's index of vertex v. Every copy gets every write, with a byte
+       mask
+   * - Batch triangles
+     - fakeregfile_64x64 (1R1W)
+     - 4 per partition, 16 in all
+     - One per viewport, four slots of 16 words, two records a word
+
+The kit ships no usable behavioural model of the register files, so the project
+has its own model of each macro. The read-during-write rules that the design
+relies on are these:
+
+- A register file reads before it writes. A read of the word written on the
+  same edge returns the old word. The remap forwarding window therefore
+  includes a write captured on the same edge as the reading triangle's address.
+- The single-port SRAM does either a read or a write in a cycle. In a write
+  cycle its read data keeps the value of the last read, so the store can hold a
+  read word across a write to the same bank.
+
+Contents are undefined after power-up. The valid bits and the slot state guard
+every read, and a record past the triangle count is sent as zeros, never as
+unwritten memory.
+
+Throughput and latency
+----------------------
+
+The unit takes one triangle per cycle at up to fourfold multicast, plus one
+cycle for each further remap word that the busiest partition writes for it.
+Each raster port moves one word per cycle.
+
+The workload run of the testbench measures this in its first phase, which keeps
+the input valid and the raster ports ready for at least 10,000 triangles in
+meshlets of 32 to 256 triangles, with masks of one to four viewports and
+realistic vertex reuse. It prints
+
+.. math::
+
+   \mathrm{rate\_pct} = 100 \, \frac{C_\mathrm{rate} + 64}{C_\mathrm{run}}
+
+where C_run counts the cycles from the first accepted triangle to the phase's
+last raster word, and C_rate sums over the phase's triangles one cycle plus the
+further remap words of the busiest partition. The 64 cycles cover the last
+triangle's own way through the unit. The goal is at least 100. Such a run has
+about 70 meshlets, so a lost cycle per meshlet fails it.
+
+The raster ports have margin at fourfold multicast. A batch of 32 triangles
+with 32 vertices takes 1 + 4 + 16 = 21 words, about 0.66 word per record, so
+four records per triangle load the four ports to about 66%. At 16-way multicast
+the same count gives about 10.5 words per triangle, so the ports carry one
+triangle every 2.6 cycles. That second phase of the workload gives the activity
+for power and is not part of the rate.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``, ``poff``
+     - Period in ``shift``
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - Top and, through the partition clock gate, the partitions
+   * - ``pclk``
+     - ``pclk``
+     - 5.0 ns
+     - 10 ns
+     - APB slave
+
+``clk`` is the memory fabric clock divided by two, so that crossings into the L2
+stay ratio-synchronous. It is delivered at the ``clk`` pin, and the fabric
+clock never enters the block. ``pclk`` is asynchronous to ``clk``. Every port
+other than the APB ports and the asynchronous inputs is timed to ``clk``.
+
+Every crossing and every asynchronous input (``rst_n``, ``presetn``,
+``pwr_off_req``) is bounded by a ``set_max_delay`` of at most 1.0 ns with its
+hold check removed. The inputs and the APB request and acknowledge pass
+through ``vpmc_sync``. The APB address, write data and read data are held
+stable from before the request until after the acknowledge, so a bound of one
+``clk`` period keeps them settled before the synchronized request or
+acknowledge samples them.
+
+Resets
+~~~~~~
+
+ASAP7 has no scan flop with an asynchronous reset, so every flop is reset
+synchronously. ``rst_n`` and ``presetn`` each pass through a ``vpmc_sync`` and
+become the synchronous reset of their own domain. The partitions take their
+reset from a sequencer flop.
+
+What a reset of one domain alone does, and the first access after it, is given
+in *Interface of the viewport-array multicast unit*, section Resets. A core
+reset returns the sequencer to partitions off, and it powers them up again only
+if the synchronized ``pwr_off_req`` is low, so a core reset while the rail is
+off never opens a clamp. The ``clk`` side of the APB bridge holds its
+acknowledge and its read data through a core reset and starts no access while
+the reset lasts, so an access in flight never completes with cleared data
+(*Design review*, S4). No port accepts a transfer while the logic behind it is
+in reset.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - What is timed
+   * - ``func``
+     - ``scan_en`` 0, ``test_mode`` 0, clamps open
+     - Everything
+   * - ``poff``
+     - ``scan_en`` 0, ``test_mode`` 0, clamps closed, partition clock gate off
+     - The top with its partitions clamped
+   * - ``shift``
+     - ``scan_en`` 1, ``test_mode`` 1
+     - Shift paths at 100 MHz
+
+The partition level has ``func`` and ``shift`` only. ``test_mode`` opens the
+clamps, runs the partition clock, releases the partition reset and enables
+every clock gate, so that a shifted clamp or reset flop cannot cut a
+partition's chains.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Contents
+     - Supply
+     - States
+   * - PD_TOP
+     - The top, with the clamps and the sequencer
+     - VDD, always on
+     - ON
+   * - PD_PART
+     - ``u_part0`` to ``u_part3``
+     - VDDP, switched at the board regulator
+     - ON, OFF
+
+Both domains share VSS. The kit has no power switch cell, and none is needed,
+because the chip's power controller switches VDDP at the board. The partitions
+hold no always-on logic. Every partition output passes through a clamp cell in
+the top that drives 0 while the clamp flop holds the clamps closed. The top
+drives the partition inputs from the always-on rail, so they need no clamp.
+
+Sequence
+~~~~~~~~
+
+The sequence and its withdrawal rules are given in *Interface of the
+viewport-array multicast unit*, section Power control. On the way down the
+sequencer closes the clamps, asserts the partition reset and stops the
+partition clock, in that order, before it raises ``pwr_off_ack``. It counts the
+partitions as drained when the store is empty, every distribution credit has
+returned, no grant is held and every partition reports ``part_idle``. On the way
+up it runs the partition clock with the reset held for 8 cycles, then releases
+the reset and opens the clamps. Distribution and grants wait until the clamps
+are open.
+
+There is no time-out. A meshlet that has not ended keeps the input open until
+its end arrives or software closes it with ``CONTROL.CLOSE_MESHLET``, because a
+time-out would split a legal meshlet that pauses and shift every later sequence
+number (*Design review*, S2).
+
+Grid and IR drop
+~~~~~~~~~~~~~~~~
+
+Each partition has its own grid on M1 to M6, with its supply pins on M6. The
+top's M7 straps join the partitions' M6 pins and the spine's grid. M8 and M9
+carry each rail from its own bumps at 50 um pitch, VDD over the spine and VDDP
+over the partitions, and the static drop is measured from those bumps. The top
+routes signals up to M7 only.
+
+Static drop is linear in current, so the limit of 3% at 1.25 times the workload
+power is 2.4% at the workload power itself. The drop of a partition adds to the
+drop of the top's straps that feed it, so the 2.4% is shared out as 0.5% in the
+partition and 1.9% in the top. The power for drop is the 16-way phase of the
+workload run, with each macro at its estimate (2.5 mW per 128x64, 1.8 mW per
+64x64, 2.0 mW per 256x64). These macro figures are estimates from typical-only
+models.
+
+Scan
+----
+
+The design is full scan with SDFH flops. Their only output is QN, so each flop
+inverts, and a chain with an odd number of flops returns its input inverted.
+Clock gates are ICG cells whose SE pin is driven by ``scan_en`` or
+``test_mode``.
+
+There are 18 chains. Each partition has four of about 1,500 flops (chains 4p to
+4p+3 of ``u_partp``), which go straight to top ports. The top has chain 16 on
+``clk`` and chain 17 on ``pclk``, so no chain crosses a clock domain. With the
+raster FIFOs, chain 16 holds about 3,100 flops (an estimate), about twice a
+partition chain, and sets the shift time. Chains are stitched by location after
+a first global placement, and ``scan_en`` gets a buffer tree.
+
+Floorplan
+---------
+
+::
+
+                      north: clk, tri_*
+          +----------------+--------+----------------+
+   west   |  u_part0 (R0)  |  SRAM  |  u_part1 (MY)  |
+   rst_n  |                |  SRAM  |                |
+   pclk   +----------------+  dist  +----------------+  <- channel, 12 um or less
+   apb_*  |  u_part2 (R0)  |  xbar  |  u_part3 (MY)  |
+   pwr_*  |                |  FIFOs |                |
+   scan_* +----------------+--------+----------------+
+                      south: rast_*
+
+The partitions are 1.5:1 rectangles, wider than tall, so that the spine is
+short. The requirements give the ratio 1:1.5 without an orientation. The left
+column is placed R0 and the right column MY, so that the pin edge of every
+partition faces the spine. The channels between the north and south partitions
+are 12 um or less and carry only wires and buffers. The west pins reach the
+spine through the channel between ``u_part0`` and ``u_part2``, because the top
+has no horizontal signal layer above the partitions (M6 is the partitions' own
+and M8 carries power).
+
+The spine holds the two 256x64 SRAMs upright and stacked at its north end under
+the triangle input pins, with their pins toward the wider strip beside them.
+The strip on the other side holds the clamps and capture flops of the partition
+that faces the SRAMs' back. Distribution sits below the SRAMs, the clamp cells
+line both sides of the spine at the partition pins, the crossbar sits at
+mid-height where the four batch buses meet, and the raster FIFOs sit at the
+south end under the raster pins.
+
+In a partition, the macros stand upright along its two long edges, the remap
+copies along one edge beside the loop logic and the batch macros along the
+other beside the readout. Each macro's pin edge (a long edge, on M4) opens
+onto a channel that leads to the logic, never onto the back of another macro.
+The channel also leaves room for the hold buffers that the macro inputs need.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Room
+   * - North
+     - ``clk``, ``tri_*``
+     - 67
+     - The spine's width, on M5 and M7
+   * - South
+     - ``rast_*``
+     - 268
+     - The spine's width, on M5 and M7 (4 to 5 tracks per pin, half on each)
+   * - West
+     - ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``pwr_*``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - 124
+     - The west channel, on M4 and M6 (2.3 tracks per pin over both layers at
+       8 um)
+   * - Partition, toward the spine
+     - Every partition port
+     - 349
+     - 84 um on M4 and M6
+
+The partition pins carry 274 outputs, each through a clamp, so the spine holds
+1,096 clamp cells, half on each side.
+
+Sizes and budgets
+-----------------
+
+Outline
+~~~~~~~
+
+The outline follows from the first synthesis. Until then it is derived from
+the estimates, with an SDFH flop at 0.36 um\ :sup:`2` and about 0.09 um\ :sup:`2`
+for the average other cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Partition cells
+     - 6,000 flops x 0.36 + 20,000 cells x 0.09
+     - about 4,000 um\ :sup:`2`
+   * - Partition macros
+     - 3 x 8.36 x 33.6 + 4 x 8.36 x 28.0
+     - 1,779 um\ :sup:`2`
+   * - Partition core
+     - (cells + macros) / 0.54 at 1.5:1
+     - 10,700 um\ :sup:`2`, 127 x 84 um
+   * - Top cells
+     - 3,100 flops (2,112 in the raster FIFOs) x 0.36 + 8,900 cells x 0.09
+     - about 1,930 um\ :sup:`2`
+   * - Top macros
+     - 2 x 16.72 x 42.0
+     - 1,404 um\ :sup:`2`
+   * - Spine
+     - (cells + macros) / 0.52 over the die height
+     - 6,400 um\ :sup:`2`, 36 um wide
+   * - Die
+     - 2 x 127 + 36 wide, 2 x 84 + 8 um channel tall
+     - about 290 x 177 um
+
+The spine must also hold a 16.72 um SRAM with its pin access, which leaves a
+strip of about 19 um beside it. The macro sizes are those of the kit's LEF
+views (fakeregfile_128x64 8.36 x 33.6 um, fakeregfile_64x64 8.36 x 28.0 um,
+fakeram_256x64 16.72 x 42.0 um). An average cell of 0.125 um\ :sup:`2` would
+give partitions of 118 x 79 um. The flop count sets the difference, so the
+first synthesis decides.
+
+Utilization is measured on the floorplan database after the scan flop swap, as
+standard cells and macros over the partition core, and over the spine for the
+top. It starts at 54% in the partitions and 52% in the top.
+
+Clock tree
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - Insertion inside a partition, from its ``clk`` pin
+     - 300 ps or less, with 60 ps of skew or less
+   * - Top tree to the four partition ``clk`` pins, through the partition clock
+       gate
+     - 240 ps or less, matched within 10 ps
+   * - Top flops and SRAMs
+     - Inside the partitions' earliest to latest flop arrival
+   * - Every flop and macro, flat, with the late derate
+     - 595 ps or less, with 100 ps of skew or less
+   * - Remap copies and loop flops
+     - 20 ps of skew or less, on one clock branch
+
+The levels add to (240 + 300) x 1.05 = 567 ps with the late derate, which leaves
+28 ps under the 595 ps limit. Their skews add to 60 + 10 = 70 ps, and placing
+the top's flops and SRAMs inside the partitions' window leaves 30 ps of the
+100 ps for the derate's spread.
+
+Remap loop
+~~~~~~~~~~
+
+The remap loop runs from the register file's read data to its write inputs in
+one cycle. Its budget for logic and wire is about 620 ps before the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - Period
+     - 1000
+   * - Clock to output of the register file, 218 ps with a 10% derate for its
+       typical-only view
+     - -239.8
+   * - Write setup of the register file
+     - -50
+   * - Uncertainty
+     - -30
+   * - Skew between the remap copies and the loop flops
+     - -20
+   * - 5% derate on the clock paths below their common branch (about 90 ps
+       each)
+     - -9
+   * - Left for logic and wire with the derate
+     - 651.2
+   * - Left before the derate, 651.2 / 1.05
+     - 620
+
+The valid bits are read in P1 and corrected in P2, rather than read through a
+256-to-1 multiplexer inside the loop.
+
+Other limits
+~~~~~~~~~~~~
+
+The partition's own constraints put 600 ps outside each partition port, in and
+out, which leaves 400 ps inside the partition for the path between the pin and
+its flop. At most 35% of the cells may be SLVT. Port budgets, uncertainty, OCV and
+periods are those of the requirements and stand in the locked limits. The
+project's own scripts measure insertion, skew, utilization, channels and the
+SLVT share, and time the hierarchy flat.
