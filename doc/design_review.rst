@@ -1,0 +1,183 @@
+Design review
+=============
+
+The design was reviewed before any design work, from the requirements and the
+architecture plan alone. Three readings each hunted one kind of failure:
+ordinary operation (O), limits, errors and mode changes (L), and budgets (B).
+Each case was worked step by step through the plan, and a finding was kept only
+with a failing case that shows it. A second reading of the revised design found
+four more cases (S). Every fix below is in *Specification of the viewport-array
+multicast unit* and *Interface of the viewport-array multicast unit*.
+
+The testbench runs are named by their plusargs (``+test=workload``,
+``+test=random`` with seeds, ``+test=resets``, ``+test=power``, ``+test=apb``
+and ``+test=review``). None of them has run yet, so every entry is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1, L1
+     - The last triangle of meshlet A selects only partition 0, or is dropped
+       for an empty mask. Partition 1 keeps viewport 4's batch open, and meshlet
+       B's vertices 0 to 2 hit A's valid bits and reuse A's local indices.
+       ``part_idle`` stays low, so a power-down never completes
+     - high
+     - Every meshlet end reaches all four partitions, as an end-only entry where
+       needed, and a dropped last triangle keeps its flag. The top sends the
+       meshlet sequence number with each entry
+     - ``+test=review``, with a last triangle for one partition only, one
+       dropped by a zero mask and one by a disabled viewport, each followed by
+       a meshlet that reuses the same indices (planned)
+   * - O2
+     - A meshlet-end close clears viewport 0 at the end of cycle c, while the
+       next meshlet's second triangle reads ``valid[10]`` = 1 in P1 in cycle c.
+       Corrected only for the triangle ahead, it uses the old index 27
+     - high
+     - P2 corrects the valid bits read in P1 by every set and close not yet in
+       the flops, in age order, over the window that *Partition
+       microarchitecture* states
+     - ``+test=review``, with back-to-back meshlets that reuse indices and reuse
+       right after a 32-triangle close, checked against the reference model
+       (planned)
+   * - O3, L5
+     - A triangle with three new vertices in three remap words, (0, 2, 4), held
+       P2 for two more cycles and reached its batch macro in cycle 6 or 7, past
+       the 5-cycle bound
+     - medium
+     - The triangle leaves P2 after one cycle with its record and first remap
+       word. Further words drain from a write buffer while the next triangle
+       waits in P2 and is forwarded from it
+     - Latency assertion of 5 cycles in every run, and ``+test=review`` with
+       (0, 2, 4) as the first triangle of a batch (planned)
+   * - O4
+     - Credits were kept per viewport against a FIFO per port. Viewport 0's
+       next batch on port 1 ends before its previous batch's last word leaves a
+       stalled port 0, and port 0 regranted to viewport 5 overflows its FIFO
+     - medium
+     - Credits are kept per port. A viewport's next batch is granted only after
+       its previous last word has left, unless it follows on the same port. The
+       raster FIFOs hold 8 words
+     - ``+test=review``, with ``rast_ready`` low on one port during a last word
+       while the same viewport's next batch is closed, an order check per
+       viewport and a FIFO overflow assertion (planned)
+   * - L2
+     - After power-up, a batch of 3 triangles sends word 1 with one half never
+       written, which puts X on ``rast_data`` and fails the four-state exit
+       criterion
+     - high
+     - A record past the triangle count is sent as zeros
+     - Zero-record check in every run, and ``+test=power`` on the final netlist
+       in four states (planned)
+   * - L3
+     - A core reset while the rail is off opened the clamps onto the unpowered
+       partitions, put X into the credit counters and the allocator, and
+       dropped ``pwr_off_ack`` while ``pwr_off_req`` stayed high
+     - medium
+     - The sequencer resets to clamps closed, partition reset asserted and clock
+       stopped, and powers up only if the synchronized ``pwr_off_req`` is low
+     - ``+test=resets``, with ``rst_n`` pulsed while the partitions are off and
+       their outputs forced unknown, then power-up (planned)
+   * - L4
+     - After 100 triangles without the last flag, ``pwr_off_req`` waits for a
+       meshlet boundary that never comes and the rail stays on
+     - medium
+     - Software closes the meshlet with ``CONTROL.CLOSE_MESHLET``, which sets
+       ``ERROR.CLOSED``. The first fix, a 16-cycle time-out, was withdrawn for
+       S2
+     - ``+test=power``, with an unterminated meshlet closed by register during a
+       request, checking the acknowledge, the error bit and the batches
+       (planned)
+   * - B1
+     - A store with one buffer per meshlet stalled the input whenever a meshlet
+       was shorter than the one before. Meshlets of 126 and 64 alternating gave
+       190 triangles in 252 cycles, a rate of 75%
+     - high
+     - The two banks are interleaved by bit 0 of the triangle address into one
+       512-entry queue, one bank reading while the other writes
+     - ``rate_pct`` of ``+test=workload`` over meshlets of 32 to 256 triangles
+       (planned)
+   * - B2
+     - Each level met its own clock budget, yet the flat tree reached 620 ps of
+       insertion with the late derate and 140 ps of skew
+     - high
+     - A single flat window, with the partition pins at 240 ps or less matched
+       within 10 ps, 300 ps and 60 ps of skew inside a partition, the top flops
+       inside the partitions' window, and 595 ps or less flat with the derate
+     - The flat insertion and skew script on every routed run (planned)
+   * - B3
+     - Seven upright macros need 212.8 um along a 79 um partition edge, and a
+       spine of 24 um left 7.28 um beside the SRAMs for about 550 clamps.
+       Counting the channels put the spine at 77%
+     - medium
+     - Partition macros stand upright along both long edges with pin channels.
+       The spine is sized on its own at 52%, and the channels carry only wires
+       and buffers
+     - The floorplan check in CI and the first placed layout picture (planned)
+   * - B4
+     - A rate goal of 98% passed a one-cycle bubble per 64-triangle meshlet
+       (98.5%). Cell ceilings at twice the estimate let synthesis reach three
+       times the estimate unnoticed
+     - medium
+     - The goal is 100 on a figure with a fixed 64-cycle allowance over 10,000
+       triangles or more. The ceilings stay at twice the estimate, and the cell
+       count is reported against the estimate
+     - ``bench_rate_pct`` in every sign-off run, and the cell count in the run
+       table from the first synthesis (planned)
+   * - B5
+     - The loop budget overran. 1000 - 239.8 - 50 - 30 leaves 680 ps, and
+       650 ps of logic with the 5% derate is 682.5 ps before any skew
+     - medium
+     - The loop gets about 620 ps before derate, with the remap copies and the
+       loop flops on one clock branch within 20 ps of skew
+     - Routed timing of the loop at SS with OCV, and the skew script over its
+       registers and macros (planned)
+   * - S1
+     - A viewport closes a full batch and, a few triangles later, a short batch
+       at the meshlet end. Both slots then wait to drain, and the next
+       meshlet's triangles for that viewport stall the partition until the full
+       batch has sent its 25 words
+     - high
+     - Four slots of 16 words in the batch macro, and one vertex ring of
+       2 x ``VERTS`` entries freed in groups of eight as vertex words leave. A
+       batch opens only with a free slot and ``VERTS`` free entries
+     - ``+test=workload`` with meshlets that end in short batches, and
+       ``+test=review`` (planned)
+   * - S2
+     - A mesh shader pauses for more than 16 cycles inside a legal meshlet
+       while ``pwr_off_req`` is high. The time-out closes the meshlet, the rest
+       of it arrives as a new meshlet, and every later sequence number is one
+       too high
+     - high
+     - No time-out. An open meshlet ends with its last triangle, at 256
+       triangles, or by ``CONTROL.CLOSE_MESHLET``
+     - ``+test=power``, with a pause of more than 16 cycles inside a meshlet
+       during a request and the sequence numbers checked (planned)
+   * - S3
+     - A batch's last word leaves while credits for its port are still in
+       flight. Kept by the viewport, they let its next batch overrun another
+       port's FIFO. Dropped by both sides, they shrink the port's FIFO for good
+     - high
+     - The grant is a level held for the whole batch. The viewport counts
+       credits only while it sees the grant and clears them while the grant is
+       low, and the top returns every unspent credit to the port when it drops
+       the grant
+     - ``+test=review``, with port stalls and regrants across viewports and a FIFO
+       overflow assertion, and ``+test=random`` (planned)
+   * - S4
+     - A core reset arrives while a read's acknowledge crosses to ``pclk``. The
+       reset clears the read data on the ``clk`` side, and the access completes
+       with zeros
+     - medium
+     - The bridge holds its acknowledge and read data through a core reset, and
+       an access waits with ``apb_pready`` low until the reset has ended
+     - ``+test=apb`` and ``+test=resets``, with a core reset at each step of an
+       access (planned)
+
+Later work that changes the architecture gets the same review, and its cases
+are added to this table.
