@@ -1,0 +1,24 @@
+# Tool commands
+
+# Threads for every tool run
+THREADS ?= 8
+
+# Synthesis: the script reads its inputs from the environment
+SYNTH = gatesyn tools/synth.tcl
+
+# Place-and-route shell, running one stage script and exiting
+PNR = laypnr -exit
+
+# Simulator, compiling and running a file list
+SIM = poppy sim
+
+# Equivalence checker, running one job file
+EQUIV = eqcheck --config
+
+# Log check after each layout stage
+PNR_LOG_CHECK = tools/pnr_log_check.sh
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# Settings of the place-and-route tool that plain OpenROAD lacks
+export PNR_SETTINGS = tools/pnr_settings.tcl
