@@ -1,0 +1,148 @@
+# Scan stitching by location
+
+source flow/load.tcl
+
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+
+# Place of a flop, as its lower left corner
+proc flop_x {inst} { lindex [$inst getLocation] 0 }
+proc flop_y {inst} { lindex [$inst getLocation] 1 }
+
+# Order flops in strips of rows, snaking from the side of the chain's ports
+# An even number of strips brings the chain back to the side it started from.
+proc snake {flops strip_count from_west} {
+    set ordered {}
+    set sorted [lsort -integer -command {apply {{a b} {expr {[flop_y $a] - [flop_y $b]}}}} $flops]
+    set per_strip [expr {int(ceil([llength $sorted] / double($strip_count)))}]
+    for {set strip 0} {$strip < $strip_count} {incr strip} {
+        set members [lrange $sorted [expr {$strip * $per_strip}] [expr {($strip + 1) * $per_strip - 1}]]
+        set westward [expr {($strip % 2 == 0) != $from_west}]
+        set members [lsort -integer -command {apply {{a b} {expr {[flop_x $a] - [flop_x $b]}}}} $members]
+        if {$westward} {
+            set members [lreverse $members]
+        }
+        lappend ordered {*}$members
+    }
+    return $ordered
+}
+
+# Net on an output pin, made if the pin has none
+proc output_net {block iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[[$iterm getInst] getName]_QN"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# A chain must not end on the first stage of a synchronizer
+proc keep_synchronizer_inside {flops} {
+    set last [expr {[llength $flops] - 1}]
+    for {set index $last} {$index > 0 && [string match *stage1* [[lindex $flops $index] getName]]} {incr index -1} {}
+    if {$index != $last} {
+        set moved [lindex $flops $index]
+        set flops [lreplace $flops $index $index]
+        lappend flops $moved
+    }
+    return $flops
+}
+
+# Thread one chain from its input port through the flops to its output port
+proc stitch {block input_name output_name flops} {
+    set previous [[$block findBTerm $input_name] getNet]
+    foreach flop $flops {
+        set scan_input [$flop findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [output_net $block [$flop findITerm QN]]
+    }
+
+    # Move the output port off its tie cell onto the last flop
+    set output [$block findBTerm $output_name]
+    set old [$output getNet]
+    $output disconnect
+    $output connect $previous
+    if {$old ne "NULL" && [$old getBTermCount] == 0} {
+        set loads 0
+        set ties {}
+        foreach iterm [$old getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                lappend ties [$iterm getInst]
+            }
+        }
+        if {!$loads} {
+            foreach tie $ties {
+                odb::dbInst_destroy $tie
+            }
+            odb::dbNet_destroy $old
+        }
+    }
+    puts "scan stitch: $input_name -> $output_name through [llength $flops] flops"
+}
+
+# Port side of a chain
+proc port_from_west {block name die_middle} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    expr {[$box xMin] < $die_middle}
+}
+
+# Scan flops by clock
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend scan_flops $inst
+    }
+}
+proc flops_of_clock {block clock} {
+    set flops {}
+    foreach cell [all_registers -clock $clock -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+if {$level eq "vpmc_part"} {
+
+    # Four chains in horizontal bands, each snaking in two strips from the pins
+    set sorted [lsort -integer -command {apply {{a b} {expr {[flop_y $a] - [flop_y $b]}}}} $scan_flops]
+    set per_chain [expr {int(ceil([llength $sorted] / double($scan_chains)))}]
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set band [lrange $sorted [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+        set from_west [port_from_west $block "scan_in\[$chain\]" $die_middle]
+        set ordered [keep_synchronizer_inside [snake $band $strips_per_chain $from_west]]
+        stitch $block "scan_in\[$chain\]" "scan_out\[$chain\]" $ordered
+    }
+    set stitched [llength $scan_flops]
+
+} else {
+
+    # One chain for each clock of the top, after the partitions' chains
+    set stitched 0
+    foreach clock $top_chain_clocks chain $top_chain_ports {
+        set flops [flops_of_clock $block $clock]
+        set from_west [port_from_west $block "scan_in\[$chain\]" $die_middle]
+        set ordered [keep_synchronizer_inside [snake $flops $strips_per_chain $from_west]]
+        stitch $block "scan_in\[$chain\]" "scan_out\[$chain\]" $ordered
+        incr stitched [llength $flops]
+    }
+}
+
+# Every scan flop must be on exactly one chain
+if {$stitched != [llength $scan_flops]} {
+    error "scan stitch: $stitched of [llength $scan_flops] scan flops are on a chain"
+}
+foreach inst $scan_flops {
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+        error "scan stitch: [$inst getName] is on no chain"
+    }
+}
+
+write_db $::env(OUTPUT_DB)

@@ -1,0 +1,90 @@
+# Scan flop swap
+
+source flow/load.tcl
+
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set test_mode [[$block findBTerm test_mode] getNet]
+
+# Replace every DFFHQN by the SDFH of the same size and threshold
+# SDFH has two pins more, so each flop is made anew under its own name and
+# takes over the nets of D, CLK and QN.
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQN(x[0-9]+_ASAP7_75t_\w+)$} $name -> suffix]} {
+        continue
+    }
+    set twin [$db findMaster SDFH$suffix]
+    if {$twin eq "NULL"} {
+        error "scan swap: no scan twin for $name"
+    }
+    set flop_name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $twin $flop_name]
+    foreach {pin net} $nets {
+        [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SE] connect $scan_enable
+    incr swapped
+}
+
+# Refuse flops that have no scan twin
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+        error "scan swap: [$inst getName] ([$master getName]) cannot join a chain"
+    }
+}
+
+# Open the inferred clock gates in test mode
+# Synthesis ties their test enable low; the gates of the RTL's own wrappers
+# already have theirs.
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {$net eq "NULL"} {
+        $enable connect $test_mode
+        incr opened
+        continue
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            $enable disconnect
+            $enable connect $test_mode
+            dict set ties [$driver getInst] 1
+            incr opened
+            break
+        }
+    }
+}
+
+# Remove tie cells left without loads
+set removed 0
+foreach tie [dict keys $ties] {
+    set net [[lindex [$tie getITerms] 0] getNet]
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "scan swap: $swapped flops swapped, $opened clock gates opened by test_mode, $removed tie cells removed"
+
+write_db $::env(OUTPUT_DB)
