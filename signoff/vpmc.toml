@@ -1,0 +1,37 @@
+include = "signoff/vpmc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vpmc/synth/vpmc.v"
+def = "build/vpmc/final/vpmc.def"
+gds = "build/vpmc/final/vpmc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vpmc/func.sdc"]
+
+[[mode]]
+name = "poff"
+sdc = ["constraints/vpmc/poff.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vpmc/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "vpmc_part"
+lef = "build/vpmc_part/views/vpmc_part.lef"
+gds = "build/vpmc_part/final/vpmc_part.gds"
+lib = { slow = "build/vpmc_part/views/vpmc_part_slow.lib", typical = "build/vpmc_part/views/vpmc_part_typical.lib", fast = "build/vpmc_part/views/vpmc_part_fast.lib" }
