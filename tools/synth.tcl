@@ -60,18 +60,23 @@ report_cell_usage -flat > $out/cells.rpt
 report_checks -path_count 20 > $out/timing.rpt
 report_estimate > $out/estimate.rpt
 
-# Count logic cells, flops, clock gates and macros
+# Count standard cells (logic, flops and clock gates) and macros
 set counts [dict create cells 0 logic 0 flops 0 clock_gates 0 macros 0 cell_area 0.0 macro_area 0.0]
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set area [get_property $cell area]
-    dict incr counts cells
+    if {$area eq ""} {
+        # A black box has no area until its own view is read
+        dict incr counts macros
+        continue
+    }
     if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
         dict incr counts macros
         dict set counts macro_area [expr {[dict get $counts macro_area] + $area}]
         continue
     }
     dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
+    dict incr counts cells
     if {[string match DFF* $master] || [string match SDF* $master]} {
         dict incr counts flops
     } elseif {[string match ICG* $master]} {
