@@ -25,13 +25,88 @@ if {$level eq "vpmc_part"} {
     # Macros take the M5 straps on their M4 supply pins
     define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
     add_pdn_connect -grid macros -layers {M4 M5}
+
+} else {
+
+    # Connect the partitions to the switched rail, and the rest to the always-on one
+    # The first rule that matches a pin wins.
+    set partitions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $part_master} {
+            lappend partitions $inst
+            add_global_connection -net VDDP -inst_pattern "^[$inst getName]\$" -pin_pattern {^VDD$} -power
+        }
+    }
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+
+    set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDP
+
+    # Vertical straps of a rail pair over one column of the die
+    proc column_straps {layer nets left right width pitch} {
+        set offset [expr {$left + 1.0}]
+        set count [expr {int(floor(($right - $left - 2.0 - 2 * $width) / $pitch)) + 1}]
+        add_pdn_stripe -grid top -layer $layer -width $width -spacing $width -pitch $pitch \
+            -offset $offset -number_of_straps $count -nets $nets
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set spine_left 0.0
+    set spine_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+    foreach inst $partitions {
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "R0"} {
+            set spine_left [expr {max($spine_left, [$box xMax] / double($dbu))}]
+        } else {
+            set spine_right [expr {min($spine_right, [$box xMin] / double($dbu))}]
+        }
+    }
+    set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+
+    # Rails and straps up to M6 in the spine and channels
+    # The partitions block M1 to M6, so these straps stop at their edges.
+    define_pdn_grid -name top -voltage_domains CORE
+    add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+    add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+    add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3 -nets {VDD VSS}
+    add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513 -nets {VDD VSS}
+
+    # M7 and M9 by column: the switched rail over the partitions, the always-on rail over the spine
+    foreach layer {M7 M9} width {0.544 1.6} pitch [list $strap_pitch $bump_strap_pitch] {
+        column_straps $layer {VDDP VSS} 0.0 $spine_left $width $pitch
+        column_straps $layer {VDD VSS} $spine_left $spine_right $width $pitch
+        column_straps $layer {VDDP VSS} $spine_right $die_right $width $pitch
+    }
+
+    # M8 across the die in turn for the three nets, which joins the ground of both domains
+    add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch [expr {1.5 * $bump_strap_pitch}] \
+        -offset 2.0 -nets {VSS VDD VDDP}
+
+    # The via arrays between M6 and M7, and between M8 and M9, are spread to the
+    # cut spacing of the kit's rule deck.
+    add_pdn_connect -grid top -layers {M1 M2}
+    add_pdn_connect -grid top -layers {M2 M5}
+    add_pdn_connect -grid top -layers {M5 M6}
+    add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid top -layers {M7 M8}
+    add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+    # SRAMs take the M5 straps on their M4 supply pins
+    define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master -halo $macro_halo
+    add_pdn_connect -grid srams -layers {M4 M5}
+
+    # Partitions take the M7 straps on their M6 supply pins
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $part_master
+    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
 pdngen
 
 # Check that every supply pin is on the grid
-foreach net {VDD VSS} {
-    check_power_grid -net $net
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        check_power_grid -net [$net getName]
+    }
 }
 set open_pins 0
 foreach inst [$block getInsts] {

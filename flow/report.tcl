@@ -40,16 +40,26 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 
 # Utilization over the level's own area: the core, or the spine at the top
+# The spine lies between the left column of partitions and the mirrored right one.
 set own_area $core_area
-if {[info exists spine_box]} {
-    set own_area [expr {([lindex $spine_box 2] - [lindex $spine_box 0]) * ([lindex $spine_box 3] - [lindex $spine_box 1])}]
+if {$level eq "vpmc"} {
+    set spine_left 0
+    set spine_right [$core xMax]
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] && ![string match vpmc_part [$master getName]]} {
+        if {![$master isBlock]} {
+            continue
+        }
+        if {[$master getName] ne "vpmc_part"} {
             set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        } elseif {[$inst getOrient] eq "R0"} {
+            set spine_left [expr {max($spine_left, [[$inst getBBox] xMax])}]
+        } else {
+            set spine_right [expr {min($spine_right, [[$inst getBBox] xMin])}]
         }
     }
+    set own_area [expr {($spine_right - $spine_left) * double([$core dy]) / ($dbu * $dbu)}]
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $own_area}]
 
@@ -74,6 +84,19 @@ report_worst_slack -min >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 report_checks -path_delay max -group_path_count 20 -format end >> $report_file
 report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 >> $report_file
+
+# Worst paths out of each kind of macro, the remap loop among them
+set masters {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set masters [[$inst getMaster] getName] 1
+    }
+}
+foreach master [dict keys $masters] {
+    set outputs [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "direction == output"]
+    report_checks -path_delay max -through $outputs -group_path_count 3 -format end >> $report_file
+    report_checks -path_delay max -through $outputs -fields {slew cap fanout} -digits 1 >> $report_file
+}
 
 # Show the summary in the log
 set summary [open $report_file r]

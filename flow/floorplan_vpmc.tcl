@@ -1,0 +1,95 @@
+# Top outline, partitions, SRAMs and pins
+
+# Find blocks by master, in name order
+proc instances_of {block master_name} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+set partitions [instances_of $block $part_master]
+set srams [instances_of $block $sram_master]
+if {[llength $partitions] != 4 || [llength $srams] != 2} {
+    error "floorplan: expected 4 $part_master and 2 $sram_master, found [llength $partitions] and [llength $srams]"
+}
+
+# Size the spine from the top's own cells and SRAMs alone
+# The partitions count as macros above, so they are taken out again.
+set part_db [[lindex $partitions 0] getMaster]
+set part_width [expr {[$part_db getWidth] / double($dbu)}]
+set part_height [expr {[$part_db getHeight] / double($dbu)}]
+set own_macro_area [expr {$macro_area - 4 * $part_width * $part_height}]
+set die_height [expr {2 * $part_height + $channel_height}]
+set spine_width [snap [expr {($cell_area + $own_macro_area) / $spine_utilization / $die_height}] $site_width]
+set die_width [expr {2 * $part_width + $spine_width}]
+set spine_left $part_width
+set spine_right [expr {$part_width + $spine_width}]
+puts [format "floorplan: partitions %.3f x %.3f um, spine %.3f um, die %.3f x %.3f um" \
+    $part_width $part_height $spine_width $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Partitions 2x2 around the spine, their pin edges facing it
+# The left column stands in R0 and the right one mirrored, with the channel
+# between the north and south rows.
+set north_y [expr {$part_height + $channel_height}]
+foreach inst $partitions x [list 0 $spine_right 0 $spine_right] y [list $north_y $north_y 0 0] \
+        orient {R0 MY R0 MY} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+# Channels carry wires and repair buffers only
+foreach y [list $part_height] {
+    foreach {left right} [list 0 $spine_left $spine_right $die_width] {
+        set channel [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($y * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round(($y + $channel_height) * $dbu)}]]
+        $channel setSoft
+    }
+}
+
+# SRAMs stacked at the north end of the spine, under the triangle input
+# Their pins (west side in R0) face the wider strip toward u_part0; the narrow
+# strip behind them holds the clamps and capture flops of u_part1.
+set sram_db [[lindex $srams 0] getMaster]
+set sram_width [expr {[$sram_db getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_db getHeight] / double($dbu)}]
+set sram_x [snap [expr {$spine_right - $sram_back_strip - $sram_width}] $site_width]
+set sram_y [snap [expr {$die_height - $sram_height - $macro_halo}] $row_height]
+foreach inst $srams {
+    place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0
+    set sram_y [snap [expr {$sram_y - $sram_height - 2 * $macro_halo}] $row_height]
+}
+
+# Pins: triangle input and clock north, raster ports south, the rest west
+# The west pins enter through the channel between u_part0 and u_part2, since
+# the partitions hold M4 to M6 above and below it.
+proc port_names {block patterns} {
+    set names {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    if {![llength $names]} {
+        error "floorplan: no port matches $patterns"
+    }
+    return $names
+}
+set spine_span [format "%.3f-%.3f" $spine_left $spine_right]
+set_io_pin_constraint -region top:$spine_span -pin_names [port_names $block {clk tri_*}]
+set_io_pin_constraint -region bottom:$spine_span -pin_names [port_names $block {rast_*}]
+set_io_pin_constraint -region [format "left:%.3f-%.3f" $part_height [expr {$part_height + $channel_height}]] \
+    -pin_names [port_names $block {rst_n pclk presetn apb_* pwr_* scan_*}]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -exclude right:* \
+    -exclude top:0-$spine_left -exclude top:$spine_right-$die_width \
+    -exclude bottom:0-$spine_left -exclude bottom:$spine_right-$die_width
+
