@@ -14,7 +14,7 @@ BUILD = build
 HASH = $(BUILD)/flow/hash
 
 .PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top \
-	abstract-part ci-part inspect versions FORCE
+	abstract-part ci ci-part equiv-part equiv-top early-part early-top inspect versions FORCE
 all: place-part place-top
 
 # Content stamps
@@ -95,12 +95,15 @@ $(foreach level,$(PART) $(TOP),$(eval $(call stage_rule,$(level),floorplan,)))
 $(foreach level,$(PART) $(TOP),$(foreach pair,$(STAGE_PAIRS),\
 	$(eval $(call stage_rule,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
 
-# Placed timing and utilization
+# Placed timing and utilization, once for each mode
 $(BUILD)/%/reports/placed.rpt: $(call stamp,flow/report.tcl $(FLOW_COMMON)) $(BUILD)/%/detail_place.odb
-	LEVEL=$* STAGE=report LEVEL_DIR=$(BUILD)/$* THREADS=$(THREADS) INPUT_DB=$(BUILD)/$*/detail_place.odb \
-	SDC_FILES="$($*_SDC)" PART_VIEW_DIR=$(BUILD)/vpmc_part/views \
-	$(PNR) flow/report.tcl 2>&1 | tee $(BUILD)/$*/logs/report.log
-	$(PNR_LOG_CHECK) $(BUILD)/$*/logs/report.log
+	for sdc in $($*_SDC); do \
+	  LEVEL=$* STAGE=report LEVEL_DIR=$(BUILD)/$* THREADS=$(THREADS) INPUT_DB=$(BUILD)/$*/detail_place.odb \
+	  SDC_FILES="$($*_SDC)" MODE_SDC=$$sdc PART_VIEW_DIR=$(BUILD)/vpmc_part/views \
+	  $(PNR) flow/report.tcl 2>&1 | tee $(BUILD)/$*/logs/report_$$(basename $$sdc .sdc).log && \
+	  $(PNR_LOG_CHECK) $(BUILD)/$*/logs/report_$$(basename $$sdc .sdc).log || exit 1; \
+	done
+	cat $(foreach sdc,$($*_SDC),$(BUILD)/$*/reports/placed_$(basename $(notdir $(sdc))).rpt) > $@
 
 # Checks held in CI after global placement, once for each mode
 $(BUILD)/%/reports/checks.rpt: $(call stamp,flow/check.tcl $(FLOW_COMMON)) $(BUILD)/%/scan_stitch.odb
@@ -131,6 +134,20 @@ $(PART_VIEWS) &: $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(vpmc_part_SDC))
 	  $(PNR_LOG_CHECK) $(BUILD)/vpmc_part/logs/abstract_$$corner.log || exit 1; \
 	done
 
+# Netlist of the last checkpoint that CI reaches, and its equivalence with the RTL
+$(BUILD)/%/scan_stitch.v: $(call stamp,flow/netlist.tcl $(FLOW_COMMON)) $(BUILD)/%/scan_stitch.odb
+	LEVEL=$* STAGE=netlist LEVEL_DIR=$(BUILD)/$* THREADS=$(THREADS) INPUT_DB=$(BUILD)/$*/scan_stitch.odb \
+	SDC_FILES="$($*_SDC)" OUTPUT_NETLIST=$@ PART_VIEW_DIR=$(BUILD)/vpmc_part/views \
+	$(PNR) flow/netlist.tcl 2>&1 | tee $(BUILD)/$*/logs/netlist.log
+	$(PNR_LOG_CHECK) $(BUILD)/$*/logs/netlist.log
+
+$(BUILD)/vpmc_part/equiv/passed: $(BUILD)/vpmc_part/scan_stitch.v
+	THREADS=$(THREADS) $(EQUIV_RUN) $(PART) $< $(@D) "$(PART_RTL)" "" "clk"
+	touch $@
+$(BUILD)/vpmc/equiv/passed: $(BUILD)/vpmc/scan_stitch.v
+	THREADS=$(THREADS) $(EQUIV_RUN) $(TOP) $< $(@D) "$(TOP_RTL)" "$(PART)" "clk pclk"
+	touch $@
+
 # Level targets
 floorplan-part: $(BUILD)/vpmc_part/pdn.odb
 floorplan-top: $(BUILD)/vpmc/pdn.odb
@@ -138,6 +155,17 @@ place-part: $(BUILD)/vpmc_part/reports/placed.rpt
 place-top: $(BUILD)/vpmc/reports/placed.rpt
 abstract-part: $(PART_VIEWS)
 ci-part: $(BUILD)/vpmc_part/reports/checks.rpt
+equiv-part: $(BUILD)/vpmc_part/equiv/passed
+equiv-top: $(BUILD)/vpmc/equiv/passed
+
+# Continuous integration: the partition through global placement with its
+# checks and equivalence, and the sign-off command's early checks of each
+# level, on the partition's placed design and on the top's netlist
+ci: ci-part equiv-part early-part early-top
+early-part: $(BUILD)/vpmc_part/reports/checks.rpt
+	signoff run signoff/vpmc_part.toml --early $(BUILD)/vpmc_part/scan_stitch.def
+early-top: $(BUILD)/vpmc/synth/vpmc.v
+	signoff run signoff/vpmc.toml --early $<
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -62,6 +62,108 @@ foreach net [$block getNets] {
     }
 }
 
+# Keep-outs: no row within the halo of a macro
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set halo [expr {round($macro_halo * $dbu) - 1}]
+        if {[$row_box xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$row_box xMax] &&
+            [$row_box yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$row_box yMax]} {
+            lappend failures "row [$row getName] enters the keep-out of [$inst getName]"
+        }
+    }
+}
+
+# Pin sides: every pin on the edge that its port group belongs to
+proc side_of {name sides} {
+    foreach {side patterns} $sides {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $side
+            }
+        }
+    }
+    return ""
+}
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set expected [side_of $name $pin_sides]
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        set side ""
+        if {[$box xMax] == [$die xMax]} {
+            set side east
+        } elseif {[$box xMin] == [$die xMin]} {
+            set side west
+        } elseif {[$box yMax] == [$die yMax]} {
+            set side north
+        } elseif {[$box yMin] == [$die yMin]} {
+            set side south
+        }
+        if {$side ne $expected} {
+            lappend failures "pin $name is on the [expr {$side eq {} ? {inside} : $side}] side, not $expected"
+        }
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ni [concat $pin_layers_horizontal $pin_layers_vertical]} {
+                lappend failures "pin $name is on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+
+# Scan chains: each runs from its input port through scan flops to its output port
+set on_chain 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+if {$level eq "vpmc"} {
+    set chain_ports $top_chain_ports
+} else {
+    set chain_ports {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        lappend chain_ports $chain
+    }
+}
+foreach chain $chain_ports {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set ended 0
+    while {$length <= $scan_flops} {
+        if {[$net getBTermCount] && [[lindex [$net getBTerms] 0] getName] eq "scan_out\[$chain\]"} {
+            set ended 1
+            break
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                set next [[$iterm getInst] findITerm QN]
+                break
+            }
+        }
+        if {$next eq "" || [$next getNet] eq "NULL"} {
+            break
+        }
+        set net [$next getNet]
+        incr length
+    }
+    if {!$ended} {
+        lappend failures "chain $chain breaks after $length flops"
+    }
+    incr on_chain $length
+    puts "check: chain $chain holds $length flops"
+}
+if {$on_chain != $scan_flops} {
+    lappend failures "$on_chain of $scan_flops scan flops are on the chains"
+}
+
 # Report and fail
 set report [open $level_dir/reports/checks_[file rootname [file tail $sdc_file]].rpt w]
 puts $report "Checks of $level after global placement, [file tail $sdc_file]"

@@ -4,7 +4,8 @@ source flow/load.tcl
 estimate_parasitics -placement
 
 set dbu [$block getDbUnitsPerMicron]
-set report_file $level_dir/reports/placed.rpt
+set mode [file rootname [file tail $sdc_file]]
+set report_file $level_dir/reports/placed_$mode.rpt
 
 # Count cells, flops, flavours and area
 set counts [dict create cells 0 flops 0 clock_gates 0 taps 0 buffers 0 macros 0 slvt 0]
@@ -64,7 +65,7 @@ if {$level eq "vpmc"} {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $own_area}]
 
 set report [open $report_file w]
-puts $report "Placed $level"
+puts $report "Placed $level, mode $mode"
 puts $report ""
 dict for {name value} $counts {
     puts $report [format "%-12s %8d" $name $value]

@@ -146,3 +146,4 @@ foreach inst $scan_flops {
 }
 
 write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def

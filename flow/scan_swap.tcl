@@ -87,4 +87,35 @@ foreach tie [dict keys $ties] {
 }
 puts "scan swap: $swapped flops swapped, $opened clock gates opened by test_mode, $removed tie cells removed"
 
+# Measure the starting utilization: standard cells, taps and macros over the core, or over the spine
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set cell_area 0.0
+set own_macro_area 0.0
+set spine_left [$core xMin]
+set spine_right [$core xMax]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + $area}]
+    } elseif {$level eq "vpmc" && [$master getName] eq $part_master} {
+        if {[$inst getOrient] eq "R0"} {
+            set spine_left [expr {max($spine_left, [[$inst getBBox] xMax])}]
+        } else {
+            set spine_right [expr {min($spine_right, [[$inst getBBox] xMin])}]
+        }
+    } else {
+        set own_macro_area [expr {$own_macro_area + $area}]
+    }
+}
+set own_area [expr {($spine_right - $spine_left) * double([$core dy]) / ($dbu * $dbu)}]
+set utilization [expr {($cell_area + $own_macro_area) / $own_area}]
+set target [expr {$level eq "vpmc" ? $spine_utilization : $core_utilization}]
+if {abs($utilization - $target) > $utilization_tolerance} {
+    error [format "scan swap: utilization %.1f%% is not within %.1f points of %.1f%%" \
+        [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] [expr {100 * $target}]]
+}
+puts [format "scan swap: utilization %.1f%% over %.1f um2" [expr {100 * $utilization}] $own_area]
+
 write_db $::env(OUTPUT_DB)

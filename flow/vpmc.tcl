@@ -21,9 +21,13 @@ set bump_strap_pitch 12.0
 set place_density 0.62
 
 # Scan
+set utilization_tolerance 0.015
 set top_chain_clocks {clk pclk}
 set top_chain_ports {16 17}
 set strips_per_chain 6
+
+# Checks after placement
+set pin_sides {north {clk tri_*} south {rast_*} west *}
 
 # Repair
 set setup_margin 0.0

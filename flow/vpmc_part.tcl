@@ -24,8 +24,12 @@ set strap_pitch 5.4
 set place_density 0.66
 
 # Scan
+set utilization_tolerance 0.015
 set scan_chains 4
 set strips_per_chain 4
+
+# Checks after placement
+set pin_sides {east *}
 
 # Repair
 set setup_margin 0.0

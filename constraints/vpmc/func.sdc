@@ -41,12 +41,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# Asynchronous inputs
-# The core reset, the APB reset and the power request each enter through a
-# two-flop synchronizer of the clock that reads them.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn pwr_off_req}]
-set_false_path -hold -from [get_ports {rst_n presetn pwr_off_req}]
-
 # Port delays from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -93,3 +87,12 @@ set_input_delay {*}$apb -max 2500 [get_ports {scan_in[17]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[17]}]
 set_output_delay {*}$apb -max 2500 [get_ports {scan_out[17]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[17]}]
+
+# Asynchronous inputs
+# The core reset, the APB reset and the power request each enter through a
+# two-flop synchronizer of the clock that reads them. They arrive at any time,
+# so each is bounded to one core period from its pin and has no hold check.
+set_input_delay {*}$core 0 [get_ports {rst_n pwr_off_req}]
+set_input_delay {*}$apb 0 [get_ports presetn]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn pwr_off_req}]
+set_false_path -hold -from [get_ports {rst_n presetn pwr_off_req}]
