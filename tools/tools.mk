@@ -25,3 +25,6 @@ export PNR_SETTINGS = tools/pnr_settings.tcl
 
 # Equivalence of a layout netlist with the RTL: LEVEL NETLIST FOLDER "RTL" "BLACK BOXES" "CLOCKS"
 EQUIV_RUN = tools/equiv.sh
+
+# Log check after synthesis
+SYNTH_LOG_CHECK = tools/synth_log_check.sh
