@@ -49,7 +49,7 @@ $(HASH)/vpmc_part.rtl: FORCE
 $(HASH)/vpmc.rtl: FORCE
 	$(call list_stamp,$(TOP_RTL))
 
-SYNTH_INPUTS = tools/synth.tcl flow/kit.mk
+SYNTH_INPUTS = tools/synth.tcl tools/synth_log_check.sh flow/kit.mk
 
 $(BUILD)/vpmc_part/synth/vpmc_part.v: $(HASH)/vpmc_part.rtl \
 		$(call stamp,$(PART_RTL) $(SYNTH_INPUTS) $(firstword $(vpmc_part_SDC)))
@@ -57,6 +57,7 @@ $(BUILD)/vpmc_part/synth/vpmc_part.v: $(HASH)/vpmc_part.rtl \
 	SYNTH_TOP=$(PART) SYNTH_OUT=$(@D) SYNTH_RTL="$(PART_RTL)" SYNTH_BLACKBOX= \
 	SYNTH_PARAMETERS="$(PART_PARAMETERS)" SYNTH_SDC=$(firstword $(vpmc_part_SDC)) THREADS=$(THREADS) \
 	$(SYNTH) 2>&1 | tee $(@D)/synth.log
+	$(SYNTH_LOG_CHECK) $(@D)/synth.log
 
 # The partition stays a black box in the top, which reads it as a hardened block
 $(BUILD)/vpmc/synth/vpmc.v: $(HASH)/vpmc.rtl \
@@ -65,6 +66,7 @@ $(BUILD)/vpmc/synth/vpmc.v: $(HASH)/vpmc.rtl \
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOX=$(PART) \
 	SYNTH_PARAMETERS= SYNTH_SDC=$(firstword $(vpmc_SDC)) THREADS=$(THREADS) \
 	$(SYNTH) 2>&1 | tee $(@D)/synth.log
+	$(SYNTH_LOG_CHECK) $(@D)/synth.log
 
 synth-part: $(BUILD)/vpmc_part/synth/vpmc_part.v
 synth-top: $(BUILD)/vpmc/synth/vpmc.v
