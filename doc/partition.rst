@@ -319,12 +319,20 @@ Reset and idle
 --------------
 
 ``rst_n`` is synchronous and active low. From the first edge at which it is seen
-low, every output is low, the FIFO is empty and no entry is taken. Only control
-state is reset: pointers, counts, phases, the valid flags of the pipeline stages
-and the outputs. The valid bits are cleared through the close path, which P3 drives for
-every viewport while reset is low, so the reset does not fan out to the 1,024
-valid flops. The rings, slot records, FIFO entries, remap copies and batch
-macros are not reset. None of them is read before it has been written.
+low, every output is low, the FIFO is empty and no entry is taken. ``rst_n``
+itself reaches only the input registers, the FIFO pointers and the output flops.
+The rest of the control state resets from a registered copy of ``rst_n``, one
+cycle later, which keeps the large reset tree off the port's timing budget. The
+outputs stay low until that copy has risen too, so a reset of a single cycle
+leaves no output from the state before it. An entry on the pins in the first
+cycle after the reset is taken.
+
+Only control state is reset: pointers, counts, phases, the valid flags of the
+pipeline stages and the outputs. The valid bits are cleared through the close
+path, which P3 drives for every viewport while reset is low, so the reset does
+not fan out to the 1,024 valid flops. The rings, slot records, FIFO entries,
+remap copies and batch macros are not reset. None of them is read before it has
+been written.
 
 ``part_idle`` is registered. It is high when the input register and the FIFO are
 empty, nothing is in P2 or P3, the write queue is empty, no batch is open and no
@@ -380,13 +388,13 @@ ring size and the vertex count at which a batch closes.
    * - Figure
      - Value
    * - Cells
-     - 23,290
+     - 22,626
    * - Flops
-     - 7,301
+     - 7,302
    * - Clock gates, with those that synthesis adds
      - 647
    * - Other logic cells
-     - 15,342
+     - 14,677
    * - Macros
      - 7 (3 fakeregfile_128x64, 4 fakeregfile_64x64)
 
