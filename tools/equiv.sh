@@ -1,7 +1,5 @@
 #!/bin/bash
 # Equivalence of a layout netlist with the RTL
-#
-# Usage: tools/equiv.sh LEVEL NETLIST FOLDER "RTL FILES" "BLACK BOXES" "CLOCKS"
 
 set -euo pipefail
 level=$1
