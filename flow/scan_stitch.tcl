@@ -2,7 +2,6 @@
 
 source flow/load.tcl
 
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
 
