@@ -172,8 +172,8 @@ carry a byte are packed in corner order into a queue of three. The head is
 written into all three remap copies in every cycle in which the queue is not
 empty, so the first word is written in P3 and the others in the following
 cycles. The next triangle leaves P2 only in a cycle in which at most the head
-word is left, so a triangle whose new vertices lie in k words holds P2 for k
-cycles in all. With no other stall, the partition takes one triangle per cycle
+word is left, so after a triangle whose new vertices lie in k words the next one
+leaves P2 k cycles later. With no other stall, the partition takes one triangle per cycle
 plus one cycle for each further remap word, as the specification states.
 
 Batch open and close
@@ -189,7 +189,8 @@ its slot and its ring base group. For a triangle that selects the viewport:
   If nv plus the new vertices would exceed ``VERTS``, the open batch closes
   before the triangle, which then opens the next batch with all its distinct
   vertices new. Both happen in the same cycle.
-- New vertices take the indices nv, nv+1 and nv+2 in the order v0, v1, v2.
+- New vertices take the indices nv, nv+1 and nv+2 in the order v0, v1, v2,
+  where nv is 0 in a new batch.
 - The batch closes after the triangle when this is its 32nd triangle.
 
 An entry with bit 39 set closes every open batch of the partition after its
@@ -219,8 +220,8 @@ Slots are used in turn, so the oldest closed batch is always in the slot after
 the last one sent. A slot record in flops keeps the batch's meshlet sequence
 number and ring base group, written when the batch opens, and its vertex and
 triangle counts, written when it closes. The slot is marked closed at the end of
-P3 of its last triangle, on the edge that writes that triangle's record and ring
-entries.
+P3 of the entry that closes the batch, on the edge that writes that entry's
+records and ring entries, so every record of the batch is in the macro by then.
 
 The vertex ring of a viewport has 2 x G groups of eight 8-bit entries, where
 G = ceil(``VERTS``/8). It is ``2 x VERTS`` entries when ``VERTS`` is a multiple
@@ -367,7 +368,7 @@ registers need no hold multiplexer.
      - 2
      - The queue loads or shifts, or a word is written
    * - Ring entries
-     - 2 x G x 8 per viewport (512 at ``VERTS`` = 64)
+     - 2 x G x 8 in each viewport, 512 in all at ``VERTS`` = 64
      - The entry is written
    * - Slot records
      - 2 per slot, 32
@@ -398,8 +399,17 @@ ring size and the vertex count at which a batch closes.
    * - Macros
      - 7 (3 fakeregfile_128x64, 4 fakeregfile_64x64)
 
-The figures come from the project's synthesis script on this RTL, run in
-``build/part_rtl``. They are estimates, because the macros have only typical
-timing views. A trial synthesis of the same RTL against a 700 ps clock met every
-path between registers by the synthesis layout estimate, so the remap loop has
-room at 1.0 GHz before placement. Layout has not been run on this RTL.
+The figures come from the project's synthesis script, the one that ``make
+synth-part`` runs, on this RTL. They are estimates, because the macros have only
+typical timing views. A trial synthesis of the same RTL against a 700 ps clock
+met every path between registers by the synthesis layout estimate, so the remap
+loop has room at 1.0 GHz before placement. Layout has not been run on this RTL.
+
+Checks
+------
+
+The RTL holds two concurrent assertions: the uncontended latency above, and an
+input FIFO that never receives an entry while it holds 8. The top-level
+testbench passes all seven of its runs in the simulator with this RTL, and its
+workload run reports ``FIGURE rate_pct 105.35``. No partition-level testbench is
+part of the repository.
