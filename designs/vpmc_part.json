@@ -19,6 +19,7 @@
       "rtl/common/vpmc_ram_256x64.sv",
       "rtl/top/*.sv",
       "tb/vpmc_model_pkg.sv",
+      "tb/vpmc_stimulus_pkg.sv",
       "tb/vpmc_tb.sv"
     ],
     "instance": "dut.u_part0",
