@@ -122,7 +122,9 @@ Raster ports
 
 A word moves in every cycle in which ``rast_valid[k]`` and ``rast_ready[k]`` are
 both high. Once ``rast_valid[k]`` is high, it and the port's data stay unchanged
-until the word moves. Each port can move one word in every cycle.
+until the word moves. Each port can move one word in every cycle. While
+``rast_valid[k]`` is low the port's data carries no word, but it is never
+unknown: it is zero after a core reset and otherwise holds a word already sent.
 
 Batch format
 ~~~~~~~~~~~~
