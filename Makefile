@@ -13,8 +13,9 @@ TOP = vpmc
 BUILD = build
 HASH = $(BUILD)/flow/hash
 
-.PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top \
-	abstract-part ci ci-part equiv-part equiv-top early-part early-top inspect versions FORCE
+.PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
+	plan-part plan-top plan-fault ci ci-part equiv-part equiv-top early-part early-top \
+	inspect versions FORCE
 all: place-part place-top
 
 # Content stamps
@@ -71,6 +72,18 @@ $(BUILD)/vpmc/synth/vpmc.v: $(HASH)/vpmc.rtl \
 synth-part: $(BUILD)/vpmc_part/synth/vpmc_part.v
 synth-top: $(BUILD)/vpmc/synth/vpmc.v
 
+# Script on a level's checkpoint, with its log checked
+# $(call on_checkpoint,LEVEL,CHECKPOINT,SCRIPT,LOG,MORE VARIABLES)
+define on_checkpoint
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	LEVEL=$(1) STAGE=$(basename $(notdir $(3))) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+	INPUT_DB=$(if $(2),$(BUILD)/$(1)/$(2).odb,) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	SDC_FILES="$($(1)_SDC)" PART_VIEW_DIR=$(BUILD)/vpmc_part/views $(5) \
+	$(PNR) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(4).log
+	$(PNR_LOG_CHECK) $(BUILD)/$(1)/logs/$(4).log
+
+endef
+
 # Layout stages, each reading the checkpoint of the one before
 STAGES = floorplan tapcell pdn scan_swap global_place scan_stitch resize detail_place
 FLOW_COMMON = flow/load.tcl flow/kit.mk tools/pnr_settings.tcl
@@ -83,13 +96,8 @@ vpmc_FLOORPLAN_INPUTS = $(call stamp,$(BUILD)/vpmc_part/views/vpmc_part.lef $(BU
 define stage_rule
 $(BUILD)/$(1)/$(2).odb: $(call stamp,flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)) \
 		$(if $(3),$(call stamp,$(BUILD)/$(1)/$(3).odb),$(call stamp,$(BUILD)/$(1)/synth/$(1).v) $($(1)_FLOORPLAN_INPUTS))
-	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "flow: $(1) $(2)"
-	LEVEL=$(1) STAGE=$(2) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-	INPUT_DB=$(if $(3),$(BUILD)/$(1)/$(3).odb,) OUTPUT_DB=$$@ \
-	NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC_FILES="$($(1)_SDC)" PART_VIEW_DIR=$(BUILD)/vpmc_part/views \
-	$(PNR) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
-	$(PNR_LOG_CHECK) $(BUILD)/$(1)/logs/$(2).log
+	$(call on_checkpoint,$(1),$(3),flow/$(2).tcl,$(2),OUTPUT_DB=$$@)
 endef
 
 STAGE_PAIRS = $(filter-out :%,$(join $(wordlist 2,99,$(STAGES)),$(addprefix :,$(STAGES))))
@@ -98,50 +106,46 @@ $(foreach level,$(PART) $(TOP),$(foreach pair,$(STAGE_PAIRS),\
 	$(eval $(call stage_rule,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
 
 # Placed timing and utilization, once for each mode
+mode_of = $(basename $(notdir $(1)))
 $(BUILD)/%/reports/placed.rpt: $(call stamp,flow/report.tcl $(FLOW_COMMON)) $(BUILD)/%/detail_place.odb
-	for sdc in $($*_SDC); do \
-	  LEVEL=$* STAGE=report LEVEL_DIR=$(BUILD)/$* THREADS=$(THREADS) INPUT_DB=$(BUILD)/$*/detail_place.odb \
-	  SDC_FILES="$($*_SDC)" MODE_SDC=$$sdc PART_VIEW_DIR=$(BUILD)/vpmc_part/views \
-	  $(PNR) flow/report.tcl 2>&1 | tee $(BUILD)/$*/logs/report_$$(basename $$sdc .sdc).log && \
-	  $(PNR_LOG_CHECK) $(BUILD)/$*/logs/report_$$(basename $$sdc .sdc).log || exit 1; \
-	done
-	cat $(foreach sdc,$($*_SDC),$(BUILD)/$*/reports/placed_$(basename $(notdir $(sdc))).rpt) > $@
+	$(foreach sdc,$($*_SDC),$(call on_checkpoint,$*,detail_place,flow/report.tcl,report_$(call mode_of,$(sdc)),MODE_SDC=$(sdc)))
+	cat $(foreach sdc,$($*_SDC),$(BUILD)/$*/reports/placed_$(call mode_of,$(sdc)).rpt) > $@
 
-# Checks held in CI after global placement, once for each mode
+# Checks held in CI after global placement and scan stitching, once for each mode
 $(BUILD)/%/reports/checks.rpt: $(call stamp,flow/check.tcl $(FLOW_COMMON)) $(BUILD)/%/scan_stitch.odb
-	for sdc in $($*_SDC); do \
-	  LEVEL=$* STAGE=check LEVEL_DIR=$(BUILD)/$* THREADS=$(THREADS) INPUT_DB=$(BUILD)/$*/scan_stitch.odb \
-	  SDC_FILES="$($*_SDC)" MODE_SDC=$$sdc PART_VIEW_DIR=$(BUILD)/vpmc_part/views \
-	  $(PNR) flow/check.tcl 2>&1 | tee $(BUILD)/$*/logs/check_$$(basename $$sdc .sdc).log && \
-	  $(PNR_LOG_CHECK) $(BUILD)/$*/logs/check_$$(basename $$sdc .sdc).log || exit 1; \
-	done
-	cat $(BUILD)/$*/reports/checks_*.rpt > $@
+	$(foreach sdc,$($*_SDC),$(call on_checkpoint,$*,scan_stitch,flow/check.tcl,check_$(call mode_of,$(sdc)),MODE_SDC=$(sdc)))
+	cat $(foreach sdc,$($*_SDC),$(BUILD)/$*/reports/checks_$(call mode_of,$(sdc)).rpt) > $@
+
+# Floorplan and scan plan, after the scan swap and after detailed placement
+$(BUILD)/%/reports/plan_floorplan.rpt: $(call stamp,scripts/check_plan.tcl $(FLOW_COMMON)) $(BUILD)/%/scan_swap.odb
+	$(call on_checkpoint,$*,scan_swap,scripts/check_plan.tcl,plan_floorplan,PLAN_STAGE=floorplan)
+$(BUILD)/%/reports/plan_placed.rpt: $(call stamp,scripts/check_plan.tcl $(FLOW_COMMON)) $(BUILD)/%/detail_place.odb
+	$(call on_checkpoint,$*,detail_place,scripts/check_plan.tcl,plan_placed,PLAN_STAGE=placed)
+
+# The plan check must name every damage done to a placed partition
+$(BUILD)/vpmc_part/reports/plan_fault.log: $(call stamp,tests/faults/plan_damage.tcl scripts/check_plan.tcl) \
+		$(BUILD)/vpmc_part/detail_place.odb
+	$(call on_checkpoint,$(PART),detail_place,tests/faults/plan_damage.tcl,plan_fault,PLAN_STAGE=placed)
+	cp $(BUILD)/vpmc_part/logs/plan_fault.log $@
 
 # Partition abstract and timing views for the top
 # A driving cell on the clock port would add its delay to every arc of a view,
 # so the views are timed with a copy of the constraints without drivers. Each
 # corner is written in a session of its own, so that no view takes another
 # corner's clock-to-output.
-PART_VIEWS = $(foreach corner,slow typical fast,$(BUILD)/vpmc_part/views/vpmc_part_$(corner).lib) \
+CORNERS = slow typical fast
+PART_VIEWS = $(foreach corner,$(CORNERS),$(BUILD)/vpmc_part/views/vpmc_part_$(corner).lib) \
 	$(BUILD)/vpmc_part/views/vpmc_part.lef
 PART_VIEW_SDC = $(BUILD)/vpmc_part/views/vpmc_part_view.sdc
 
 $(PART_VIEWS) &: $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(vpmc_part_SDC)) $(BUILD)/vpmc_part/detail_place.odb
 	@mkdir -p $(BUILD)/vpmc_part/views
 	grep -v '^set_driving_cell' $(firstword $(vpmc_part_SDC)) > $(PART_VIEW_SDC)
-	for corner in slow typical fast; do \
-	  LEVEL=$(PART) STAGE=abstract LEVEL_DIR=$(BUILD)/vpmc_part THREADS=$(THREADS) CORNER=$$corner \
-	  INPUT_DB=$(BUILD)/vpmc_part/detail_place.odb SDC_FILES="$(vpmc_part_SDC)" MODE_SDC=$(PART_VIEW_SDC) \
-	  $(PNR) flow/abstract.tcl 2>&1 | tee $(BUILD)/vpmc_part/logs/abstract_$$corner.log && \
-	  $(PNR_LOG_CHECK) $(BUILD)/vpmc_part/logs/abstract_$$corner.log || exit 1; \
-	done
+	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(PART),detail_place,flow/abstract.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(PART_VIEW_SDC)))
 
 # Netlist of the last checkpoint that CI reaches, and its equivalence with the RTL
 $(BUILD)/%/scan_stitch.v: $(call stamp,flow/netlist.tcl $(FLOW_COMMON)) $(BUILD)/%/scan_stitch.odb
-	LEVEL=$* STAGE=netlist LEVEL_DIR=$(BUILD)/$* THREADS=$(THREADS) INPUT_DB=$(BUILD)/$*/scan_stitch.odb \
-	SDC_FILES="$($*_SDC)" OUTPUT_NETLIST=$@ PART_VIEW_DIR=$(BUILD)/vpmc_part/views \
-	$(PNR) flow/netlist.tcl 2>&1 | tee $(BUILD)/$*/logs/netlist.log
-	$(PNR_LOG_CHECK) $(BUILD)/$*/logs/netlist.log
+	$(call on_checkpoint,$*,scan_stitch,flow/netlist.tcl,netlist,OUTPUT_NETLIST=$@)
 
 $(BUILD)/vpmc_part/equiv/passed: $(BUILD)/vpmc_part/scan_stitch.v
 	THREADS=$(THREADS) $(EQUIV_RUN) $(PART) $< $(@D) "$(PART_RTL)" "" "clk"
@@ -156,14 +160,17 @@ floorplan-top: $(BUILD)/vpmc/pdn.odb
 place-part: $(BUILD)/vpmc_part/reports/placed.rpt
 place-top: $(BUILD)/vpmc/reports/placed.rpt
 abstract-part: $(PART_VIEWS)
+plan-part: $(BUILD)/vpmc_part/reports/plan_floorplan.rpt $(BUILD)/vpmc_part/reports/plan_placed.rpt
+plan-top: $(BUILD)/vpmc/reports/plan_floorplan.rpt $(BUILD)/vpmc/reports/plan_placed.rpt
+plan-fault: $(BUILD)/vpmc_part/reports/plan_fault.log
 ci-part: $(BUILD)/vpmc_part/reports/checks.rpt
 equiv-part: $(BUILD)/vpmc_part/equiv/passed
 equiv-top: $(BUILD)/vpmc/equiv/passed
 
-# Continuous integration: the partition through global placement with its
-# checks and equivalence, and the sign-off command's early checks of each
-# level, on the partition's placed design and on the top's netlist
-ci: ci-part equiv-part early-part early-top
+# Continuous integration: the partition through placement with its checks,
+# plan and equivalence, and the sign-off command's early checks of each level,
+# on the partition's placed design and on the top's netlist
+ci: ci-part equiv-part plan-part plan-fault early-part early-top
 early-part: $(BUILD)/vpmc_part/reports/checks.rpt
 	signoff run signoff/vpmc_part.toml --early $(BUILD)/vpmc_part/scan_stitch.def
 early-top: $(BUILD)/vpmc/synth/vpmc.v
@@ -174,6 +181,4 @@ versions:
 
 # Run a script on a checkpoint, such as make inspect LEVEL=vpmc_part STAGE=resize SCRIPT=my.tcl
 inspect:
-	LEVEL=$(LEVEL) STAGE=inspect LEVEL_DIR=$(BUILD)/$(LEVEL) THREADS=$(THREADS) \
-	INPUT_DB=$(BUILD)/$(LEVEL)/$(STAGE).odb SDC_FILES="$($(LEVEL)_SDC)" PART_VIEW_DIR=$(BUILD)/vpmc_part/views \
-	$(PNR) $(SCRIPT)
+	$(call on_checkpoint,$(LEVEL),$(STAGE),$(SCRIPT),inspect)

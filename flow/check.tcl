@@ -92,7 +92,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set name [$bterm getName]
-    set expected [side_of $name $pin_sides]
+    set expected [side_of $name $pin_edges]
     foreach bpin [$bterm getBPins] {
         set box [$bpin getBBox]
         set side ""

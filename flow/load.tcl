@@ -42,6 +42,11 @@ read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PNR_DONT_USE)
 
+# Route within the level's own layers, once the floorplan has made the tracks
+if {$::env(INPUT_DB) ne ""} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+}
+
 # Take the tool's own settings, where the tool has any
 if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
     source $::env(PNR_SETTINGS)

@@ -17,6 +17,10 @@ set tap_distance 25.0
 set strap_pitch 5.4
 set bump_strap_pitch 12.0
 
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+
 # Placement
 set place_density 0.62
 
@@ -27,7 +31,7 @@ set top_chain_ports {16 17}
 set strips_per_chain 6
 
 # Checks after placement
-set pin_sides {north {clk tri_*} south {rast_*} west *}
+set pin_edges {north {clk tri_*} south {rast_*} west *}
 
 # Repair
 set setup_margin 0.0

@@ -20,6 +20,10 @@ set tap_distance 25.0
 set grid_pin_layer M6
 set strap_pitch 5.4
 
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M6
+
 # Placement
 set place_density 0.66
 
@@ -29,7 +33,7 @@ set scan_chains 4
 set strips_per_chain 4
 
 # Checks after placement
-set pin_sides {east *}
+set pin_edges {east *}
 
 # Repair
 set setup_margin 0.0
