@@ -276,7 +276,7 @@ Register map
      - ``STATUS``
      - RO
      - none
-     - Bit 0 store empty, bit 1 partitions on, bit 2 ``pwr_off_ack``, bit 3
+     - Bit 0 store empty, bit 1 clamps open, bit 2 ``pwr_off_ack``, bit 3
        meshlet open, bit 4 every partition idle
    * - 0x010
      - ``ERROR``
@@ -298,7 +298,8 @@ Register map
      - ``MESHLET_COUNT``
      - RO
      - 0
-     - Meshlets ended. Bits 15:0 are the sequence number of the next meshlet
+     - Meshlet ends taken at the input. Bits 15:0 are the sequence number of
+       the next meshlet to be accepted
    * - 0x020
      - ``BATCH_COUNT``
      - RO
@@ -317,7 +318,9 @@ in between may see either value.
 ``CONTROL.CLOSE_MESHLET`` with no meshlet open does nothing. With a meshlet open,
 the meshlet ends as if its last accepted triangle had carried ``last``, and
 ``ERROR.CLOSED`` is set. A triangle accepted in the same cycle as the command
-takes effect belongs to the closed meshlet.
+takes effect belongs to the closed meshlet. When that triangle ends the meshlet
+itself, by ``last`` or as its 256th, the command finds no meshlet open and
+``ERROR.CLOSED`` stays clear.
 
 Power control
 -------------
@@ -336,7 +339,8 @@ Power control
    * - ``pwr_off_ack``
      - out
      - 1
-     - High while the partitions are clamped, in reset and without clock
+     - High from the cycle after the partitions are clamped, in reset and without
+       clock, until the clamps open again
 
 The partition rail may be switched off only while ``pwr_off_ack`` is high, and
 must be on again before ``pwr_off_req`` falls.
@@ -388,8 +392,15 @@ APB reset alone
   While the synchronized ``presetn`` is low, ``apb_pready`` and ``apb_pslverr``
   are low and the bridge returns to idle. An access in progress is either done
   once or not done at all, and no other register changes. The ``clk`` domain
-  keeps running. An access that starts in the first ``pclk`` cycle after the
-  reset ends completes normally.
+  keeps running. An access whose setup phase is in the first ``pclk`` cycle
+  after ``presetn`` rises completes normally.
+
+Power-on
+  The request synchronizer of the register crossing is not reset, so that a core
+  reset cannot cut an access in half. At power-on, hold ``rst_n`` low until
+  ``presetn`` has been low for at least 2 ``pclk`` cycles with both clocks
+  running, so that the synchronizer holds a defined idle request when the core
+  reset ends.
 
 Test ports
 ----------
