@@ -37,7 +37,7 @@
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/vpmc/func.sdc", "constraints/vpmc/poff.sdc", "constraints/vpmc/shift.sdc"]
+    "sdc": ["constraints/vpmc/func.sdc"]
   },
   "goal": {"figure": "bench_rate_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -43,7 +43,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/vpmc_part.tcl",
-    "sdc": ["constraints/vpmc_part/func.sdc", "constraints/vpmc_part/shift.sdc"]
+    "sdc": ["constraints/vpmc_part/func.sdc"]
   },
   "goal": {"figure": "bench_rate_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -35,3 +35,16 @@ name = "vpmc_part"
 lef = "build/vpmc_part/views/vpmc_part.lef"
 gds = "build/vpmc_part/final/vpmc_part.gds"
 lib = { slow = "build/vpmc_part/views/vpmc_part_slow.lib", typical = "build/vpmc_part/views/vpmc_part_typical.lib", fast = "build/vpmc_part/views/vpmc_part_fast.lib" }
+
+# Scan ports outside shift, held to half a core cycle so that no path through them goes untimed
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "poff"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Power handshake, timed to clk with half a cycle for the power controller's synchronizer
+[[timing.port]]
+name = "pwr_off_ack"
+modes = ["func", "poff"]
+output_ns = [0.0, 0.5]
