@@ -12,6 +12,9 @@ PNR = laypnr -exit
 # Simulator, compiling and running a file list
 SIM = poppy sim
 
+# Four-state run of one bench top ($(1)) over its sources and options ($(2))
+four_state_sim = $(SIM) --threads 3 --timescale 1ns/1ps --top $(1) $(2)
+
 # Equivalence checker, running one job file
 EQUIV = eqcheck --config
 
