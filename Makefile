@@ -7,6 +7,7 @@ SHELL = /bin/bash
 
 include tools/tools.mk
 include flow/kit.mk
+include tb/sim.mk
 
 PART = vpmc_part
 TOP = vpmc
@@ -14,7 +15,7 @@ BUILD = build
 HASH = $(BUILD)/flow/hash
 
 .PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
-	plan-part plan-top plan-fault ci ci-part equiv-part equiv-top early-part early-top \
+	plan-part plan-top plan-fault ci ci-part bench-top bench-part equiv-part equiv-top early-part early-top \
 	inspect versions FORCE
 all: place-part place-top
 
@@ -170,7 +171,14 @@ equiv-top: $(BUILD)/vpmc/equiv/passed
 # Continuous integration: the partition through placement with its checks,
 # plan and equivalence, and the sign-off command's early checks of each level,
 # on the partition's placed design and on the top's netlist
-ci: ci-part equiv-part plan-part plan-fault early-part early-top
+ci: ci-part equiv-part plan-part plan-fault early-part early-top bench-top bench-part tb-model tb-reset tb-power
+
+# Sign-off's function checks on the RTL: the bench at both levels, and coverage
+# and mutants over the whole RTL at the top
+bench-top:
+	signoff run signoff/vpmc.toml --only lock,design,bench,coverage,mutants
+bench-part:
+	signoff run signoff/vpmc_part.toml --only lock,design,bench
 early-part: $(BUILD)/vpmc_part/reports/checks.rpt
 	signoff run signoff/vpmc_part.toml --early $(BUILD)/vpmc_part/scan_stitch.def
 early-top: $(BUILD)/vpmc/synth/vpmc.v
