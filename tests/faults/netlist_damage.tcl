@@ -1,0 +1,65 @@
+# Damaged copies of a partition netlist
+
+set damage $::env(DAMAGE)
+set input $::env(INPUT_NETLIST)
+set output $::env(OUTPUT_NETLIST)
+if {![file readable $input]} {
+    error "damage: cannot read $input"
+}
+
+# Read the partition netlist on the cell views
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_verilog $input
+link_design vpmc_part
+set block [ord::get_db_block]
+
+# Return the flops of one stitched chain, in order
+proc chain_flops {index} {
+    set in [open $::env(CHAINS)]
+    while {[gets $in line] >= 0} {
+        if {[lindex $line 0] == $index} {
+            close $in
+            return [lmap name [lindex $line 2] {$::block findInst $name}]
+        }
+    }
+    close $in
+    error "damage: no chain $index in $::env(CHAINS)"
+}
+
+switch $damage {
+    cut {
+        # Leave the scan input of a flop in the middle of chain 1 open
+        set flops [chain_flops 1]
+        set victim [lindex $flops [expr {[llength $flops] / 2}]]
+        [$victim findITerm SI] disconnect
+    }
+    swap {
+        # Exchange the places of two flops of chain 2, so that the chain
+        # still shifts through all its flops in another order
+        set flops [chain_flops 2]
+        set pins {}
+        foreach position {100 101 300 301} {
+            set pin [[lindex $flops $position] findITerm SI]
+            lappend pins $pin [$pin getNet]
+        }
+        lassign $pins first first_net after_first after_first_net second second_net after_second after_second_net
+        foreach {pin net} [list $first $second_net $second $first_net $after_first $after_second_net $after_second $after_first_net] {
+            $pin disconnect
+            $pin connect $net
+        }
+        set victim [lindex $flops 100]
+    }
+    default {
+        error "damage: unknown damage $damage"
+    }
+}
+
+# Write the damaged netlist and the name of the flop it concerns
+write_verilog $output
+set note [open [file rootname $output].victim w]
+puts $note [$victim getName]
+close $note
+puts "damage: $damage at [$victim getName], written to $output"
