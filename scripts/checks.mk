@@ -5,9 +5,35 @@ CHECKS = $(BUILD)/checks
 RUNS ?= runs
 CHECK_THREADS ?= 3
 
-# Final netlists, as the sign-off command writes them for each level
+# Final netlists and parasitics, as the sign-off command writes them for each level
 PART_NETLIST ?= $(BUILD)/signoff/vpmc_part/layout/final.v
 TOP_NETLIST ?= $(BUILD)/signoff/vpmc/layout/final.v
+PART_SPEF_slow ?= $(BUILD)/signoff/vpmc_part/parasitics/SS.spef
+PART_SPEF_fast ?= $(BUILD)/signoff/vpmc_part/parasitics/FF.spef
+TOP_SPEF_slow ?= $(BUILD)/signoff/vpmc/parasitics/SS.spef
+TOP_SPEF_fast ?= $(BUILD)/signoff/vpmc/parasitics/FF.spef
+
+# Estimates from databases before routing, in place of the final views,
+# such as make clock-check CHECK_DATA=estimate ESTIMATE_STAGE=post_cts
+ESTIMATE_STAGE ?= post_cts
+PART_ESTIMATE_STAGE ?= $(ESTIMATE_STAGE)
+TOP_ESTIMATE_STAGE ?= $(ESTIMATE_STAGE)
+ifeq ($(CHECK_DATA),estimate)
+PART_ESTIMATE = $(CHECKS)/estimate/vpmc_part/$(PART_ESTIMATE_STAGE)
+TOP_ESTIMATE = $(CHECKS)/estimate/vpmc/$(TOP_ESTIMATE_STAGE)
+PART_NETLIST = $(PART_ESTIMATE).v
+TOP_NETLIST = $(TOP_ESTIMATE).v
+PART_SPEF_slow = $(PART_ESTIMATE).spef
+PART_SPEF_fast = $(PART_ESTIMATE).spef
+TOP_SPEF_slow = $(TOP_ESTIMATE).spef
+TOP_SPEF_fast = $(TOP_ESTIMATE).spef
+ESTIMATED = $(PART_ESTIMATE).v $(TOP_ESTIMATE).v
+endif
+
+$(CHECKS)/estimate/%.v $(CHECKS)/estimate/%.spef: $(BUILD)/%.odb scripts/estimate_parasitics.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$< OUTPUT_NETLIST=$(CHECKS)/estimate/$*.v OUTPUT_SPEF=$(CHECKS)/estimate/$*.spef THREADS=$(CHECK_THREADS) \
+	$(PNR) scripts/estimate_parasitics.tcl > $(CHECKS)/estimate/$*.log 2>&1 || { tail -n 5 $(CHECKS)/estimate/$*.log; exit 1; }
 
 # Chains as the flow stitched them, the reference for the final netlists
 PART_SCAN_REFERENCE ?= $(BUILD)/vpmc_part/scan_stitch.odb
@@ -61,11 +87,25 @@ endef
 SCAN_PART_FOLDER ?= $(CHECKS)/scan/vpmc_part
 SCAN_TOP_FOLDER ?= $(CHECKS)/scan/vpmc
 
-scan-sim-part: $(STITCHED)/vpmc_part.chains $(CELL_MODELS)
+scan-sim-part: $(STITCHED)/vpmc_part.chains $(CELL_MODELS) $(firstword $(ESTIMATED))
 	$(call scan_check,vpmc_part,$(PART_NETLIST),$<,$(SCAN_PART_FOLDER))
 
-scan-sim-top: $(STITCHED)/vpmc.chains $(STITCHED)/vpmc_part.chains $(CELL_MODELS)
+scan-sim-top: $(STITCHED)/vpmc.chains $(STITCHED)/vpmc_part.chains $(CELL_MODELS) $(ESTIMATED)
 	$(call scan_check,vpmc,$(TOP_NETLIST) $(PART_NETLIST),$(STITCHED)/vpmc.chains $(STITCHED)/vpmc_part.chains,$(SCAN_TOP_FOLDER))
+
+# Flat load of the top with its partitions, for one corner and mode
+# $(call flat_run,CORNER,MODE SDC,SCRIPT,THREADS,MORE VARIABLES)
+flat_run = CORNER=$(1) MODE_SDC=$(2) THREADS=$(4) MACROS="$(MACROS)" \
+	TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST=$(PART_NETLIST) TOP_SPEF=$(TOP_SPEF_$(1)) PART_SPEF=$(PART_SPEF_$(1)) \
+	$(5) $(PNR) $(3)
+
+# Clock insertion and skew, flat at the slow corner in the functional mode
+CLOCK_REPORT ?= $(RUNS)/clock_tree.txt
+
+clock-check: $(ESTIMATED)
+	@mkdir -p $(CHECKS)/clock $(dir $(CLOCK_REPORT))
+	$(call flat_run,slow,$(firstword $(vpmc_SDC)),scripts/clock_check.tcl,$(CHECK_THREADS),REPORT=$(CLOCK_REPORT)) \
+	    > $(CHECKS)/clock/clock.log 2>&1; status=$$?; grep '^clock:\|^flat:\|rror' $(CHECKS)/clock/clock.log; exit $$status
 
 # Damaged inputs, on each of which a check must fail for the reason named
 DAMAGE = $(CHECKS)/damage
@@ -77,6 +117,9 @@ $(DAMAGE)/%.v: $(PART_NETLIST) $(STITCHED)/vpmc_part.chains tests/faults/netlist
 	$(PNR) tests/faults/netlist_damage.tcl > $(DAMAGE)/$*.log 2>&1 || { tail -n 5 $(DAMAGE)/$*.log; exit 1; }
 	@grep '^damage:' $(DAMAGE)/$*.log
 
+# Name of the damaged flop as the timer prints it
+victim = $$(sed 's/\\//g' $(DAMAGE)/$(1).victim)
+
 scan-sim-damage: $(DAMAGE)/cut.v $(DAMAGE)/swap.v
 	! $(CHECK_MAKE) scan-sim-part PART_NETLIST=$(DAMAGE)/cut.v SCAN_PART_FOLDER=$(DAMAGE)/scan_cut > $(DAMAGE)/scan_cut.log 2>&1
 	grep 'scan: FAIL chain 1 breaks' $(DAMAGE)/scan_cut.log
@@ -85,6 +128,11 @@ scan-sim-damage: $(DAMAGE)/cut.v $(DAMAGE)/swap.v
 	grep -F "scan: FAIL chain 2 has" $(DAMAGE)/scan_swap.log
 	@echo "scan-sim-damage: the scan check fails on a cut chain and on two swapped flops"
 
-.PHONY: scan-sim-part scan-sim-top checks scan-sim-damage checks-damage
-checks: scan-sim-part scan-sim-top
-checks-damage: scan-sim-damage
+clock-check-damage: $(DAMAGE)/clock.v
+	! $(CHECK_MAKE) clock-check PART_NETLIST=$< CLOCK_REPORT=$(DAMAGE)/clock_tree.txt > $(DAMAGE)/clock_check.log 2>&1
+	grep -F "FAIL" $(DAMAGE)/clock_tree.txt | grep -F "$(call victim,clock)/CLK"
+	@echo "clock-check-damage: the clock check fails on a flop whose clock comes late"
+
+.PHONY: scan-sim-part scan-sim-top clock-check checks scan-sim-damage clock-check-damage checks-damage
+checks: scan-sim-part scan-sim-top clock-check
+checks-damage: scan-sim-damage clock-check-damage

@@ -29,6 +29,41 @@ proc chain_flops {index} {
     error "damage: no chain $index in $::env(CHAINS)"
 }
 
+# Pick a flop whose data input a cell drives
+proc driven_flop {} {
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$::block getInsts]] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm D] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                return $inst
+            }
+        }
+    }
+    error "damage: no flop with a driven data input"
+}
+
+# Put a string of buffers in front of one pin
+proc delay_pin {iterm count} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set net [$iterm getNet]
+    set name [[$iterm getInst] getName]
+    $iterm disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $::block $master "damage_${index}_buffer"]
+        set next [odb::dbNet_create $::block "damage_${index}_net"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        set net $next
+    }
+    $iterm connect $net
+}
+
 switch $damage {
     cut {
         # Leave the scan input of a flop in the middle of chain 1 open
@@ -51,6 +86,11 @@ switch $damage {
             $pin connect $net
         }
         set victim [lindex $flops 100]
+    }
+    clock {
+        # Delay the clock of one flop by a string of buffers
+        set victim [driven_flop]
+        delay_pin [$victim findITerm CLK] 12
     }
     default {
         error "damage: unknown damage $damage"

@@ -1,0 +1,76 @@
+# Flat load of the top with its partitions
+
+set corner $::env(CORNER)
+set mode_sdc $::env(MODE_SDC)
+set_thread_count $::env(THREADS)
+
+# Check that each input is there
+set inputs [dict create \
+    "top netlist" $::env(TOP_NETLIST) \
+    "partition netlist" $::env(PART_NETLIST) \
+    "top parasitics" $::env(TOP_SPEF) \
+    "partition parasitics" $::env(PART_SPEF) \
+    "constraints" $mode_sdc]
+dict for {role file} $inputs {
+    if {$file eq "" || ![file readable $file]} {
+        error "flat: no $role at '$file'"
+    }
+    puts "flat: $role $file"
+}
+
+# Read the corner's views and link the top with the partition netlist
+foreach lib [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_verilog $::env(PART_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design vpmc
+set partitions [get_cells -filter "ref_name == vpmc_part"]
+if {![llength $partitions]} {
+    error "flat: the top netlist holds no vpmc_part"
+}
+
+# Read each level's parasitics, the partition's once for each copy
+foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $::env(PART_SPEF)
+}
+read_spef $::env(TOP_SPEF)
+
+# Read the mode's constraints on the propagated tree
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+
+# Derate every macro as one with a typical view alone
+# The top's constraints name only its own SRAMs, and the partitions' register
+# files have no slow or fast view either.
+set macro_cells [get_lib_cells [lmap macro $::env(MACROS) {format "*/%s" $macro}]]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# Find driven nets that the parasitics miss
+# Tie cells drive constants, which are never timed and may go without.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set bare {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+    } else {
+        set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+        error "flat: cannot read the annotation line '$line'"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend bare $name
+    }
+}
+puts "flat: [llength $partitions] partitions linked, [llength $bare] driven nets without parasitics"
