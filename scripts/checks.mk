@@ -107,6 +107,22 @@ clock-check: $(ESTIMATED)
 	$(call flat_run,slow,$(firstword $(vpmc_SDC)),scripts/clock_check.tcl,$(CHECK_THREADS),REPORT=$(CLOCK_REPORT)) \
 	    > $(CHECKS)/clock/clock.log 2>&1; status=$$?; grep '^clock:\|^flat:\|rror' $(CHECKS)/clock/clock.log; exit $$status
 
+# Flat setup and hold in every mode of the top at the slow and fast corners
+# Each run takes one thread, so make -j 3 flat-timing keeps three busy.
+FLAT_CORNERS = slow fast
+FLAT_RUNS = $(foreach corner,$(FLAT_CORNERS),$(foreach sdc,$(vpmc_SDC),flat-$(basename $(notdir $(sdc)))-$(corner)))
+FLAT_FOLDER ?= $(CHECKS)/flat
+TIMING_REPORT ?= $(RUNS)/flat_timing.txt
+
+$(FLAT_RUNS): flat-%: $(ESTIMATED)
+	@mkdir -p $(FLAT_FOLDER)
+	$(call flat_run,$(lastword $(subst -, ,$*)),$(filter %/$(firstword $(subst -, ,$*)).sdc,$(vpmc_SDC)),scripts/flat_timing.tcl,1,RESULT=$(FLAT_FOLDER)/$*.txt) \
+	    > $(FLAT_FOLDER)/$*.log 2>&1; status=$$?; grep '^flat:\|rror' $(FLAT_FOLDER)/$*.log; exit $$status
+
+flat-timing: $(FLAT_RUNS)
+	@mkdir -p $(dir $(TIMING_REPORT))
+	tclsh scripts/timing_table.tcl $(TIMING_REPORT) $(patsubst flat-%,$(FLAT_FOLDER)/%.txt,$(FLAT_RUNS))
+
 # Damaged inputs, on each of which a check must fail for the reason named
 DAMAGE = $(CHECKS)/damage
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -133,6 +149,13 @@ clock-check-damage: $(DAMAGE)/clock.v
 	grep -F "FAIL" $(DAMAGE)/clock_tree.txt | grep -F "$(call victim,clock)/CLK"
 	@echo "clock-check-damage: the clock check fails on a flop whose clock comes late"
 
-.PHONY: scan-sim-part scan-sim-top clock-check checks scan-sim-damage clock-check-damage checks-damage
-checks: scan-sim-part scan-sim-top clock-check
-checks-damage: scan-sim-damage clock-check-damage
+flat-timing-damage: $(DAMAGE)/path.v
+	$(CHECK_MAKE) flat-func-slow PART_NETLIST=$< FLAT_FOLDER=$(DAMAGE)/flat > $(DAMAGE)/flat_timing.log 2>&1
+	! tclsh scripts/timing_table.tcl $(DAMAGE)/flat_timing.txt $(DAMAGE)/flat/func-slow.txt >> $(DAMAGE)/flat_timing.log 2>&1
+	grep -F "$(call victim,path)/D" $(DAMAGE)/flat/func-slow.rpt | grep -F VIOLATED
+	@echo "flat-timing-damage: flat timing fails on a flop whose data comes late"
+
+.PHONY: scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) checks \
+	scan-sim-damage clock-check-damage flat-timing-damage checks-damage
+checks: scan-sim-part scan-sim-top clock-check flat-timing
+checks-damage: scan-sim-damage clock-check-damage flat-timing-damage

@@ -92,6 +92,11 @@ switch $damage {
         set victim [driven_flop]
         delay_pin [$victim findITerm CLK] 12
     }
+    path {
+        # Delay the data of one flop by a long string of buffers
+        set victim [driven_flop]
+        delay_pin [$victim findITerm D] 60
+    }
     default {
         error "damage: unknown damage $damage"
     }
