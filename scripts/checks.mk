@@ -123,6 +123,23 @@ flat-timing: $(FLAT_RUNS)
 	@mkdir -p $(dir $(TIMING_REPORT))
 	tclsh scripts/timing_table.tcl $(TIMING_REPORT) $(patsubst flat-%,$(FLAT_FOLDER)/%.txt,$(FLAT_RUNS))
 
+# SLVT share on the final netlists
+SLVT_REPORT ?= $(RUNS)/slvt.txt
+
+slvt-check: $(ESTIMATED)
+	@mkdir -p $(CHECKS)/slvt $(dir $(SLVT_REPORT))
+	TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST=$(PART_NETLIST) THREADS=$(CHECK_THREADS) MACROS="$(MACROS)" \
+	REPORT=$(SLVT_REPORT) $(PNR) scripts/slvt_check.tcl > $(CHECKS)/slvt/slvt.log 2>&1; \
+	status=$$?; grep '^slvt:\|rror' $(CHECKS)/slvt/slvt.log; exit $$status
+
+# Utilization after the scan swap and channel widths, as the plan check found them
+PLAN_REPORTS ?= $(BUILD)/vpmc_part/reports/plan_floorplan.rpt $(BUILD)/vpmc/reports/plan_floorplan.rpt
+PLAN_TABLE ?= $(RUNS)/floorplan.txt
+
+plan-table:
+	@mkdir -p $(dir $(PLAN_TABLE))
+	tclsh scripts/plan_table.tcl $(PLAN_TABLE) $(PLAN_REPORTS)
+
 # Damaged inputs, on each of which a check must fail for the reason named
 DAMAGE = $(CHECKS)/damage
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -155,7 +172,22 @@ flat-timing-damage: $(DAMAGE)/path.v
 	grep -F "$(call victim,path)/D" $(DAMAGE)/flat/func-slow.rpt | grep -F VIOLATED
 	@echo "flat-timing-damage: flat timing fails on a flop whose data comes late"
 
-.PHONY: scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) checks \
-	scan-sim-damage clock-check-damage flat-timing-damage checks-damage
-checks: scan-sim-part scan-sim-top clock-check flat-timing
-checks-damage: scan-sim-damage clock-check-damage flat-timing-damage
+slvt-check-damage: $(DAMAGE)/slvt.v
+	! $(CHECK_MAKE) slvt-check PART_NETLIST=$< SLVT_REPORT=$(DAMAGE)/slvt.txt > $(DAMAGE)/slvt_check.log 2>&1
+	grep -E '^vpmc_part .* FAIL$$' $(DAMAGE)/slvt.txt
+	@echo "slvt-check-damage: the SLVT check fails on a partition of SLVT cells"
+
+$(DAMAGE)/plan_floorplan.rpt: $(firstword $(PLAN_REPORTS))
+	@mkdir -p $(@D)
+	sed 's/^pass utilization \([0-9.]*\)%/FAIL utilization 61.0%/' $< > $@
+
+plan-table-damage: $(DAMAGE)/plan_floorplan.rpt
+	! $(CHECK_MAKE) plan-table PLAN_REPORTS="$< $(lastword $(PLAN_REPORTS))" PLAN_TABLE=$(DAMAGE)/floorplan.txt \
+	    > $(DAMAGE)/plan_table.log 2>&1
+	grep -E '^vpmc_part +utilization +61.0% +FAIL' $(DAMAGE)/floorplan.txt
+	@echo "plan-table-damage: the table fails on a utilization that the plan check failed"
+
+.PHONY: scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks \
+	scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage checks-damage
+checks: scan-sim-part scan-sim-top clock-check flat-timing slvt-check plan-table
+checks-damage: scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage

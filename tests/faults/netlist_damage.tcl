@@ -87,6 +87,19 @@ switch $damage {
         }
         set victim [lindex $flops 100]
     }
+    slvt {
+        # Turn every regular threshold cell into its SLVT twin
+        set victim {}
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_SL} twin]} {
+                $inst swapMaster [[ord::get_db] findMaster $twin]
+                lappend victim $inst
+            }
+        }
+        puts "damage: [llength $victim] cells now SLVT"
+        set victim [lindex $victim 0]
+    }
     clock {
         # Delay the clock of one flop by a string of buffers
         set victim [driven_flop]
