@@ -14,6 +14,11 @@ sdc = ["constraints/vpmc_part/func.sdc"]
 name = "shift"
 sdc = ["constraints/vpmc_part/shift.sdc"]
 
+# The top's SRAM, needed by the top-level bench that tests the partition in place
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
