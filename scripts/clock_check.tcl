@@ -21,21 +21,6 @@ proc row {budget limit measured passed {where ""}} {
     puts [format "clock: %-4s %s: %s against %s %s" [expr {$passed ? "pass" : "FAIL"}] $budget $measured $limit $where]
 }
 
-# Find the clock tree of each level, which must be built
-set tree_cells [dict create]
-foreach cell [get_cells -hierarchical -filter "ref_name =~ BUF* || ref_name =~ INV* || ref_name =~ CKINV*"] {
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    if {[sta::is_clock $output]} {
-        set level [expr {[regexp {^(u_part\d+)/} [get_full_name $cell] -> part] ? "partition" : "top"}]
-        dict incr tree_cells $level
-    }
-}
-foreach level {top partition} {
-    if {![dict exists $tree_cells $level]} {
-        error "clock: no clock tree in the $level netlist; this check needs netlists after clock tree synthesis"
-    }
-    puts "clock: [dict get $tree_cells $level] buffers and inverters on clock nets of the $level"
-}
 if {[llength $bare]} {
     puts "clock: [llength $bare] driven nets have no parasitics, such as [lrange $bare 0 4]"
 }

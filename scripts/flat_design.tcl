@@ -41,6 +41,22 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
+# Find the clock tree of each level, which must be built
+set tree_cells [dict create]
+foreach cell [get_cells -hierarchical -filter "ref_name =~ BUF* || ref_name =~ INV* || ref_name =~ CKINV*"] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[sta::is_clock $output]} {
+        set level [expr {[regexp {^(u_part\d+)/} [get_full_name $cell] -> part] ? "partition" : "top"}]
+        dict incr tree_cells $level
+    }
+}
+foreach level {top partition} {
+    if {![dict exists $tree_cells $level]} {
+        error "flat: no clock tree in the $level netlist; this check needs netlists after clock tree synthesis"
+    }
+    puts "flat: [dict get $tree_cells $level] buffers and inverters on clock nets of the $level"
+}
+
 # Derate every macro as one with a typical view alone
 # The top's constraints name only its own SRAMs, and the partitions' register
 # files have no slow or fast view either.

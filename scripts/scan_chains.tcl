@@ -170,11 +170,13 @@ if {[dict size $chains] == [llength $indices] && $chained != $scan_flops} {
 }
 
 # Write the chains, one line each: index, inversion and members
-set out [open $chain_file w]
+# The file is renamed into place, because a parallel run may read it.
+set out [open $chain_file.part w]
 dict for {index result} $chains {
     puts $out [list $index {*}$result]
 }
 close $out
+file rename -force $chain_file.part $chain_file
 puts "scan: wrote $chain_file"
 
 # Compare with the chains that the flow stitched
