@@ -57,7 +57,7 @@ module scan_shift_tb;
             end
         end
 
-        // Verdict by chain
+        // Judge each chain
         failed_chains = 0;
         foreach (LENGTH[chain]) begin
             $display("scan: chain %0d of %0d flops%s: %0d bits checked, %0d wrong", chain, LENGTH[chain],
