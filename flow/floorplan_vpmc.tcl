@@ -88,7 +88,7 @@ set spine_span [format "%.3f-%.3f" $spine_left $spine_right]
 set_io_pin_constraint -region top:$spine_span -pin_names [port_names $block {clk tri_*}]
 set_io_pin_constraint -region bottom:$spine_span -pin_names [port_names $block {rast_*}]
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $part_height [expr {$part_height + $channel_height}]] \
-    -pin_names [port_names $block {rst_n pclk presetn apb_* pwr_* scan_*}]
+    -pin_names [port_names $block {rst_n pclk presetn apb_* pwr_* scan_* test_mode}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -exclude right:* \
     -exclude top:0-$spine_left -exclude top:$spine_right-$die_width \
     -exclude bottom:0-$spine_left -exclude bottom:$spine_right-$die_width
