@@ -18,8 +18,8 @@ pipeline, its forwarding and correction windows and its slot and ring rules are
 given in *Partition microarchitecture*.
 
 This specification is not frozen yet. It is frozen with the RTL at a later
-milestone. Until the first synthesis, the cell counts and ``VERTS`` below are
-estimates, and the sizes derived from them will be updated from that run.
+milestone. The cell counts and sizes below come from the first synthesis and
+floorplan (runs 001 and 002), which replaced the plan's estimates.
 
 Levels
 ------
@@ -31,31 +31,37 @@ Levels
      - Module
      - Instances
      - Rail
-     - Cells (estimate)
+     - Cells (synthesized)
      - Macros
    * - Top
      - ``vpmc``
      - 1
      - VDD, always on
-     - 12,000
+     - 12,477 (planned 12,000)
      - 2 fakeram_256x64
    * - Partition
      - ``vpmc_part``
      - ``u_part0`` to ``u_part3``
      - VDDP, switched
-     - 26,000 each
+     - 22,626 each (planned 26,000)
      - 3 fakeregfile_128x64, 4 fakeregfile_64x64
 
-The unit has about 116,000 cells and 30 macros. The partition is hardened once
+The unit has 102,981 synthesized cells and 30 macros, against the plan's
+estimate of 116,000. ``VERTS`` moves the size most, but it already stands at
+the largest value that the batch limit allows (below), so the planned size is
+corrected to the synthesized one rather than the design padded. Placement adds
+about 1,700 buffers to a partition and 3,300 to the top. The partition is hardened once
 and placed four times. It is instantiated without parameter overrides, so its
 sizing parameter ``VERTS`` is set by its default in the RTL. ``u_partN`` serves
 viewports 4N to 4N+3 and learns N from its ``part_id`` input, which is tied in
 the top.
 
-``VERTS`` is planned at 64. The requirements accept 32 to 96 vertices per batch
-as a sizing range, but their function limits a batch to 64 vertices. The
-batch limit binds, so ``VERTS`` lies between 32 and 64. It must be a multiple
-of 8, so that the vertex ring holds whole groups of eight.
+``VERTS`` is 64. The requirements accept 32 to 96 vertices per batch as a
+sizing range, but their function limits a batch to 64 vertices. The batch
+limit binds, so ``VERTS`` lies between 32 and 64. It must be a multiple of 8,
+so that the vertex ring holds whole groups of eight. At 56 the partition
+synthesizes to 21,068 cells, and at 64 to 22,626 (run 001), so no allowed value
+reaches the planned 26,000.
 
 Top
 ---
@@ -481,9 +487,8 @@ Sizes and budgets
 Outline
 ~~~~~~~
 
-The outline follows from the first synthesis. Until then it is derived from
-the estimates, with an SDFH flop at 0.36 um\ :sup:`2` and about 0.09 um\ :sup:`2`
-for the average other cell.
+The outline follows from the first synthesis and the scan flop swap (run 002).
+Cell areas are those of the netlist after the swap, taps and fill aside.
 
 .. list-table::
    :header-rows: 1
@@ -492,33 +497,37 @@ for the average other cell.
      - Derivation
      - Value
    * - Partition cells
-     - 6,000 flops x 0.36 + 20,000 cells x 0.09
-     - about 4,000 um\ :sup:`2`
+     - 22,626 cells, 7,302 of them SDFH flops
+     - 4,428 um\ :sup:`2`
    * - Partition macros
      - 3 x 8.36 x 33.6 + 4 x 8.36 x 28.0
      - 1,779 um\ :sup:`2`
    * - Partition core
-     - (cells + macros) / 0.54 at 1.5:1
-     - 10,700 um\ :sup:`2`, 127 x 84 um
+     - (cells + macros) / 0.54 at 1.5:1, on the row and site grid
+     - 131.2 x 87.5 um, 54.1% used
+   * - Partition die
+     - core with a margin of 1.08 um
+     - 133.4 x 89.6 um
    * - Top cells
-     - 3,100 flops (2,112 in the raster FIFOs) x 0.36 + 8,900 cells x 0.09
-     - about 1,930 um\ :sup:`2`
+     - 12,477 cells, 4,338 of them SDFH flops
+     - 2,461 um\ :sup:`2`
    * - Top macros
      - 2 x 16.72 x 42.0
      - 1,404 um\ :sup:`2`
    * - Spine
      - (cells + macros) / 0.52 over the die height
-     - 6,400 um\ :sup:`2`, 36 um wide
+     - 39.6 um wide, 52.0% used
+   * - Channel between north and south partitions
+     - room for the west pins and the buffers that cross it
+     - 8.1 um
    * - Die
-     - 2 x 127 + 36 wide, 2 x 84 + 8 um channel tall
-     - about 290 x 177 um
+     - 2 x 133.4 + 39.6 wide, 2 x 89.6 + 8.1 tall
+     - 306.4 x 187.4 um, 57,416 um\ :sup:`2`
 
-The spine must also hold a 16.72 um SRAM with its pin access, which leaves a
-strip of about 19 um beside it. The macro sizes are those of the kit's LEF
-views (fakeregfile_128x64 8.36 x 33.6 um, fakeregfile_64x64 8.36 x 28.0 um,
-fakeram_256x64 16.72 x 42.0 um). An average cell of 0.125 um\ :sup:`2` would
-give partitions of 118 x 79 um. The flop count sets the difference, so the
-first synthesis decides.
+The spine also holds a 16.72 um SRAM with its pin access, which leaves a strip
+of about 17 um beside it for the input and distribution logic. The macro sizes
+are those of the kit's LEF views (fakeregfile_128x64 8.36 x 33.6 um,
+fakeregfile_64x64 8.36 x 28.0 um, fakeram_256x64 16.72 x 42.0 um).
 
 Utilization is measured on the floorplan database after the scan flop swap, as
 standard cells and macros over the partition core, and over the spine for the

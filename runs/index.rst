@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are in ps at SS
+with 5% OCV and 30 ps of setup uncertainty, in the func mode unless the row
+says otherwise. Area is the standard-cell area of the level, taps and fill
+aside. A dash marks a figure that the run's last stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area um\ :sup:`2`
+   * - 001
+     - 49f4e60
+     - partition
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,896
+   * - 001
+     - 49f4e60
+     - top
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,145
+   * - 002
+     - 49f4e60
+     - partition
+     - detailed placement
+     - +45
+     - 0
+     - \-
+     - \-
+     - \-
+     - 4,744
+   * - 002
+     - 49f4e60
+     - top
+     - detailed placement
+     - +56
+     - 0
+     - \-
+     - \-
+     - \-
+     - 2,849
+
+Records:
+
+.. toctree::
+   :maxdepth: 1
+
+   001-first-synthesis
+   002-first-placement
