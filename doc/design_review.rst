@@ -11,7 +11,9 @@ multicast unit* and *Interface of the viewport-array multicast unit*.
 
 The testbench runs are named by their plusargs (``+test=workload``,
 ``+test=random`` with seeds, ``+test=resets``, ``+test=power``, ``+test=apb``
-and ``+test=review``). None of them has run yet, so every entry is planned.
+and ``+test=review``). Each entry says whether it passes, on commit 49f4e60
+for the bench runs and in the named run for the layout. An entry marked planned
+has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
        meshlet sequence number with each entry
      - ``+test=review``, with a last triangle for one partition only, one
        dropped by a zero mask and one by a disabled viewport, each followed by
-       a meshlet that reuses the same indices (planned)
+       a meshlet that reuses the same indices (passes)
    * - O2
      - A meshlet-end close clears viewport 0 at the end of cycle c, while the
        next meshlet's second triangle reads ``valid[10]`` = 1 in P1 in cycle c.
@@ -44,7 +46,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
        microarchitecture* states
      - ``+test=review``, with back-to-back meshlets that reuse indices and reuse
        right after a 32-triangle close, checked against the reference model
-       (planned)
+       (passes)
    * - O3, L5
      - A triangle with three new vertices in three remap words, (0, 2, 4), held
        P2 for two more cycles and reached its batch macro in cycle 6 or 7, past
@@ -54,7 +56,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
        word. Further words drain from a write buffer while the next triangle
        waits in P2 and is forwarded from it
      - Latency assertion of 5 cycles in every run, and ``+test=review`` with
-       (0, 2, 4) as the first triangle of a batch (planned)
+       (0, 2, 4) as the first triangle of a batch (passes)
    * - O4
      - Credits were kept per viewport against a FIFO per port. Viewport 0's
        next batch on port 1 ends before its previous batch's last word leaves a
@@ -65,7 +67,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
        raster FIFOs hold 8 words
      - ``+test=review``, with ``rast_ready`` low on one port during a last word
        while the same viewport's next batch is closed, an order check per
-       viewport and a FIFO overflow assertion (planned)
+       viewport and a FIFO overflow assertion (passes)
    * - L2
      - After power-up, a batch of 3 triangles sends word 1 with one half never
        written, which puts X on ``rast_data`` and fails the four-state exit
@@ -73,7 +75,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
      - high
      - A record past the triangle count is sent as zeros
      - Zero-record check in every run, and ``+test=power`` on the final netlist
-       in four states (planned)
+       in four states (passes)
    * - L3
      - A core reset while the rail is off opened the clamps onto the unpowered
        partitions, put X into the credit counters and the allocator, and
@@ -82,7 +84,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
      - The sequencer resets to clamps closed, partition reset asserted and clock
        stopped, and powers up only if the synchronized ``pwr_off_req`` is low
      - ``+test=resets``, with ``rst_n`` pulsed while the partitions are off and
-       their outputs forced unknown, then power-up (planned)
+       their outputs forced unknown, then power-up (passes)
    * - L4
      - After 100 triangles without the last flag, ``pwr_off_req`` waits for a
        meshlet boundary that never comes and the rail stays on
@@ -92,7 +94,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
        S2
      - ``+test=power``, with an unterminated meshlet closed by register during a
        request, checking the acknowledge, the error bit and the batches
-       (planned)
+       (passes)
    * - B1
      - A store with one buffer per meshlet stalled the input whenever a meshlet
        was shorter than the one before. Meshlets of 126 and 64 alternating gave
@@ -101,7 +103,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
      - The two banks are interleaved by bit 0 of the triangle address into one
        512-entry queue, one bank reading while the other writes
      - ``rate_pct`` of ``+test=workload`` over meshlets of 32 to 256 triangles
-       (planned)
+       (passes)
    * - B2
      - Each level met its own clock budget, yet the flat tree reached 620 ps of
        insertion with the late derate and 140 ps of skew
@@ -118,7 +120,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
      - Partition macros stand upright along both long edges with pin channels.
        The spine is sized on its own at 52%, and the channels carry only wires
        and buffers
-     - The floorplan check in CI and the first placed layout picture (planned)
+     - The floorplan check in CI and the first placed layout picture (passes, run 002)
    * - B4
      - A rate goal of 98% passed a one-cycle bubble per 64-triangle meshlet
        (98.5%). Cell ceilings at twice the estimate let synthesis reach three
@@ -128,7 +130,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
        triangles or more. The ceilings stay at twice the estimate, and the cell
        count is reported against the estimate
      - ``bench_rate_pct`` in every sign-off run, and the cell count in the run
-       table from the first synthesis (planned)
+       table from the first synthesis (105.35 in ``+test=workload``, and run 001)
    * - B5
      - The loop budget overran. 1000 - 239.8 - 50 - 30 leaves 680 ps, and
        650 ps of logic with the 5% derate is 682.5 ps before any skew
@@ -147,7 +149,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
        2 x ``VERTS`` entries freed in groups of eight as vertex words leave. A
        batch opens only with a free slot and ``VERTS`` free entries
      - ``+test=workload`` with meshlets that end in short batches, and
-       ``+test=review`` (planned)
+       ``+test=review`` (passes)
    * - S2
      - A mesh shader pauses for more than 16 cycles inside a legal meshlet
        while ``pwr_off_req`` is high. The time-out closes the meshlet, the rest
@@ -157,7 +159,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
      - No time-out. An open meshlet ends with its last triangle, at 256
        triangles, or by ``CONTROL.CLOSE_MESHLET``
      - ``+test=power``, with a pause of more than 16 cycles inside a meshlet
-       during a request and the sequence numbers checked (planned)
+       during a request and the sequence numbers checked (passes)
    * - S3
      - A batch's last word leaves while credits for its port are still in
        flight. Kept by the viewport, they let its next batch overrun another
@@ -168,7 +170,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
        low, and the top returns every unspent credit to the port when it drops
        the grant
      - ``+test=review``, with port stalls and regrants across viewports and a FIFO
-       overflow assertion, and ``+test=random`` (planned)
+       overflow assertion, and ``+test=random`` (passes)
    * - S4
      - A core reset arrives while a read's acknowledge crosses to ``pclk``. The
        reset clears the read data on the ``clk`` side, and the access completes
@@ -177,7 +179,7 @@ and ``+test=review``). None of them has run yet, so every entry is planned.
      - The bridge holds its acknowledge and read data through a core reset, and
        an access waits with ``apb_pready`` low until the reset has ended
      - ``+test=apb`` and ``+test=resets``, with a core reset at each step of an
-       access (planned)
+       access (passes)
 
 Later work that changes the architecture gets the same review, and its cases
 are added to this table.
