@@ -48,3 +48,14 @@ output_ns = [0.0, 0.5]
 name = "pwr_off_ack"
 modes = ["func", "poff"]
 output_ns = [0.0, 0.5]
+
+# Faults special to this design, each planted in a copy of the project
+[[fault]]
+patch = "tests/faults/remap_write_mask.patch"
+fails = "bench"
+
+[[fault]]
+name = "clamp_bypass"
+patch = "tests/faults/clamp_bypass.patch"
+command = "make tb-power"
+says = "POWER FAIL"
