@@ -16,8 +16,9 @@ HASH = $(BUILD)/flow/hash
 
 .PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
 	plan-part plan-top plan-fault ci ci-part bench-top bench-part equiv-part equiv-top early-part early-top \
-	inspect versions FORCE
-all: place-part place-top
+	inspect versions route-part route-top final-part final-top gds-part gds-top views-part \
+	signoff-part signoff-top signoff FORCE
+all: gds-part views-part gds-top
 
 # Content stamps
 # A stamp is rewritten only when the content of its file changes, so targets
@@ -86,8 +87,19 @@ define on_checkpoint
 endef
 
 # Layout stages, each reading the checkpoint of the one before
-STAGES = floorplan tapcell pdn scan_swap global_place scan_stitch resize detail_place
+STAGES = floorplan tapcell pdn scan_swap global_place scan_stitch resize detail_place \
+	cts post_cts shift_hold global_route fill detail_route
 FLOW_COMMON = flow/load.tcl flow/kit.mk tools/pnr_settings.tcl
+
+# From the clock tree on, stages repair and report slow and fast together, and
+# the stages behind the tree count port budgets from its mean arrival
+TREE_STAGES = post_cts shift_hold global_route fill detail_route
+$(foreach stage,cts $(TREE_STAGES),$(eval $(stage)_ENV = ANALYSIS_CORNERS="slow fast"))
+$(foreach stage,$(TREE_STAGES),$(eval $(stage)_ENV += CLOCK_TREE_BUILT=1))
+$(foreach stage,cts $(TREE_STAGES),$(eval $(stage)_INPUTS = flow/measure.tcl))
+
+# Scan shift gets its own hold repair after the tree
+shift_hold_ENV += MODE_SDC=$(filter %/shift.sdc,$($(1)_SDC))
 
 # Extra inputs of a level's floorplan
 vpmc_part_FLOORPLAN_INPUTS =
@@ -95,16 +107,38 @@ vpmc_FLOORPLAN_INPUTS = $(call stamp,$(BUILD)/vpmc_part/views/vpmc_part.lef $(BU
 
 # One stage of one level: $(call stage_rule,LEVEL,STAGE,PREVIOUS)
 define stage_rule
-$(BUILD)/$(1)/$(2).odb: $(call stamp,flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)) \
+$(BUILD)/$(1)/$(2).odb: $(call stamp,flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $($(1)_SDC) $($(2)_INPUTS)) \
 		$(if $(3),$(call stamp,$(BUILD)/$(1)/$(3).odb),$(call stamp,$(BUILD)/$(1)/synth/$(1).v) $($(1)_FLOORPLAN_INPUTS))
 	@echo "flow: $(1) $(2)"
-	$(call on_checkpoint,$(1),$(3),flow/$(2).tcl,$(2),OUTPUT_DB=$$@)
+	$(call on_checkpoint,$(1),$(3),flow/$(2).tcl,$(2),OUTPUT_DB=$$@ $($(2)_ENV))
 endef
 
 STAGE_PAIRS = $(filter-out :%,$(join $(wordlist 2,99,$(STAGES)),$(addprefix :,$(STAGES))))
 $(foreach level,$(PART) $(TOP),$(eval $(call stage_rule,$(level),floorplan,)))
 $(foreach level,$(PART) $(TOP),$(foreach pair,$(STAGE_PAIRS),\
 	$(eval $(call stage_rule,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
+
+# Final database, DEF, netlist and parasitics of the routed level
+FINAL_ENV = ANALYSIS_CORNERS="slow fast" CLOCK_TREE_BUILT=1
+final_def = $(BUILD)/$(1)/final/$(1).def
+$(BUILD)/%/final/final.log: $(call stamp,flow/final.tcl flow/measure.tcl $(FLOW_COMMON)) $(BUILD)/%/detail_route.odb
+	$(call on_checkpoint,$*,detail_route,flow/final.tcl,final,$(FINAL_ENV))
+	cp $(BUILD)/$*/logs/final.log $@
+
+# GDS of a level, streamed with the kit's layer map, its macros and blocks by
+# their own layouts; the register files and SRAMs have none
+CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+vpmc_part_GDS_CELLS = $(CELL_GDS)
+vpmc_GDS_CELLS = $(CELL_GDS) $(abspath $(BUILD)/vpmc_part/final/vpmc_part.gds)
+vpmc_part_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+vpmc_LEFS = $(vpmc_part_LEFS) $(abspath $(BUILD)/vpmc_part/views/vpmc_part.lef)
+$(BUILD)/%/final/gds.log: $(call stamp,flow/stream.py) $(BUILD)/%/final/final.log
+	klayout -zz -r flow/stream.py -rd def=$(BUILD)/$*/final/$*.def -rd out=$(BUILD)/$*/final/$*.gds \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$($*_LEFS)" -rd cells="$($*_GDS_CELLS)" \
+		-rd empty='^fake' 2>&1 | tee $@.partial
+	mv $@.partial $@
+
+$(BUILD)/vpmc/final/gds.log: $(BUILD)/vpmc_part/final/gds.log
 
 # Placed timing and utilization, once for each mode
 mode_of = $(basename $(notdir $(1)))
@@ -139,10 +173,10 @@ PART_VIEWS = $(foreach corner,$(CORNERS),$(BUILD)/vpmc_part/views/vpmc_part_$(co
 	$(BUILD)/vpmc_part/views/vpmc_part.lef
 PART_VIEW_SDC = $(BUILD)/vpmc_part/views/vpmc_part_view.sdc
 
-$(PART_VIEWS) &: $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(vpmc_part_SDC)) $(BUILD)/vpmc_part/detail_place.odb
+$(PART_VIEWS) &: $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(vpmc_part_SDC)) $(BUILD)/vpmc_part/detail_route.odb
 	@mkdir -p $(BUILD)/vpmc_part/views
 	grep -v '^set_driving_cell' $(firstword $(vpmc_part_SDC)) > $(PART_VIEW_SDC)
-	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(PART),detail_place,flow/abstract.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(PART_VIEW_SDC)))
+	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(PART),detail_route,flow/abstract.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(PART_VIEW_SDC) CLOCK_TREE_BUILT=1))
 
 # Netlist of the last checkpoint that CI reaches, and its equivalence with the RTL
 $(BUILD)/%/scan_stitch.v: $(call stamp,flow/netlist.tcl $(FLOW_COMMON)) $(BUILD)/%/scan_stitch.odb
@@ -167,6 +201,23 @@ plan-fault: $(BUILD)/vpmc_part/reports/plan_fault.log
 ci-part: $(BUILD)/vpmc_part/reports/checks.rpt
 equiv-part: $(BUILD)/vpmc_part/equiv/passed
 equiv-top: $(BUILD)/vpmc/equiv/passed
+route-part: $(BUILD)/vpmc_part/detail_route.odb
+route-top: $(BUILD)/vpmc/detail_route.odb
+final-part: $(BUILD)/vpmc_part/final/final.log
+final-top: $(BUILD)/vpmc/final/final.log
+gds-part: $(BUILD)/vpmc_part/final/gds.log
+gds-top: $(BUILD)/vpmc/final/gds.log
+views-part: $(PART_VIEWS)
+
+# Whole sign-off of each level, one at a time, the partition first since the
+# top's run needs its verdict
+signoff-part: gds-part
+	signoff run signoff/vpmc_part.toml -j $(THREADS)
+signoff-top: gds-top views-part
+	signoff run signoff/vpmc.toml -j $(THREADS)
+signoff:
+	$(MAKE) signoff-part
+	$(MAKE) signoff-top
 
 # Continuous integration: the partition through placement with its checks,
 # plan and equivalence, and the sign-off command's early checks of each level,

@@ -11,11 +11,22 @@ set corner slow
 if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
     set corner $::env(CORNER)
 }
-foreach lib [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+set corners [list $corner]
+
+# Read slow and fast together where a stage repairs both
+if {[info exists ::env(ANALYSIS_CORNERS)] && [llength $::env(ANALYSIS_CORNERS)] > 1} {
+    set corners $::env(ANALYSIS_CORNERS)
+    define_corners {*}$corners
 }
-if {$level eq "vpmc"} {
-    read_liberty $::env(PART_VIEW_DIR)/vpmc_part_$corner.lib
+foreach each $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $each] : {}}]
+    set libs [concat $::env(LIBS_[string toupper $each]) $::env(MACRO_LIBS)]
+    if {$level eq "vpmc"} {
+        lappend libs $::env(PART_VIEW_DIR)/vpmc_part_$each.lib
+    }
+    foreach lib $libs {
+        read_liberty {*}$corner_option $lib
+    }
 }
 
 # Read the checkpoint, or the netlist at the floorplan
@@ -38,7 +49,14 @@ set sdc_file [lindex $::env(SDC_FILES) 0]
 if {[info exists ::env(MODE_SDC)] && $::env(MODE_SDC) ne ""} {
     set sdc_file $::env(MODE_SDC)
 }
+# Count port budgets from the tree's mean arrival once the tree stands
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc_file
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PNR_DONT_USE)
 

@@ -1,0 +1,32 @@
+# Clock tree
+
+source flow/load.tcl
+source flow/measure.tcl
+
+# Price clock wires on M5, where the tree is routed
+# The platform's clock value stands for a thin layer at 51 ohm/um, against
+# 19 on M5, and would make the tree too deep.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Build one tree for registers, clock gates and SRAMs
+# The register files stay on the net: the builder balances them with the
+# registers, where hanging them on a branch afterwards clocked them 50 to
+# 90 ps late.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+
+# Legalize the tree's cells
+detailed_placement
+check_placement
+
+# Report the tree at each corner
+estimate_parasitics -placement
+foreach each $corners {
+    report_clock_latency -corner $each
+    report_clock_skew -corner $each
+}
+report_clock_spread tree [clock_sink_pins] $corners
+report_clock_spread remap_loop [remap_loop_pins $remap_master] $corners
+
+write_db $::env(OUTPUT_DB)
