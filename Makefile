@@ -16,7 +16,7 @@ HASH = $(BUILD)/flow/hash
 
 .PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
 	plan-part plan-top plan-fault ci ci-part bench-top bench-part equiv-part equiv-top early-part early-top \
-	inspect versions route-part route-top final-part final-top gds-part gds-top views-part \
+	inspect images versions route-part route-top final-part final-top gds-part gds-top views-part \
 	signoff-part signoff-top signoff FORCE
 all: gds-part views-part gds-top
 
@@ -45,6 +45,9 @@ PART_PARAMETERS ?=
 # Constraints by level and mode, the functional mode first
 vpmc_part_SDC = constraints/vpmc_part/func.sdc constraints/vpmc_part/shift.sdc
 vpmc_SDC = constraints/vpmc/func.sdc constraints/vpmc/poff.sdc constraints/vpmc/shift.sdc
+
+# Project checks beyond the sign-off command: scan shift, flat clock and timing, SLVT
+include scripts/checks.mk
 
 # Synthesis
 $(HASH)/vpmc_part.rtl: FORCE
@@ -216,8 +219,11 @@ signoff-part: gds-part
 signoff-top: gds-top views-part
 	signoff run signoff/vpmc.toml -j $(THREADS)
 signoff:
-	$(MAKE) signoff-part
-	$(MAKE) signoff-top
+	status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # Continuous integration: the partition through placement with its checks,
 # plan and equivalence, and the sign-off command's early checks of each level,
@@ -234,6 +240,20 @@ early-part: $(BUILD)/vpmc_part/reports/checks.rpt
 	signoff run signoff/vpmc_part.toml --early $(BUILD)/vpmc_part/scan_stitch.def
 early-top: $(BUILD)/vpmc/synth/vpmc.v
 	signoff run signoff/vpmc.toml --early $<
+
+# Layout pictures for the documents, drawn from each level's last DEF
+IMAGE_STAGE ?= detail_place
+images: $(BUILD)/vpmc_part/views/vpmc_part.lef
+	@mkdir -p $(BUILD)/images doc/images
+	for level in $(PART) $(TOP); do \
+	  LEVEL=$$level DEF=$(BUILD)/$$level/$(IMAGE_STAGE).def PART_LEF=$(BUILD)/vpmc_part/views/vpmc_part.lef \
+	  IMAGE=$(abspath $(BUILD))/images/$$level.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit scripts/layout_image.tcl > $(BUILD)/images/$$level.log 2>&1 || exit 1; \
+	done
+	convert $(BUILD)/images/$(PART).png -resize x560 $(BUILD)/images/$(PART)_small.png
+	convert $(BUILD)/images/$(TOP).png -resize x560 $(BUILD)/images/$(TOP)_small.png
+	convert $(BUILD)/images/$(PART)_small.png $(BUILD)/images/$(TOP)_small.png -background white -splice 12x0 +append \
+	  -resize 720x doc/images/$(IMAGE_STAGE).png
 
 versions:
 	@$(TOOL_VERSIONS)

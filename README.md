@@ -10,11 +10,13 @@ power sequencer and the APB registers. Four hardened partitions `vpmc_part`
 (`u_part0` to `u_part3`) on an externally switched rail each serve four
 viewports. The target is ASAP7 at 1.0 GHz.
 
-![Placed top with its four partitions](doc/images/vpmc_detail_place.png)
+![Placed partition and top](doc/images/detail_place.png)
 
-The picture shows the placed top: the four partitions in a 2x2 around the spine,
-with the two triangle-store SRAMs at the spine's north end. It is drawn by
-`make images` from the placed DEF of run 002 in [runs/](runs/).
+The picture shows the placed partition (left), with its three remap copies at
+the north edge and its four batch macros at the south edge, and the placed top
+(right), with the four partitions in a 2x2 around the spine and the two
+triangle-store SRAMs at the spine's north end. `make images` draws it from the
+placed DEFs.
 
 **Status.** The design is not signed off. The RTL, testbench, constraints and the
 flow through placement are complete at full size; clock trees, routing, GDS and
