@@ -104,9 +104,8 @@ Every input is modelled as driven by a BUFx2 cell, and every output as loaded
 with 10 fF. ``rst_n``, ``presetn`` and ``pwr_off_req`` are asynchronous and are
 synchronized inside. ``pwr_off_ack`` is driven by a ``clk`` flop.
 
-At power-on, release ``presetn`` no later than ``rst_n``, and hold ``rst_n`` low
-until ``presetn`` has been low for at least 2 ``pclk`` cycles with both clocks
-running. The request synchronizer of the register crossing has no reset, so
+At power-on, hold ``rst_n`` low until ``presetn`` has been low for at least 2
+``pclk`` cycles with both clocks running. The request synchronizer of the register crossing has no reset, so
 that a core reset cannot cut an access in half, and it needs those cycles to
 settle to an idle request.
 
