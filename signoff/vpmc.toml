@@ -59,3 +59,11 @@ name = "clamp_bypass"
 patch = "tests/faults/clamp_bypass.patch"
 command = "make tb-power"
 says = "POWER FAIL"
+
+[[fault]]
+patch = "tests/faults/remap_mask_other_viewport.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/valid_close_keeps_corner.patch"
+fails = "bench"
