@@ -168,9 +168,10 @@ $(BUILD)/vpmc_part/reports/plan_fault.log: $(call stamp,tests/faults/plan_damage
 
 # Partition abstract and timing views for the top
 # A driving cell on the clock port would add its delay to every arc of a view,
-# so the views are timed with a copy of the constraints without drivers. Each
-# corner is written in a session of its own, so that no view takes another
-# corner's clock-to-output.
+# so the views are timed with a copy of the constraints without drivers. The
+# copy has no derates either, since the top derates the partition's arcs
+# itself. Each corner is written in a session of its own, so that no view
+# takes another corner's clock-to-output.
 CORNERS = slow typical fast
 PART_VIEWS = $(foreach corner,$(CORNERS),$(BUILD)/vpmc_part/views/vpmc_part_$(corner).lib) \
 	$(BUILD)/vpmc_part/views/vpmc_part.lef
@@ -178,7 +179,7 @@ PART_VIEW_SDC = $(BUILD)/vpmc_part/views/vpmc_part_view.sdc
 
 $(PART_VIEWS) &: $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(vpmc_part_SDC)) $(BUILD)/vpmc_part/detail_route.odb
 	@mkdir -p $(BUILD)/vpmc_part/views
-	grep -v '^set_driving_cell' $(firstword $(vpmc_part_SDC)) > $(PART_VIEW_SDC)
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(firstword $(vpmc_part_SDC)) > $(PART_VIEW_SDC)
 	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(PART),detail_route,flow/abstract.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(PART_VIEW_SDC) CLOCK_TREE_BUILT=1))
 
 # Netlist of the last checkpoint that CI reaches, and its equivalence with the RTL

@@ -26,7 +26,6 @@ foreach each $corners {
     report_clock_latency -corner $each
     report_clock_skew -corner $each
 }
-report_clock_spread tree [clock_sink_pins] $corners
-report_clock_spread remap_loop [remap_loop_pins $remap_master] $corners
+report_clock_tree $corners
 
 write_db $::env(OUTPUT_DB)

@@ -31,7 +31,4 @@ foreach each $corners {
 # Report each corner, the limits and the tree
 report_corner_slack $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_clock_spread tree [clock_sink_pins] $corners
-if {[info exists remap_master]} {
-    report_clock_spread remap_loop [remap_loop_pins $remap_master] $corners
-}
+report_clock_tree $corners

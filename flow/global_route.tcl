@@ -51,7 +51,6 @@ global_route -end_incremental -congestion_report_file $level_dir/reports/congest
 estimate_parasitics -global_routing
 report_corner_slack $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_clock_spread tree [clock_sink_pins] $corners
-report_clock_spread remap_loop [remap_loop_pins $remap_master] $corners
+report_clock_tree $corners
 
 write_db $::env(OUTPUT_DB)

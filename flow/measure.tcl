@@ -1,10 +1,10 @@
 # Measurements for the stage reports
 
-# Clock pins of every register and macro
-proc clock_sink_pins {} {
+# Clock pins of every register, and of the macros of the given masters
+proc clock_sink_pins {masters} {
     set pins [all_registers -clock_pins]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] getName] in $masters} {
             foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
                 if {[sta::is_clock $pin]} {
                     lappend pins $pin
@@ -99,4 +99,25 @@ proc report_corner_slack {corners} {
     report_tns -max
     report_worst_slack -min
     report_tns -min
+}
+
+# Clock tree figures of the level
+# The partition reports its sinks and the remap loop; the top reports its own
+# registers and SRAMs apart from the partitions' clk pins, whose registers
+# come later by the partitions' own insertion.
+proc report_clock_tree {corners} {
+    global level remap_master part_master sram_master
+    if {$level eq "vpmc_part"} {
+        set macros {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                lappend macros [[$inst getMaster] getName]
+            }
+        }
+        report_clock_spread tree [clock_sink_pins [lsort -unique $macros]] $corners
+        report_clock_spread remap_loop [remap_loop_pins $remap_master] $corners
+    } else {
+        report_clock_spread tree [clock_sink_pins [list $sram_master]] $corners
+        report_clock_spread partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $part_master"] -filter "name == clk"] $corners
+    }
 }

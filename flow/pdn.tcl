@@ -12,19 +12,25 @@ if {$level eq "vpmc_part"} {
 
     # Rails on M1 and M2, straps on M5 and M6, pins on M6
     # The top joins the partition only through its M6 straps, so every strap of
-    # M6 becomes a pin.
+    # M6 becomes a pin. The M5 straps stand twice as dense as the M6 ones,
+    # because a row that ends at a macro's keep-out loses its nearest M5 strap
+    # and is otherwise fed over up to 5 um of rail.
     define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
     add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $rail_strap_pitch -offset 0.3
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
 
-    # Macros take the M5 straps on their M4 supply pins
+    # Macros take fine M5 straps on their M4 supply pins, joined to the M6 straps
+    # The core straps alone feed each register file through a few vias, which
+    # dropped 1.4% at its estimated power.
     define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+    add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
     add_pdn_connect -grid macros -layers {M4 M5}
+    add_pdn_connect -grid macros -layers {M5 M6}
 
 } else {
 

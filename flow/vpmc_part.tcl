@@ -19,6 +19,8 @@ set tap_distance 25.0
 # Power grid
 set grid_pin_layer M6
 set strap_pitch 5.4
+set rail_strap_pitch 2.7
+set macro_strap_pitch 1.08
 
 # Routing layers
 set min_routing_layer M2

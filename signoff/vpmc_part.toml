@@ -6,6 +6,21 @@ synth = "build/vpmc_part/synth/vpmc_part.v"
 def = "build/vpmc_part/final/vpmc_part.def"
 gds = "build/vpmc_part/final/vpmc_part.gds"
 
+# Scan added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan swap after the floorplan gives every flop its scan enable and the inferred clock gates their test enable, and the chains are stitched between the scan ports after global placement"
+
+# Power of the 16-way multicast phase of the workload run, with the register
+# files at their estimates
+[power]
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
+macro_mw.fakeregfile_128x64 = 2.5
+macro_mw.fakeregfile_64x64 = 1.8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vpmc_part/func.sdc"]
