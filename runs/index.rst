@@ -59,6 +59,36 @@ aside. A dash marks a figure that the run's last stage does not give.
      - \-
      - \-
      - 2,849
+   * - 003
+     - a2b52cd
+     - partition
+     - clock tree and repair
+     - +24
+     - 0
+     - +10
+     - \-
+     - \-
+     - \-
+   * - 004
+     - a2b52cd
+     - partition
+     - detailed route
+     - +26
+     - 0
+     - +10
+     - 0
+     - 0 (612 before)
+     - 4,778
+   * - 005
+     - 3dce8dc
+     - partition
+     - sign-off, PASS
+     - +29
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,778
 
 Records:
 
@@ -67,3 +97,6 @@ Records:
 
    001-first-synthesis
    002-first-placement
+   003-partition-clock-tree
+   004-partition-routing
+   005-partition-signoff

@@ -1,0 +1,20 @@
+name,figure,value
+vpmc_part,bench_multicast_rate_pct,32.68
+vpmc_part,bench_power_end_ns,14681.5
+vpmc_part,bench_power_start_ns,10597.5
+vpmc_part,bench_rate_pct,105.35
+vpmc_part,bench_review_b1_rate_pct,103.16
+vpmc_part,bench_review_strip33_rate_pct,101.1
+vpmc_part,bench_workload_cycles,10539
+vpmc_part,cell_area_um2,4777.72
+vpmc_part,core_area_um2,11479.1
+vpmc_part,die_area_um2,11956.2
+vpmc_part,excepted_endpoints,0
+vpmc_part,exceptions,4
+vpmc_part,hold_slack_ns,0.010177
+vpmc_part,period_ns,1
+vpmc_part,power_mw,57.9327
+vpmc_part,setup_slack_ns,0.029109
+vpmc_part,synth_cells,22626
+vpmc_part,timed_endpoints,32986
+vpmc_part,wire_length_um,204841
