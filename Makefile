@@ -104,13 +104,16 @@ $(foreach stage,cts $(TREE_STAGES),$(eval $(stage)_INPUTS = flow/measure.tcl))
 # Scan shift gets its own hold repair after the tree
 shift_hold_ENV += MODE_SDC=$(filter %/shift.sdc,$($(1)_SDC))
 
+# The top places its pins after its power grid
+vpmc_pdn_INPUTS = flow/pins_vpmc.tcl
+
 # Extra inputs of a level's floorplan
 vpmc_part_FLOORPLAN_INPUTS =
 vpmc_FLOORPLAN_INPUTS = $(call stamp,$(BUILD)/vpmc_part/views/vpmc_part.lef $(BUILD)/vpmc_part/views/vpmc_part_slow.lib)
 
 # One stage of one level: $(call stage_rule,LEVEL,STAGE,PREVIOUS)
 define stage_rule
-$(BUILD)/$(1)/$(2).odb: $(call stamp,flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $($(1)_SDC) $($(2)_INPUTS)) \
+$(BUILD)/$(1)/$(2).odb: $(call stamp,flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $($(1)_SDC) $($(2)_INPUTS) $($(1)_$(2)_INPUTS)) \
 		$(if $(3),$(call stamp,$(BUILD)/$(1)/$(3).odb),$(call stamp,$(BUILD)/$(1)/synth/$(1).v) $($(1)_FLOORPLAN_INPUTS))
 	@echo "flow: $(1) $(2)"
 	$(call on_checkpoint,$(1),$(3),flow/$(2).tcl,$(2),OUTPUT_DB=$$@ $($(2)_ENV))
@@ -124,7 +127,7 @@ $(foreach level,$(PART) $(TOP),$(foreach pair,$(STAGE_PAIRS),\
 # Final database, DEF, netlist and parasitics of the routed level
 FINAL_ENV = ANALYSIS_CORNERS="slow fast" CLOCK_TREE_BUILT=1
 final_def = $(BUILD)/$(1)/final/$(1).def
-$(BUILD)/%/final/final.log: $(call stamp,flow/final.tcl flow/measure.tcl $(FLOW_COMMON)) $(BUILD)/%/detail_route.odb
+$(BUILD)/%/final/final.log: $(call stamp,flow/final.tcl flow/measure.tcl flow/bumps.tcl $(FLOW_COMMON)) $(BUILD)/%/detail_route.odb
 	$(call on_checkpoint,$*,detail_route,flow/final.tcl,final,$(FINAL_ENV))
 	cp $(BUILD)/$*/logs/final.log $@
 

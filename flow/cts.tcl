@@ -16,6 +16,31 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
 
+# Delay the partitions' branch behind its clock gate
+# The builder balances the top's registers with the partitions' latest
+# registers, from the latency in their timing views, so the top's registers
+# come late in the partitions' window. A buffer behind the partition clock
+# gate moves that window later by about half its width.
+if {[info exists partition_branch_buffer]} {
+    set partition [get_full_name [lindex [get_cells -filter "ref_name == $part_master"] 0]]
+    set net [[[$block findInst $partition] findITerm clk] getNet]
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    insert_buffer -net [$net getName] -buffer_cell $partition_branch_buffer \
+        -buffer_name partition_clock_delay -net_name partition_clock
+    puts "cts: $partition_branch_buffer behind [$driver getName]"
+}
+
 # Legalize the tree's cells
 detailed_placement
 check_placement

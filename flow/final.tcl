@@ -32,3 +32,8 @@ foreach each $corners {
 report_corner_slack $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_tree $corners
+
+# Find the top's bump feed points on its straps
+if {$level eq "vpmc"} {
+    source flow/bumps.tcl
+}

@@ -22,7 +22,11 @@ set part_db [[lindex $partitions 0] getMaster]
 set part_width [expr {[$part_db getWidth] / double($dbu)}]
 set part_height [expr {[$part_db getHeight] / double($dbu)}]
 set own_macro_area [expr {$macro_area - 4 * $part_width * $part_height}]
-set die_height [expr {2 * $part_height + $channel_height}]
+# The north row stands on a whole number of the M4 and M6 track pitches, so
+# that the partitions' pins lie on the top's tracks, and the die ends on the
+# next whole row above it.
+set north_y [snap [expr {$part_height + $channel_height}] $pin_track_step]
+set die_height [expr {ceil(($north_y + $part_height) / $row_height - 1e-6) * $row_height}]
 set spine_width [snap [expr {($cell_area + $own_macro_area) / $spine_utilization / $die_height}] $site_width]
 set die_width [expr {2 * $part_width + $spine_width}]
 set spine_left $part_width
@@ -38,7 +42,6 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Partitions 2x2 around the spine, their pin edges facing it
 # The left column stands in R0 and the right one mirrored, with the channel
 # between the north and south rows.
-set north_y [expr {$part_height + $channel_height}]
 foreach inst $partitions x [list 0 $spine_right 0 $spine_right] y [list $north_y $north_y 0 0] \
         orient {R0 MY R0 MY} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -48,7 +51,7 @@ foreach inst $partitions x [list 0 $spine_right 0 $spine_right] y [list $north_y
 foreach y [list $part_height] {
     foreach {left right} [list 0 $spine_left $spine_right $die_width] {
         set channel [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($y * $dbu)}] \
-            [expr {round($right * $dbu)}] [expr {round(($y + $channel_height) * $dbu)}]]
+            [expr {round($right * $dbu)}] [expr {round($north_y * $dbu)}]]
         $channel setSoft
     }
 }
@@ -65,31 +68,3 @@ foreach inst $srams {
     place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0
     set sram_y [snap [expr {$sram_y - $sram_height - 2 * $macro_halo}] $row_height]
 }
-
-# Pins: triangle input and clock north, raster ports south, the rest west
-# The west pins enter through the channel between u_part0 and u_part2, since
-# the partitions hold M4 to M6 above and below it.
-proc port_names {block patterns} {
-    set names {}
-    foreach bterm [$block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    if {![llength $names]} {
-        error "floorplan: no port matches $patterns"
-    }
-    return $names
-}
-set spine_span [format "%.3f-%.3f" $spine_left $spine_right]
-set_io_pin_constraint -region top:$spine_span -pin_names [port_names $block {clk tri_*}]
-set_io_pin_constraint -region bottom:$spine_span -pin_names [port_names $block {rast_*}]
-set_io_pin_constraint -region [format "left:%.3f-%.3f" $part_height [expr {$part_height + $channel_height}]] \
-    -pin_names [port_names $block {rst_n pclk presetn apb_* pwr_* scan_* test_mode}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -exclude right:* \
-    -exclude top:0-$spine_left -exclude top:$spine_right-$die_width \
-    -exclude bottom:0-$spine_left -exclude bottom:$spine_right-$die_width
-

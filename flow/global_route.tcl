@@ -3,14 +3,14 @@
 source flow/load.tcl
 source flow/measure.tcl
 
-# Keep vias off the macros' pin edges
-# The register files' M4 pins lie 48 nm from the ends of their M4 supply
-# stripes, so a via dropped onto a pin breaks the end-of-line rules. An M5
-# obstruction along each pin edge makes the router leave the pins on M4.
+# Keep vias off the SRAMs' pin edges
+# The SRAMs' M4 pins lie 48 nm from the ends of their M4 supply stripes, so a
+# via dropped onto a pin breaks the end-of-line rules. An M5 obstruction along
+# each pin edge makes the router leave the pins on M4.
 set dbu [$block getDbUnitsPerMicron]
 set via_layer [[ord::get_db_tech] findLayer $pin_edge_obstruction_layer]
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] ni $pin_edge_obstruction_masters} {
         continue
     }
     set box [$inst getBBox]

@@ -1,8 +1,13 @@
 # Measurements for the stage reports
 
-# Clock pins of every register, and of the macros of the given masters
-proc clock_sink_pins {masters} {
-    set pins [all_registers -clock_pins]
+# Clock pins of the registers of one clock, and of the macros of the given masters
+proc clock_sink_pins {clock masters} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} {
+            lappend pins $pin
+        }
+    }
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] in $masters} {
             foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
@@ -68,24 +73,13 @@ proc remap_loop_pins {remap_master} {
     return $pins
 }
 
-# Spread of the clock arrival over some clock pins, without derates
-# The derates are symmetric, so the middle of the early and late arrivals is
-# the arrival without them.
-proc report_clock_spread {name pins corners} {
-    foreach corner $corners {
-        set times {}
-        foreach pin $pins {
-            lassign [clock_arrival $pin $corner] early late
-            lappend times [list [expr {($early + $late) / 2}] [get_full_name $pin] $late]
-        }
-        set times [lsort -real -index 0 $times]
-        set first [lindex $times 0]
-        set last [lindex $times end]
-        set latest [tcl::mathfunc::max {*}[lmap time $times {lindex $time 2}]]
-        puts [format "clock %s at %s: %d pins, %.1f to %.1f ps (spread %.1f), latest with the late derate %.1f ps" \
-            $name $corner [llength $pins] [lindex $first 0] [lindex $last 0] [expr {[lindex $last 0] - [lindex $first 0]}] $latest]
-        puts "  earliest [lindex $first 1], latest [lindex $last 1]"
+# Latest rising clock arrival at some pins at one corner
+proc latest_arrivals {pins corner} {
+    set times {}
+    foreach pin $pins {
+        lappend times [list [lindex [clock_arrival $pin $corner] 1] [get_full_name $pin]]
     }
+    lsort -real -index 0 $times
 }
 
 # Worst setup and hold paths at each corner, and the totals over all corners
@@ -101,10 +95,11 @@ proc report_corner_slack {corners} {
     report_tns -min
 }
 
-# Clock tree figures of the level
+# Clock tree figures of the level, as the latest arrival at each sink
 # The partition reports its sinks and the remap loop; the top reports its own
 # registers and SRAMs apart from the partitions' clk pins, whose registers
-# come later by the partitions' own insertion.
+# come later by the partitions' own insertion. The spreads are taken without
+# derates, so this unsets them and must come last in a session.
 proc report_clock_tree {corners} {
     global level remap_master part_master sram_master
     if {$level eq "vpmc_part"} {
@@ -114,10 +109,28 @@ proc report_clock_tree {corners} {
                 lappend macros [[$inst getMaster] getName]
             }
         }
-        report_clock_spread tree [clock_sink_pins [lsort -unique $macros]] $corners
-        report_clock_spread remap_loop [remap_loop_pins $remap_master] $corners
+        set groups [list tree [clock_sink_pins clk [lsort -unique $macros]] \
+            remap_loop [remap_loop_pins $remap_master]]
     } else {
-        report_clock_spread tree [clock_sink_pins [list $sram_master]] $corners
-        report_clock_spread partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $part_master"] -filter "name == clk"] $corners
+        set groups [list tree [clock_sink_pins clk [list $sram_master]] \
+            partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $part_master"] -filter "name == clk"] \
+            apb_tree [clock_sink_pins pclk {}]]
+    }
+    set derated [dict create]
+    foreach {name pins} $groups {
+        foreach corner $corners {
+            dict set derated $name $corner [lindex [latest_arrivals $pins $corner] end 0]
+        }
+    }
+    unset_timing_derate
+    foreach {name pins} $groups {
+        foreach corner $corners {
+            set times [latest_arrivals $pins $corner]
+            lassign [lindex $times 0] first first_name
+            lassign [lindex $times end] last last_name
+            puts [format "clock %s at %s: %d pins, %.1f to %.1f ps without derates (spread %.1f), latest with the late derate %.1f ps" \
+                $name $corner [llength $pins] $first $last [expr {$last - $first}] [dict get $derated $name $corner]]
+            puts "  earliest $first_name, latest $last_name"
+        }
     }
 }

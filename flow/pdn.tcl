@@ -97,9 +97,11 @@ if {$level eq "vpmc_part"} {
     add_pdn_connect -grid top -layers {M7 M8}
     add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-    # SRAMs take the M5 straps on their M4 supply pins
+    # SRAMs take fine M5 straps on their M4 supply pins, joined to the M6 straps
     define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master -halo $macro_halo
+    add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3 -nets {VDD VSS}
     add_pdn_connect -grid srams -layers {M4 M5}
+    add_pdn_connect -grid srams -layers {M5 M6}
 
     # Partitions take the M7 straps on their M6 supply pins
     define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $part_master
@@ -107,6 +109,11 @@ if {$level eq "vpmc_part"} {
 }
 
 pdngen
+
+# Place the top's pins once the grid stands, so that they keep off its straps
+if {$level eq "vpmc"} {
+    source flow/pins_vpmc.tcl
+}
 
 # Check that every supply pin is on the grid
 foreach net [$block getNets] {

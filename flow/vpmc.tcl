@@ -3,6 +3,7 @@
 # Floorplan
 set spine_utilization 0.52
 set channel_height 8.1
+set pin_track_step 0.192
 set sram_master fakeram_256x64
 set part_master vpmc_part
 set sram_back_strip 5.4
@@ -16,13 +17,33 @@ set tap_distance 25.0
 # Power grid
 set strap_pitch 5.4
 set bump_strap_pitch 12.0
+set macro_strap_pitch 1.08
+
+# Bumps of each rail, and the feed points on the straps under each pad
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_layer M9
+set bump_feed_offsets {-6.0 -2.0 2.0 6.0}
 
 # Routing layers
 set min_routing_layer M2
 set max_routing_layer M7
+set routing_adjustment 0.25
+set pin_edge_obstruction_masters {fakeram_256x64}
+set pin_edge_obstruction_layer M5
+set pin_edge_obstruction_inside 0.1
+set pin_edge_obstruction_outside 0.3
 
 # Placement
 set place_density 0.62
+
+# Fill and decaps of every flavour, since a gap takes the flavour of its neighbours
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${kind}_ASAP7_75t_$flavour
+    }
+}
 
 # Scan
 set utilization_tolerance 0.015
@@ -35,3 +56,13 @@ set pin_edges {north {clk tri_*} south {rast_*} west *}
 
 # Repair
 set setup_margin 0.0
+set hold_margin 10.0
+
+# Clock tree
+# The builder balances the partitions' clk pins against the top's registers
+# with the partitions' own insertion from their timing views.
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 20
+set clock_cluster_size 32
+set partition_branch_buffer BUFx6f_ASAP7_75t_SL

@@ -26,6 +26,7 @@ set macro_strap_pitch 1.08
 set min_routing_layer M2
 set max_routing_layer M6
 set routing_adjustment 0.25
+set pin_edge_obstruction_masters {fakeregfile_128x64 fakeregfile_64x64}
 set pin_edge_obstruction_layer M5
 set pin_edge_obstruction_inside 0.1
 set pin_edge_obstruction_outside 0.3

@@ -1,0 +1,99 @@
+# Bump feed points of the top's rails
+
+# Find the spine and the partitions' columns
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set part_width 0.0
+set spine_left 0.0
+set spine_right $die_width
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $part_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set part_width [expr {[$box dx] / double($dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+        set spine_left [expr {max($spine_left, [$box xMax] / double($dbu))}]
+    } else {
+        set spine_right [expr {min($spine_right, [$box xMin] / double($dbu))}]
+    }
+}
+
+# Centre a row of bumps at the pitch over a span
+proc bump_row {low high pitch} {
+    set count [expr {int(floor(($high - $low) / $pitch + 1e-6))}]
+    set first [expr {$low + ($high - $low - $count * $pitch) / 2}]
+    set row {}
+    for {set index 0} {$index <= $count} {incr index} {
+        lappend row [expr {$first + $index * $pitch}]
+    }
+    return $row
+}
+
+# Place each rail's bumps on its own lattice
+# VDD runs down the spine and VDDP over the partitions, in the same rows. VSS
+# takes the lattice offset by half a pitch in both directions, over the whole
+# die.
+set rows [bump_row 0.0 $die_height $bump_pitch]
+set bumps {}
+foreach y $rows {
+    lappend bumps VDD [expr {($spine_left + $spine_right) / 2}] $y
+    foreach x [bump_row 0.0 $part_width $bump_pitch] {
+        lappend bumps VDDP $x $y VDDP [expr {$die_width - $x}] $y
+    }
+}
+set half [expr {$bump_pitch / 2}]
+foreach y [bump_row $half [expr {$die_height - $half}] $bump_pitch] {
+    foreach x [bump_row $half [expr {$die_width - $half}] $bump_pitch] {
+        lappend bumps VSS $x $y
+    }
+}
+
+# Take the top-layer straps of each rail under each bump's pad
+set layer [[ord::get_db_tech] findLayer $bump_layer]
+set straps [dict create]
+foreach net_name {VDD VDDP VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $layer} {
+                dict lappend straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set half_pad [expr {round($bump_pad / 2 * $dbu)}]
+set points [dict create]
+foreach {net_name x y} $bumps {
+    set centre_x [expr {round($x * $dbu)}]
+    set centre_y [expr {round($y * $dbu)}]
+    set found {}
+    foreach strap [dict get $straps $net_name] {
+        lassign $strap left bottom right top
+        if {$right < $centre_x - $half_pad || $left > $centre_x + $half_pad} {
+            continue
+        }
+        set strap_x [expr {($left + $right) / 2 / double($dbu)}]
+        foreach offset $bump_feed_offsets {
+            set point_y [expr {$centre_y + round($offset * $dbu)}]
+            if {$point_y >= $bottom && $point_y <= $top} {
+                lappend found [format {["%s", %.3f, %.3f]} $bump_layer $strap_x [expr {$point_y / double($dbu)}]]
+            }
+        }
+    }
+    if {![llength $found]} {
+        error [format "bumps: no %s strap on %s under the bump at %.2f %.2f" $net_name $bump_layer $x $y]
+    }
+    dict lappend points $net_name [join $found {, }]
+}
+
+# Write the feed points for the sign-off configuration
+set sources [open $level_dir/final/power_sources.toml w]
+dict for {net_name list} $points {
+    puts $sources "sources.$net_name = \["
+    puts $sources "    [join $list ",\n    "],"
+    puts $sources "\]"
+    puts "bumps: $net_name fed under [llength $list] bumps"
+}
+close $sources
