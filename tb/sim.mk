@@ -61,3 +61,51 @@ tb-reset:
 	grep -q '^RESET PASS' $(TB_BUILD)/reset.log
 
 tb-four-state: tb-reset tb-power
+
+# Four-state benches on the final netlists
+# The netlists are the ones that the project checks name (TOP_NETLIST and
+# PART_NETLIST, or the estimates with CHECK_DATA=estimate), with the same cell
+# models. Those are defined after this file is read, so the recipes name them
+# and a second make brings the models and estimates up to date.
+TB_NETLIST_BUILD ?= build/tb_netlist
+TB_NETLIST_FILES = $(CELL_MODELS) $(PART_NETLIST) $(TOP_NETLIST)
+TB_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: tb-netlist-inputs tb-power-netlist tb-reset-netlist tb-four-state-netlist
+
+# Check the netlists and list the top's flops from its own netlist
+tb-netlist-inputs:
+	mkdir -p $(TB_NETLIST_BUILD)
+	$(TB_MAKE) $(CELL_MODELS) $(ESTIMATED)
+	for netlist in $(PART_NETLIST) $(TOP_NETLIST); do \
+	    test -s $$netlist || { echo "netlist bench: FAIL no netlist $$netlist"; exit 1; }; \
+	    echo "netlist bench: $$netlist of $$(date -r $$netlist '+%F %T')"; \
+	done
+	python3 tb/vpmc_top_flops.py --netlist $(TOP_NETLIST) $(TB_NETLIST_BUILD)/vpmc_top_flops.svh
+	python3 tb/vpmc_part_state.py $(TOP_NETLIST) $(PART_NETLIST) $(TB_NETLIST_BUILD)/vpmc_part_state.svh $(CELL_MODELS)
+
+# Four-state power-down of the netlists with the partition outputs unknown while clamped.
+# Every flop and memory word of the partitions is also set unknown, so that the
+# partitions come back from the state that a real power-down leaves; with
+# TB_PART_STATE=kept they keep it, as in the RTL bench.
+TB_PART_STATE ?= lost
+ifeq ($(filter lost kept,$(TB_PART_STATE)),)
+$(error TB_PART_STATE must be lost or kept)
+endif
+TB_POWER_DEFINES = $(if $(filter lost,$(TB_PART_STATE)),-DVPMC_PART_STATE)
+
+tb-power-netlist: tb-netlist-inputs
+	$(call four_state_sim,vpmc_power_tb,-I$(TB_NETLIST_BUILD) $(TB_POWER_DEFINES) $(TB_NETLIST_FILES) $(TB_CLASS_FILES) \
+	    tb/vpmc_power_tb.sv) \
+	    > $(TB_NETLIST_BUILD)/power.log 2>&1 || { grep -v '^-' $(TB_NETLIST_BUILD)/power.log | tail -n 40; exit 1; }
+	grep -v '^-' $(TB_NETLIST_BUILD)/power.log
+	grep -q '^POWER PASS' $(TB_NETLIST_BUILD)/power.log
+
+# Four-state reset of the netlists: no control output unknown after reset
+tb-reset-netlist: tb-netlist-inputs
+	$(call four_state_sim,vpmc_reset_tb,$(TB_NETLIST_FILES) tb/vpmc_model_pkg.sv tb/vpmc_reset_tb.sv) \
+	    > $(TB_NETLIST_BUILD)/reset.log 2>&1 || { grep -v '^-' $(TB_NETLIST_BUILD)/reset.log | tail -n 40; exit 1; }
+	grep -v '^-' $(TB_NETLIST_BUILD)/reset.log
+	grep -q '^RESET PASS' $(TB_NETLIST_BUILD)/reset.log
+
+tb-four-state-netlist: tb-reset-netlist tb-power-netlist
