@@ -71,7 +71,7 @@ TB_NETLIST_BUILD ?= build/tb_netlist
 TB_NETLIST_FILES = $(CELL_MODELS) $(PART_NETLIST) $(TOP_NETLIST)
 TB_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: tb-netlist-inputs tb-power-netlist tb-reset-netlist tb-four-state-netlist
+.PHONY: tb-netlist-inputs tb-power-netlist tb-reset-netlist tb-four-state-netlist tb-power-netlist-damage
 
 # Check the netlists and list the top's flops from its own netlist
 tb-netlist-inputs:
@@ -109,3 +109,16 @@ tb-reset-netlist: tb-netlist-inputs
 	grep -q '^RESET PASS' $(TB_NETLIST_BUILD)/reset.log
 
 tb-four-state-netlist: tb-reset-netlist tb-power-netlist
+
+# Fail the power bench on a top netlist with one clamp left open
+TB_DAMAGE_CLAMP ?= u_clamp.g_part_idle[1].u_cell.u_and
+TB_DAMAGE_BUILD = $(TB_NETLIST_BUILD)/damage
+
+tb-power-netlist-damage:
+	mkdir -p $(TB_DAMAGE_BUILD)
+	INPUT_NETLIST=$(TOP_NETLIST) OUTPUT_NETLIST=$(TB_DAMAGE_BUILD)/vpmc.v CLAMP='$(TB_DAMAGE_CLAMP)' \
+	    tclsh tests/faults/clamp_damage.tcl
+	! $(TB_MAKE) tb-power-netlist TOP_NETLIST=$(TB_DAMAGE_BUILD)/vpmc.v TB_NETLIST_BUILD=$(TB_DAMAGE_BUILD) \
+	    > $(TB_DAMAGE_BUILD)/make.log 2>&1
+	grep -F 'while clamped: top flop u_pwr_seq.idle_seen[1]' $(TB_DAMAGE_BUILD)/power.log
+	@echo "tb-power-netlist-damage: the power bench fails on a clamp left open"
