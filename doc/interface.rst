@@ -432,7 +432,10 @@ Test ports
      - 18
      - Chain outputs, in the same order
 
-Hold ``scan_en`` and ``test_mode`` low in functional operation.
+Hold ``scan_en`` and ``test_mode`` low in functional operation. While
+``test_mode`` is low, ``scan_out`` bits 0 to 15 are held at zero by the
+partition clamps, so that a chain's last flop, which has no reset, cannot make
+them unknown after a power-up.
 
 Partition interface
 -------------------

@@ -39,7 +39,9 @@ add_pst_state PART_OFF -pst vpmc_pst -state {ON OFF GND}
 # Isolation of partition outputs
 # The clamps already stand in the RTL as one vpmc_clamp_cell (a kit AND2 cell) in
 # u_clamp on every partition output, enabled by the sequencer's clamp flop through
-# u_clamp/pass. This strategy describes those cells, so no cell is to be inserted.
+# u_clamp/pass. The chain outputs open in test mode alone, through
+# u_clamp/scan_pass. These strategies describe those cells, so no cell is to be
+# inserted.
 set_isolation iso_part_out -domain PD_PART \
     -applies_to outputs \
     -isolation_power_net VDD \
@@ -49,6 +51,16 @@ set_isolation iso_part_out -domain PD_PART \
     -isolation_sense low \
     -location parent
 map_isolation_cell iso_part_out -domain PD_PART -lib_cells {AND2x2_ASAP7_75t_R}
+
+set_isolation iso_part_scan -domain PD_PART \
+    -elements {u_part0/scan_out u_part1/scan_out u_part2/scan_out u_part3/scan_out} \
+    -isolation_power_net VDD \
+    -isolation_ground_net VSS \
+    -clamp_value 0 \
+    -isolation_signal u_clamp/scan_pass \
+    -isolation_sense low \
+    -location parent
+map_isolation_cell iso_part_scan -domain PD_PART -lib_cells {AND2x2_ASAP7_75t_R}
 
 # Partition inputs
 # The top drives them from VDD, with the partition reset asserted and the clock
