@@ -13,7 +13,7 @@ PNR = laypnr -exit
 SIM = poppy sim
 
 # Four-state run of one bench top ($(1)) over its sources and options ($(2))
-four_state_sim = $(SIM) --threads 3 --timescale 1ns/1ps --top $(1) $(2)
+four_state_sim = $(SIM) --threads 3 --build-threads 3 --timescale 1ns/1ps --top $(1) $(2)
 
 # Equivalence checker, running one job file
 EQUIV = eqcheck --config
