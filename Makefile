@@ -227,6 +227,9 @@ signoff:
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) tb-reset-netlist || status=1; \
+	$(MAKE) tb-power-netlist || status=1; \
+	$(MAKE) tb-power-netlist-damage || status=1; \
 	exit $$status
 
 # Continuous integration: the partition through placement with its checks,
