@@ -186,44 +186,3 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/valid_close_keeps_corner.patch"
 fails = "bench"
-
-# Asynchronous inputs, each into a two-stage synchronizer
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset_sync.stage1"]
-reason = "the core reset pin, synchronized to clk before it resets anything"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset_sync.stage1"]
-reason = "the APB reset pin, synchronized to pclk before it resets anything"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["pwr_off_req"]
-to = ["u_power_request_sync.stage1"]
-reason = "the power controller's request, a level held until acknowledged"
-
-# Register access: a four-phase request and acknowledge between pclk and clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.request", "u_regs.acknowledge"]
-reason = "each side holds its level until it sees the other's, so every change crosses alone"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.address", "u_apb_bridge.write", "u_apb_bridge.write_data"]
-reason = "loaded before the request rises and held until the acknowledge returns; the clk side uses them only while its synchronized request is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.read_data", "u_regs.error"]
-reason = "loaded with the acknowledge and held until the request falls; the pclk side takes them only when its synchronized acknowledge is high"
-
-# Inputs the function leaves unread
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are word-aligned, so the byte address bits are ignored, and no register has a writable bit above bit 15"
