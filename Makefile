@@ -217,11 +217,11 @@ gds-top: $(BUILD)/vpmc/final/gds.log
 views-part: $(PART_VIEWS)
 
 # Whole sign-off of each level, one at a time, the partition first since the
-# top's run needs its verdict
+# top's run needs its verdict; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-part: gds-part
-	signoff run signoff/vpmc_part.toml -j $(THREADS)
+	signoff run signoff/vpmc_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top: gds-top views-part
-	signoff run signoff/vpmc.toml -j $(THREADS)
+	signoff run signoff/vpmc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff:
 	status=0; \
 	$(MAKE) signoff-part || status=1; \
