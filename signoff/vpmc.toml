@@ -65,13 +65,13 @@ reason = "the scan swap after the floorplan gives every flop its scan enable and
 
 # Power of the 16-way multicast phase of the workload run, with the SRAMs at
 # their estimates, fed from each rail's bumps at 50 um pitch: four points along
-# each strap of the rail under a 16 um pad (the flow's final stage lists them)
+# each strap of the rail under a 16 um pad (the flow's final stage lists them).
+# The register files' estimates stand in the partition's configuration, since
+# the top takes each partition's power from the partition's own run.
 [power]
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeregfile_128x64 = 2.5
-macro_mw.fakeregfile_64x64 = 1.8
 sources.VDD = [
     ["M9", 158.380, 12.690], ["M9", 158.380, 16.690], ["M9", 158.380, 20.690], ["M9", 158.380, 24.690], ["M9", 146.380, 12.690], ["M9", 146.380, 16.690], ["M9", 146.380, 20.690], ["M9", 146.380, 24.690],
     ["M9", 158.380, 62.690], ["M9", 158.380, 66.690], ["M9", 158.380, 70.690], ["M9", 158.380, 74.690], ["M9", 146.380, 62.690], ["M9", 146.380, 66.690], ["M9", 146.380, 70.690], ["M9", 146.380, 74.690],
