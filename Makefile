@@ -91,15 +91,15 @@ endef
 
 # Layout stages, each reading the checkpoint of the one before
 STAGES = floorplan tapcell pdn scan_swap global_place scan_stitch resize detail_place \
-	cts post_cts shift_hold global_route fill detail_route
+	cts post_cts shift_hold global_route fill detail_route clock_trim
 FLOW_COMMON = flow/load.tcl flow/kit.mk tools/pnr_settings.tcl
 
 # From the clock tree on, stages repair and report slow and fast together, and
 # the stages behind the tree count port budgets from its mean arrival
-TREE_STAGES = post_cts shift_hold global_route fill detail_route
+TREE_STAGES = post_cts shift_hold global_route fill detail_route clock_trim
 $(foreach stage,cts $(TREE_STAGES),$(eval $(stage)_ENV = ANALYSIS_CORNERS="slow fast"))
 $(foreach stage,$(TREE_STAGES),$(eval $(stage)_ENV += CLOCK_TREE_BUILT=1))
-$(foreach stage,cts $(TREE_STAGES),$(eval $(stage)_INPUTS = flow/measure.tcl))
+$(foreach stage,cts $(TREE_STAGES),$(eval $(stage)_INPUTS = flow/measure.tcl flow/clock_window.tcl))
 
 # Scan shift gets its own hold repair after the tree
 shift_hold_ENV += MODE_SDC=$(filter %/shift.sdc,$($(1)_SDC))
@@ -109,7 +109,8 @@ vpmc_pdn_INPUTS = flow/pins_vpmc.tcl
 
 # Extra inputs of a level's floorplan
 vpmc_part_FLOORPLAN_INPUTS =
-vpmc_FLOORPLAN_INPUTS = $(call stamp,$(BUILD)/vpmc_part/views/vpmc_part.lef $(BUILD)/vpmc_part/views/vpmc_part_slow.lib)
+vpmc_FLOORPLAN_INPUTS = $(call stamp,$(BUILD)/vpmc_part/views/vpmc_part.lef $(BUILD)/vpmc_part/views/vpmc_part_slow.lib \
+	$(BUILD)/vpmc_part/views/vpmc_part_clock.tcl)
 
 # One stage of one level: $(call stage_rule,LEVEL,STAGE,PREVIOUS)
 define stage_rule
@@ -127,8 +128,8 @@ $(foreach level,$(PART) $(TOP),$(foreach pair,$(STAGE_PAIRS),\
 # Final database, DEF, netlist and parasitics of the routed level
 FINAL_ENV = ANALYSIS_CORNERS="slow fast" CLOCK_TREE_BUILT=1
 final_def = $(BUILD)/$(1)/final/$(1).def
-$(BUILD)/%/final/final.log: $(call stamp,flow/final.tcl flow/measure.tcl flow/bumps.tcl $(FLOW_COMMON)) $(BUILD)/%/detail_route.odb
-	$(call on_checkpoint,$*,detail_route,flow/final.tcl,final,$(FINAL_ENV))
+$(BUILD)/%/final/final.log: $(call stamp,flow/final.tcl flow/measure.tcl flow/bumps.tcl $(FLOW_COMMON)) $(BUILD)/%/clock_trim.odb
+	$(call on_checkpoint,$*,clock_trim,flow/final.tcl,final,$(FINAL_ENV))
 	cp $(BUILD)/$*/logs/final.log $@
 
 # GDS of a level, streamed with the kit's layer map, its macros and blocks by
@@ -177,13 +178,13 @@ $(BUILD)/vpmc_part/reports/plan_fault.log: $(call stamp,tests/faults/plan_damage
 # takes another corner's clock-to-output.
 CORNERS = slow typical fast
 PART_VIEWS = $(foreach corner,$(CORNERS),$(BUILD)/vpmc_part/views/vpmc_part_$(corner).lib) \
-	$(BUILD)/vpmc_part/views/vpmc_part.lef
+	$(BUILD)/vpmc_part/views/vpmc_part.lef $(BUILD)/vpmc_part/views/vpmc_part_clock.tcl
 PART_VIEW_SDC = $(BUILD)/vpmc_part/views/vpmc_part_view.sdc
 
-$(PART_VIEWS) &: $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(vpmc_part_SDC)) $(BUILD)/vpmc_part/detail_route.odb
+$(PART_VIEWS) &: $(call stamp,flow/abstract.tcl flow/measure.tcl $(FLOW_COMMON) $(vpmc_part_SDC)) $(BUILD)/vpmc_part/clock_trim.odb
 	@mkdir -p $(BUILD)/vpmc_part/views
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(firstword $(vpmc_part_SDC)) > $(PART_VIEW_SDC)
-	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(PART),detail_route,flow/abstract.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(PART_VIEW_SDC) CLOCK_TREE_BUILT=1))
+	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(PART),clock_trim,flow/abstract.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(PART_VIEW_SDC) CLOCK_TREE_BUILT=1))
 
 # Netlist of the last checkpoint that CI reaches, and its equivalence with the RTL
 $(BUILD)/%/scan_stitch.v: $(call stamp,flow/netlist.tcl $(FLOW_COMMON)) $(BUILD)/%/scan_stitch.odb
@@ -208,8 +209,8 @@ plan-fault: $(BUILD)/vpmc_part/reports/plan_fault.log
 ci-part: $(BUILD)/vpmc_part/reports/checks.rpt
 equiv-part: $(BUILD)/vpmc_part/equiv/passed
 equiv-top: $(BUILD)/vpmc/equiv/passed
-route-part: $(BUILD)/vpmc_part/detail_route.odb
-route-top: $(BUILD)/vpmc/detail_route.odb
+route-part: $(BUILD)/vpmc_part/clock_trim.odb
+route-top: $(BUILD)/vpmc/clock_trim.odb
 final-part: $(BUILD)/vpmc_part/final/final.log
 final-top: $(BUILD)/vpmc/final/final.log
 gds-part: $(BUILD)/vpmc_part/final/gds.log

@@ -17,3 +17,24 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 
 # Write the timing view of this corner
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+
+# Record the slow corner's insertion window from the clk pin
+# The top's tree centres its own registers in this window. The view's
+# constraints have no derates and no driving cell, so the clk port arrives at
+# 0 and each sink's arrival is its insertion. The pin takes the slew that the
+# top's tree gives it.
+if {$corner eq "slow"} {
+    source flow/measure.tcl
+    set_input_transition $clock_pin_slew [get_ports clk]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [[$inst getMaster] getName]
+        }
+    }
+    set times [lsort -real [lmap pin [clock_sink_pins clk [lsort -unique $macros]] {get_property $pin arrival_max_rise}]]
+    set window [open $views/${level}_clock.tcl w]
+    puts $window [format "set partition_clock_window {%.1f %.1f}" [lindex $times 0] [lindex $times end]]
+    close $window
+    puts [format "abstract: insertion from the clk pin %.1f to %.1f ps" [lindex $times 0] [lindex $times end]]
+}

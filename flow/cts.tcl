@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/measure.tcl
+source flow/clock_window.tcl
 
 # Price clock wires on M5, where the tree is routed
 # The platform's clock value stands for a thin layer at 51 ohm/um, against
@@ -16,29 +17,10 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
 
-# Delay the partitions' branch behind its clock gate
-# The builder balances the top's registers with the partitions' latest
-# registers, from the latency in their timing views, so the top's registers
-# come late in the partitions' window. A buffer behind the partition clock
-# gate moves that window later by about half its width.
-if {[info exists partition_branch_buffer]} {
-    set partition [get_full_name [lindex [get_cells -filter "ref_name == $part_master"] 0]]
-    set net [[[$block findInst $partition] findITerm clk] getNet]
-    while 1 {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {[string match ICG* [[$driver getMaster] getName]]} {
-            break
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    insert_buffer -net [$net getName] -buffer_cell $partition_branch_buffer \
-        -buffer_name partition_clock_delay -net_name partition_clock
-    puts "cts: $partition_branch_buffer behind [$driver getName]"
+# Put a buffer behind the partition clock gate and centre the top's registers
+# in the partitions' window with it
+if {[info exists partition_branch_buffers]} {
+    centre_partition_window [partition_branch_buffer] $partition_branch_buffers -placement
 }
 
 # Legalize the tree's cells

@@ -65,4 +65,11 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL B
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
 set clock_cluster_size 32
-set partition_branch_buffer BUFx6f_ASAP7_75t_SL
+
+# Candidate buffers behind the partition clock gate
+set partition_branch_buffers {}
+foreach flavour {SL L} {
+    foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+        lappend partition_branch_buffers BUFx${size}_ASAP7_75t_$flavour
+    }
+}

@@ -61,3 +61,4 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL B
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
 set clock_cluster_size 32
+set clock_pin_slew 20.0

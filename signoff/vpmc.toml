@@ -80,49 +80,49 @@ sources.VDD = [
 ]
 sources.VDDP = [
     ["M9", 25.000, 12.690], ["M9", 25.000, 16.690], ["M9", 25.000, 20.690], ["M9", 25.000, 24.690], ["M9", 13.000, 12.690], ["M9", 13.000, 16.690], ["M9", 13.000, 20.690], ["M9", 13.000, 24.690],
-    ["M9", 294.016, 12.690], ["M9", 294.016, 16.690], ["M9", 294.016, 20.690], ["M9", 294.016, 24.690], ["M9", 282.016, 12.690], ["M9", 282.016, 16.690], ["M9", 282.016, 20.690], ["M9", 282.016, 24.690],
+    ["M9", 294.070, 12.690], ["M9", 294.070, 16.690], ["M9", 294.070, 20.690], ["M9", 294.070, 24.690], ["M9", 282.070, 12.690], ["M9", 282.070, 16.690], ["M9", 282.070, 20.690], ["M9", 282.070, 24.690],
     ["M9", 73.000, 12.690], ["M9", 73.000, 16.690], ["M9", 73.000, 20.690], ["M9", 73.000, 24.690], ["M9", 61.000, 12.690], ["M9", 61.000, 16.690], ["M9", 61.000, 20.690], ["M9", 61.000, 24.690],
-    ["M9", 246.016, 12.690], ["M9", 246.016, 16.690], ["M9", 246.016, 20.690], ["M9", 246.016, 24.690], ["M9", 234.016, 12.690], ["M9", 234.016, 16.690], ["M9", 234.016, 20.690], ["M9", 234.016, 24.690],
+    ["M9", 246.070, 12.690], ["M9", 246.070, 16.690], ["M9", 246.070, 20.690], ["M9", 246.070, 24.690], ["M9", 234.070, 12.690], ["M9", 234.070, 16.690], ["M9", 234.070, 20.690], ["M9", 234.070, 24.690],
     ["M9", 121.000, 12.690], ["M9", 121.000, 16.690], ["M9", 121.000, 20.690], ["M9", 121.000, 24.690], ["M9", 109.000, 12.690], ["M9", 109.000, 16.690], ["M9", 109.000, 20.690], ["M9", 109.000, 24.690],
-    ["M9", 198.016, 12.690], ["M9", 198.016, 16.690], ["M9", 198.016, 20.690], ["M9", 198.016, 24.690], ["M9", 186.016, 12.690], ["M9", 186.016, 16.690], ["M9", 186.016, 20.690], ["M9", 186.016, 24.690],
+    ["M9", 198.070, 12.690], ["M9", 198.070, 16.690], ["M9", 198.070, 20.690], ["M9", 198.070, 24.690], ["M9", 186.070, 12.690], ["M9", 186.070, 16.690], ["M9", 186.070, 20.690], ["M9", 186.070, 24.690],
     ["M9", 25.000, 62.690], ["M9", 25.000, 66.690], ["M9", 25.000, 70.690], ["M9", 25.000, 74.690], ["M9", 13.000, 62.690], ["M9", 13.000, 66.690], ["M9", 13.000, 70.690], ["M9", 13.000, 74.690],
-    ["M9", 294.016, 62.690], ["M9", 294.016, 66.690], ["M9", 294.016, 70.690], ["M9", 294.016, 74.690], ["M9", 282.016, 62.690], ["M9", 282.016, 66.690], ["M9", 282.016, 70.690], ["M9", 282.016, 74.690],
+    ["M9", 294.070, 62.690], ["M9", 294.070, 66.690], ["M9", 294.070, 70.690], ["M9", 294.070, 74.690], ["M9", 282.070, 62.690], ["M9", 282.070, 66.690], ["M9", 282.070, 70.690], ["M9", 282.070, 74.690],
     ["M9", 73.000, 62.690], ["M9", 73.000, 66.690], ["M9", 73.000, 70.690], ["M9", 73.000, 74.690], ["M9", 61.000, 62.690], ["M9", 61.000, 66.690], ["M9", 61.000, 70.690], ["M9", 61.000, 74.690],
-    ["M9", 246.016, 62.690], ["M9", 246.016, 66.690], ["M9", 246.016, 70.690], ["M9", 246.016, 74.690], ["M9", 234.016, 62.690], ["M9", 234.016, 66.690], ["M9", 234.016, 70.690], ["M9", 234.016, 74.690],
+    ["M9", 246.070, 62.690], ["M9", 246.070, 66.690], ["M9", 246.070, 70.690], ["M9", 246.070, 74.690], ["M9", 234.070, 62.690], ["M9", 234.070, 66.690], ["M9", 234.070, 70.690], ["M9", 234.070, 74.690],
     ["M9", 121.000, 62.690], ["M9", 121.000, 66.690], ["M9", 121.000, 70.690], ["M9", 121.000, 74.690], ["M9", 109.000, 62.690], ["M9", 109.000, 66.690], ["M9", 109.000, 70.690], ["M9", 109.000, 74.690],
-    ["M9", 198.016, 62.690], ["M9", 198.016, 66.690], ["M9", 198.016, 70.690], ["M9", 198.016, 74.690], ["M9", 186.016, 62.690], ["M9", 186.016, 66.690], ["M9", 186.016, 70.690], ["M9", 186.016, 74.690],
+    ["M9", 198.070, 62.690], ["M9", 198.070, 66.690], ["M9", 198.070, 70.690], ["M9", 198.070, 74.690], ["M9", 186.070, 62.690], ["M9", 186.070, 66.690], ["M9", 186.070, 70.690], ["M9", 186.070, 74.690],
     ["M9", 25.000, 112.690], ["M9", 25.000, 116.690], ["M9", 25.000, 120.690], ["M9", 25.000, 124.690], ["M9", 13.000, 112.690], ["M9", 13.000, 116.690], ["M9", 13.000, 120.690], ["M9", 13.000, 124.690],
-    ["M9", 294.016, 112.690], ["M9", 294.016, 116.690], ["M9", 294.016, 120.690], ["M9", 294.016, 124.690], ["M9", 282.016, 112.690], ["M9", 282.016, 116.690], ["M9", 282.016, 120.690], ["M9", 282.016, 124.690],
+    ["M9", 294.070, 112.690], ["M9", 294.070, 116.690], ["M9", 294.070, 120.690], ["M9", 294.070, 124.690], ["M9", 282.070, 112.690], ["M9", 282.070, 116.690], ["M9", 282.070, 120.690], ["M9", 282.070, 124.690],
     ["M9", 73.000, 112.690], ["M9", 73.000, 116.690], ["M9", 73.000, 120.690], ["M9", 73.000, 124.690], ["M9", 61.000, 112.690], ["M9", 61.000, 116.690], ["M9", 61.000, 120.690], ["M9", 61.000, 124.690],
-    ["M9", 246.016, 112.690], ["M9", 246.016, 116.690], ["M9", 246.016, 120.690], ["M9", 246.016, 124.690], ["M9", 234.016, 112.690], ["M9", 234.016, 116.690], ["M9", 234.016, 120.690], ["M9", 234.016, 124.690],
+    ["M9", 246.070, 112.690], ["M9", 246.070, 116.690], ["M9", 246.070, 120.690], ["M9", 246.070, 124.690], ["M9", 234.070, 112.690], ["M9", 234.070, 116.690], ["M9", 234.070, 120.690], ["M9", 234.070, 124.690],
     ["M9", 121.000, 112.690], ["M9", 121.000, 116.690], ["M9", 121.000, 120.690], ["M9", 121.000, 124.690], ["M9", 109.000, 112.690], ["M9", 109.000, 116.690], ["M9", 109.000, 120.690], ["M9", 109.000, 124.690],
-    ["M9", 198.016, 112.690], ["M9", 198.016, 116.690], ["M9", 198.016, 120.690], ["M9", 198.016, 124.690], ["M9", 186.016, 112.690], ["M9", 186.016, 116.690], ["M9", 186.016, 120.690], ["M9", 186.016, 124.690],
+    ["M9", 198.070, 112.690], ["M9", 198.070, 116.690], ["M9", 198.070, 120.690], ["M9", 198.070, 124.690], ["M9", 186.070, 112.690], ["M9", 186.070, 116.690], ["M9", 186.070, 120.690], ["M9", 186.070, 124.690],
     ["M9", 25.000, 162.690], ["M9", 25.000, 166.690], ["M9", 25.000, 170.690], ["M9", 13.000, 162.690], ["M9", 13.000, 166.690], ["M9", 13.000, 170.690],
-    ["M9", 294.016, 162.690], ["M9", 294.016, 166.690], ["M9", 294.016, 170.690], ["M9", 282.016, 162.690], ["M9", 282.016, 166.690], ["M9", 282.016, 170.690],
+    ["M9", 294.070, 162.690], ["M9", 294.070, 166.690], ["M9", 294.070, 170.690], ["M9", 282.070, 162.690], ["M9", 282.070, 166.690], ["M9", 282.070, 170.690],
     ["M9", 73.000, 162.690], ["M9", 73.000, 166.690], ["M9", 73.000, 170.690], ["M9", 61.000, 162.690], ["M9", 61.000, 166.690], ["M9", 61.000, 170.690],
-    ["M9", 246.016, 162.690], ["M9", 246.016, 166.690], ["M9", 246.016, 170.690], ["M9", 234.016, 162.690], ["M9", 234.016, 166.690], ["M9", 234.016, 170.690],
+    ["M9", 246.070, 162.690], ["M9", 246.070, 166.690], ["M9", 246.070, 170.690], ["M9", 234.070, 162.690], ["M9", 234.070, 166.690], ["M9", 234.070, 170.690],
     ["M9", 121.000, 162.690], ["M9", 121.000, 166.690], ["M9", 121.000, 170.690], ["M9", 109.000, 162.690], ["M9", 109.000, 166.690], ["M9", 109.000, 170.690],
-    ["M9", 198.016, 162.690], ["M9", 198.016, 166.690], ["M9", 198.016, 170.690], ["M9", 186.016, 162.690], ["M9", 186.016, 166.690], ["M9", 186.016, 170.690],
+    ["M9", 198.070, 162.690], ["M9", 198.070, 166.690], ["M9", 198.070, 170.690], ["M9", 186.070, 162.690], ["M9", 186.070, 166.690], ["M9", 186.070, 170.690],
 ]
 sources.VSS = [
     ["M9", 28.200, 37.690], ["M9", 28.200, 41.690], ["M9", 28.200, 45.690], ["M9", 28.200, 49.690],
     ["M9", 76.200, 37.690], ["M9", 76.200, 41.690], ["M9", 76.200, 45.690], ["M9", 76.200, 49.690],
     ["M9", 124.200, 37.690], ["M9", 124.200, 41.690], ["M9", 124.200, 45.690], ["M9", 124.200, 49.690],
-    ["M9", 177.216, 37.690], ["M9", 177.216, 41.690], ["M9", 177.216, 45.690], ["M9", 177.216, 49.690],
-    ["M9", 225.216, 37.690], ["M9", 225.216, 41.690], ["M9", 225.216, 45.690], ["M9", 225.216, 49.690],
-    ["M9", 285.216, 37.690], ["M9", 285.216, 41.690], ["M9", 285.216, 45.690], ["M9", 285.216, 49.690], ["M9", 273.216, 37.690], ["M9", 273.216, 41.690], ["M9", 273.216, 45.690], ["M9", 273.216, 49.690],
+    ["M9", 177.270, 37.690], ["M9", 177.270, 41.690], ["M9", 177.270, 45.690], ["M9", 177.270, 49.690],
+    ["M9", 225.270, 37.690], ["M9", 225.270, 41.690], ["M9", 225.270, 45.690], ["M9", 225.270, 49.690],
+    ["M9", 285.270, 37.690], ["M9", 285.270, 41.690], ["M9", 285.270, 45.690], ["M9", 285.270, 49.690], ["M9", 273.270, 37.690], ["M9", 273.270, 41.690], ["M9", 273.270, 45.690], ["M9", 273.270, 49.690],
     ["M9", 28.200, 87.690], ["M9", 28.200, 91.690], ["M9", 28.200, 95.690], ["M9", 28.200, 99.690],
     ["M9", 76.200, 87.690], ["M9", 76.200, 91.690], ["M9", 76.200, 95.690], ["M9", 76.200, 99.690],
     ["M9", 124.200, 87.690], ["M9", 124.200, 91.690], ["M9", 124.200, 95.690], ["M9", 124.200, 99.690],
-    ["M9", 177.216, 87.690], ["M9", 177.216, 91.690], ["M9", 177.216, 95.690], ["M9", 177.216, 99.690],
-    ["M9", 225.216, 87.690], ["M9", 225.216, 91.690], ["M9", 225.216, 95.690], ["M9", 225.216, 99.690],
-    ["M9", 285.216, 87.690], ["M9", 285.216, 91.690], ["M9", 285.216, 95.690], ["M9", 285.216, 99.690], ["M9", 273.216, 87.690], ["M9", 273.216, 91.690], ["M9", 273.216, 95.690], ["M9", 273.216, 99.690],
+    ["M9", 177.270, 87.690], ["M9", 177.270, 91.690], ["M9", 177.270, 95.690], ["M9", 177.270, 99.690],
+    ["M9", 225.270, 87.690], ["M9", 225.270, 91.690], ["M9", 225.270, 95.690], ["M9", 225.270, 99.690],
+    ["M9", 285.270, 87.690], ["M9", 285.270, 91.690], ["M9", 285.270, 95.690], ["M9", 285.270, 99.690], ["M9", 273.270, 87.690], ["M9", 273.270, 91.690], ["M9", 273.270, 95.690], ["M9", 273.270, 99.690],
     ["M9", 28.200, 137.690], ["M9", 28.200, 141.690], ["M9", 28.200, 145.690], ["M9", 28.200, 149.690],
     ["M9", 76.200, 137.690], ["M9", 76.200, 141.690], ["M9", 76.200, 145.690], ["M9", 76.200, 149.690],
     ["M9", 124.200, 137.690], ["M9", 124.200, 141.690], ["M9", 124.200, 145.690], ["M9", 124.200, 149.690],
-    ["M9", 177.216, 137.690], ["M9", 177.216, 141.690], ["M9", 177.216, 145.690], ["M9", 177.216, 149.690],
-    ["M9", 225.216, 137.690], ["M9", 225.216, 141.690], ["M9", 225.216, 145.690], ["M9", 225.216, 149.690],
-    ["M9", 285.216, 137.690], ["M9", 285.216, 141.690], ["M9", 285.216, 145.690], ["M9", 285.216, 149.690], ["M9", 273.216, 137.690], ["M9", 273.216, 141.690], ["M9", 273.216, 145.690], ["M9", 273.216, 149.690],
+    ["M9", 177.270, 137.690], ["M9", 177.270, 141.690], ["M9", 177.270, 145.690], ["M9", 177.270, 149.690],
+    ["M9", 225.270, 137.690], ["M9", 225.270, 141.690], ["M9", 225.270, 145.690], ["M9", 225.270, 149.690],
+    ["M9", 285.270, 137.690], ["M9", 285.270, 141.690], ["M9", 285.270, 145.690], ["M9", 285.270, 149.690], ["M9", 273.270, 137.690], ["M9", 273.270, 141.690], ["M9", 273.270, 145.690], ["M9", 273.270, 149.690],
 ]
 
 [[mode]]
