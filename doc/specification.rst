@@ -17,9 +17,18 @@ given in *Interface of the viewport-array multicast unit*. The partition
 pipeline, its forwarding and correction windows and its slot and ring rules are
 given in *Partition microarchitecture*.
 
-This specification is not frozen yet. It is frozen with the RTL at a later
-milestone. The cell counts and sizes below come from the first synthesis and
-floorplan (runs 001 and 002), which replaced the plan's estimates.
+RTL freeze
+  The RTL and this specification are frozen at commit fe5be33; the RTL itself
+  last changed at dbdc960, where the four-state simulation of the final
+  netlist called for the test-mode clamp on the partitions' scan outputs. A
+  later RTL change needs a reason from a report, a review or a failing test.
+  The outline at freeze is a die of 306.45 x 187.38 um (57,423 um\ :sup:`2`),
+  partitions of 133.38 x 89.64 um, a spine of 39.69 um and channels of
+  8.09 um, derived as `Outline`_ shows from 54% in the partitions and 52% in
+  the spine.
+
+The cell counts and sizes below come from the first synthesis and floorplan
+(runs 001 and 002), which replaced the plan's estimates.
 
 Levels
 ------
@@ -487,7 +496,8 @@ Sizes and budgets
 Outline
 ~~~~~~~
 
-The outline follows from the first synthesis and the scan flop swap (run 002).
+The outline follows from the first synthesis and the scan flop swap (run 002),
+with the die as the layout at freeze has it.
 Cell areas are those of the netlist after the swap, taps and fill aside.
 
 .. list-table::
@@ -515,14 +525,15 @@ Cell areas are those of the netlist after the swap, taps and fill aside.
      - 2 x 16.72 x 42.0
      - 1,404 um\ :sup:`2`
    * - Spine
-     - (cells + macros) / 0.52 over the die height
-     - 39.6 um wide, 52.0% used
+     - (cells + macros) / 0.52 over the die height, on the site grid
+     - 39.69 um wide, 52.1% used
    * - Channel between north and south partitions
-     - room for the west pins and the buffers that cross it
-     - 8.1 um
+     - room for the west pins and the buffers that cross it, with the north
+       partitions on the 0.192 um pitch of their pins' tracks
+     - 8.09 um
    * - Die
-     - 2 x 133.4 + 39.6 wide, 2 x 89.6 + 8.1 tall
-     - 306.4 x 187.4 um, 57,416 um\ :sup:`2`
+     - 2 x 133.38 + 39.69 wide, 2 x 89.64 + 8.09 tall
+     - 306.45 x 187.38 um, 57,423 um\ :sup:`2`
 
 The spine also holds a 16.72 um SRAM with its pin access, which leaves a strip
 of about 17 um beside it for the input and distribution logic. The macro sizes
