@@ -3,7 +3,9 @@
 set level $::env(LEVEL)
 set design $::env(SCAN_DESIGN)
 set chain_file $::env(SCAN_CHAINS)
-set max_depth 8
+# Repair strings up to a few dozen buffers on the partitions' chain outputs
+# along the west channel, so a step may cross that many cells
+set max_depth 64
 set failures 0
 
 proc fail {text} {
