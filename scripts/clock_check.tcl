@@ -210,6 +210,7 @@ row "top clk sinks outside [format %.1f $window_start] to [format %.1f $window_e
 
 # Write the table for the run record
 set table [open $::env(REPORT) w]
+puts $table "Written by make clock-check (scripts/clock_check.tcl)"
 puts $table "Clock tree of vpmc, flat, $corner corner"
 puts $table "Netlists $::env(TOP_NETLIST) $::env(PART_NETLIST)"
 puts $table "Parasitics $::env(TOP_SPEF) $::env(PART_SPEF)"

@@ -50,6 +50,7 @@ if {!$channels} {
 }
 
 set out [open $table_file w]
+puts $out "Written by make plan-table (scripts/plan_table.tcl)"
 puts $out "Utilization after the scan swap, and channels between partitions"
 puts $out "Reports [join $reports { }]"
 puts $out ""

@@ -68,6 +68,7 @@ foreach level [list [lindex $parts 0] top all] {
 
 # Write the table for the run record
 set table [open $::env(REPORT) w]
+puts $table "Written by make slvt-check (scripts/slvt_check.tcl)"
 puts $table "SLVT share of standard cells, at most [format %.0f $limit_pct]% per level and overall"
 puts $table "Netlists $::env(TOP_NETLIST) $::env(PART_NETLIST)"
 puts $table ""

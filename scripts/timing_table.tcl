@@ -34,6 +34,7 @@ foreach file $result_files {
 }
 
 set out [open $table_file w]
+puts $out "Written by make flat-timing (scripts/timing_table.tcl)"
 puts $out "Flat timing of vpmc with its partitions, in ps"
 puts $out ""
 puts $out [format "%-6s %-6s %10s %12s %10s %12s %10s %6s" Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "Bare nets" Result]
