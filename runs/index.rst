@@ -89,6 +89,46 @@ aside. A dash marks a figure that the run's last stage does not give.
      - 0
      - 0
      - 4,778
+   * - 006
+     - 844e3c4
+     - top
+     - detailed route
+     - +39
+     - 0
+     - +10
+     - 0
+     - 0
+     - 3,274
+   * - 007
+     - fe5be33
+     - top
+     - clock tree centred in the partitions' window
+     - +68
+     - 0
+     - +10
+     - 0
+     - 0
+     - 3,349
+   * - 008
+     - fe5be33
+     - partition
+     - clean rebuild, sign-off PASS
+     - +29
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,778
+   * - 008
+     - fe5be33
+     - top
+     - clean rebuild, sign-off FAIL in ir only
+     - +68
+     - 0
+     - +10
+     - 0
+     - 0
+     - 3,349
 
 Records:
 
@@ -100,3 +140,6 @@ Records:
    003-partition-clock-tree
    004-partition-routing
    005-partition-signoff
+   006-top-floorplan-and-grid
+   007-top-clock-tree
+   008-clean-rebuild

@@ -18,42 +18,56 @@ the north edge and its four batch macros at the south edge, and the placed top
 triangle-store SRAMs at the spine's north end. `make images` draws it from the
 placed DEFs.
 
-**Status.** The design is not signed off. The RTL, testbench, constraints and the
-flow through placement are complete at full size; clock trees, routing, GDS and
-the first whole sign-off run are the next milestone. Open items stand in
-[signoff/pending](signoff/pending).
+**Status.** The design is not signed off. The partition passes sign-off
+(SIGNOFF PASS). The top fails only the static IR drop on VDDP and VSS, which
+stands open in [signoff/pending](signoff/pending) with its figure and likely
+cause. The RTL is frozen; see the specification.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see [runs/](runs/)). Timing
-is at SS, 0.63 V, 100 C with 5% OCV (10% on the SRAMs, which have only a typical
-view) and 30 ps of setup uncertainty.
+Figures come from run 008 in [runs/](runs/), a clean rebuild of commit
+fe5be33 by `make signoff`, unless the last column says otherwise. Timing is at
+SS, 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs (which have
+only a typical view), 30 ps of setup and 8 ps of hold uncertainty.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, func, partition | 0 ps or more | +45 ps placed, ideal clock | 002 |
-| Setup slack, func and poff, top | 0 ps or more | +56 ps and +74 ps placed, ideal clock | 002 |
-| Hold slack at SS and FF, 8 ps uncertainty | 0 ps or more | not yet measured (no clock tree) | |
-| Clock insertion, flat | 595 ps or less, skew 100 ps or less | not yet measured (no clock tree) | |
-| Port budgets (tri_ 450/400 ps, rast_ 400/500 ps, apb_ 2.0 ns) | met | constrained and met at placement | 002 |
-| Starting utilization, partition | 54% | 54.1% after the scan swap | 002 |
-| Starting utilization, top spine | 52% | 52.0% after the scan swap | 002 |
-| Channels between partitions | 12 um or less | 8.1 um | 002 |
-| SLVT share of cells | 35% or less | 3.1% partition, 2.1% top, placed | 002 |
-| Static IR drop per rail | 3% at 1.25 times the 16-way power | not yet run | |
+| Setup slack, partition | 0 ps or more | +29.1 ps | sign-off, `vpmc_part` |
+| Hold slack, partition, at FF | 0 ps or more | +10.2 ps | sign-off, `vpmc_part` |
+| Setup slack, top, func, poff and shift | 0 ps or more | +68.0 ps (worst mode) | sign-off, `vpmc` |
+| Hold slack, top, at FF | 0 ps or more | +10.2 ps | sign-off, `vpmc` |
+| Flat setup and hold, every mode, SS and FF | 0 ps or more | setup +45.5 ps, hold +10.2 ps | [runs/flat_timing.txt](runs/flat_timing.txt) |
+| Port budgets (tri_ 450/400 ps, rast_ 400/500 ps, apb_ 2.0 ns) | met | met in every mode and corner | sign-off `sdc` and `slack` |
+| Clock insertion, flat, late derate | 595 ps or less | 378.8 ps on clk, 156.8 ps on pclk | [runs/clock_tree.txt](runs/clock_tree.txt) |
+| Clock skew, flat | 100 ps or less | 23.5 ps on clk | [runs/clock_tree.txt](runs/clock_tree.txt) |
+| Partition clk pins | 240 ps or less, within 10 ps | 161.0 ps, within 0.7 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
+| Insertion inside a partition | 300 ps or less, skew 60 ps | 199.9 ps, skew 20.6 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
+| Remap copies and loop registers | 20 ps of skew or less | 11.7 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
+| Starting utilization, partition | 54% | 54.1% after the scan swap | [runs/floorplan.txt](runs/floorplan.txt) |
+| Starting utilization, top spine | 52% | 52.1% after the scan swap | [runs/floorplan.txt](runs/floorplan.txt) |
+| Channels between partitions | 12 um or less | 8.09 um | [runs/floorplan.txt](runs/floorplan.txt) |
+| SLVT share of cells | 35% or less | 2.8% partition, 7.7% top, 3.7% whole unit | [runs/slvt.txt](runs/slvt.txt) |
+| Static IR drop, partition | 0.5% (its share) | 0.39% | sign-off, `vpmc_part` |
+| Static IR drop, top | 1.9% (its share) | VDD 0.58%, **VDDP 3.60%, VSS 5.59%: missed** | sign-off, `vpmc` |
 | Sustained rate, `bench_rate_pct` | 100 or more | 105.35 | bench, `+test=workload` |
-| Cells, partition | 26,000 estimated | 22,626 synthesized at VERTS = 64 | 001 |
-| Cells, top | 12,000 estimated | 12,477 synthesized | 001 |
-| Four-state power-down, final netlist | no unknown top output or flop | RTL only: POWER PASS | `make tb-power` |
+| Four-state power-down of the final netlist | no unknown top output or flop | POWER PASS | `make tb-power-netlist` |
+| DRC and LVS | no error beyond a stock block's | 0 at both levels | sign-off `drc` and `lvs` |
+| Cells, partition | 26,000 estimated | 22,621 synthesized, 25,795 placed | sign-off, `vpmc_part` |
+| Cells, top | 12,000 estimated | 12,513 synthesized, 22,636 placed | sign-off, `vpmc` |
+
+The die is 306.45 x 187.38 um (57,423 um2), with partitions of 133.38 x 89.64 um.
+The power of the 16-way multicast phase is 246.7 mW for the whole unit, with the
+SRAMs at the requirement's estimates, so it and the IR drop are estimates.
 
 ## Using the repository
 
 You need the sign-off command `signoff` (the project's sign-off; only its
-SIGNOFF PASS counts as signed off), Verilator, OpenROAD (for pictures), GNU make,
-Tcl and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`. Synthesis, place and route, four-state simulation and equivalence
-run on the tools that [tools/README.rst](tools/README.rst) lists; every command
-line that names them is in `tools/`.
+SIGNOFF PASS counts as signed off), Verilator, Yosys, KLayout, OpenROAD (for
+pictures), ImageMagick, GNU make, Tcl and Python 3, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. Synthesis, place and route,
+four-state simulation and equivalence run on the tools that
+[tools/README.rst](tools/README.rst) lists; every command line that names them
+is in `tools/`.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -61,14 +75,18 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs sign-off's lock, design and bench checks at both levels with coverage
 and mutants at the top, the model's self-test and the four-state reset and power
-benches, synthesis and the partition's layout through scan stitching and
-detailed placement with its constraint, macro and supply checks, the floorplan
-and scan plan check on both stages with its damaged-layout test, equivalence of
-the placed partition netlist with the RTL, and sign-off's early checks on both
-levels. It takes about 20 minutes.
+benches on the RTL, synthesis and the partition's layout through scan stitching
+and detailed placement with its constraint, macro and supply checks, the
+floorplan and scan plan check with its damaged-layout test, equivalence of the
+placed partition netlist with the RTL, and sign-off's early checks on both
+levels. It takes about 15 minutes.
 
-Other targets: `make place-part`, `make place-top`, `make plan-top`,
-`make tb-bench`, `make images`.
+`make signoff` rebuilds both levels from the RTL to GDS, runs each level's
+whole sign-off, then the project's own checks (scan shift through every chain,
+flat clock insertion and skew, flat timing in every mode and corner, the SLVT
+share) and the four-state benches on the final netlists. It takes about an
+hour and a half. Other targets: `make place-part`, `make route-top`,
+`make gds-top`, `make views-part`, `make tb-bench`, `make images`.
 
 ## Documents
 
@@ -79,6 +97,7 @@ Other targets: `make place-part`, `make place-top`, `make plan-top`,
 - [doc/partition.rst](doc/partition.rst): the partition's microarchitecture.
 - [doc/design_review.rst](doc/design_review.rst): review findings and their tests.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
+- [upf/vpmc.upf](upf/vpmc.upf): the power intent.
 - [tb/README.rst](tb/README.rst): the testbench and its runs.
 - [runs/](runs/): the table of runs and a record of each run that decided
   something.
