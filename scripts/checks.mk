@@ -136,7 +136,8 @@ slvt-check: $(ESTIMATED)
 PLAN_REPORTS ?= $(BUILD)/vpmc_part/reports/plan_floorplan.rpt $(BUILD)/vpmc/reports/plan_floorplan.rpt
 PLAN_TABLE ?= $(RUNS)/floorplan.txt
 
-plan-table:
+# The reports come from the plan check, so a clean build runs it first
+plan-table: $(PLAN_REPORTS)
 	@mkdir -p $(dir $(PLAN_TABLE))
 	tclsh scripts/plan_table.tcl $(PLAN_TABLE) $(PLAN_REPORTS)
 
