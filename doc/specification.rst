@@ -526,7 +526,7 @@ Cell areas are those of the netlist after the swap, taps and fill aside.
      - 1,404 um\ :sup:`2`
    * - Spine
      - (cells + macros) / 0.52 over the die height, on the site grid
-     - 39.69 um wide, 52.1% used
+     - 39.69 um wide, 52.0% used
    * - Channel between north and south partitions
      - room for the west pins and the buffers that cross it, with the north
        partitions on the 0.192 um pitch of their pins' tracks

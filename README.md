@@ -44,7 +44,7 @@ only a typical view), 30 ps of setup and 8 ps of hold uncertainty.
 | Insertion inside a partition | 300 ps or less, skew 60 ps | 199.9 ps, skew 20.6 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
 | Remap copies and loop registers | 20 ps of skew or less | 11.7 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
 | Starting utilization, partition | 54% | 54.1% after the scan swap | [runs/floorplan.txt](runs/floorplan.txt) |
-| Starting utilization, top spine | 52% | 52.1% after the scan swap | [runs/floorplan.txt](runs/floorplan.txt) |
+| Starting utilization, top spine | 52% | 52.0% after the scan swap | [runs/floorplan.txt](runs/floorplan.txt) |
 | Channels between partitions | 12 um or less | 8.09 um | [runs/floorplan.txt](runs/floorplan.txt) |
 | SLVT share of cells | 35% or less | 2.8% partition, 7.7% top, 3.7% whole unit | [runs/slvt.txt](runs/slvt.txt) |
 | Static IR drop, partition | 0.5% (its share) | 0.39% | sign-off, `vpmc_part` |
