@@ -60,7 +60,9 @@ test. The scan trace of the top first stopped at 12 of the 16 partition chains,
 where repair had strung more slew buffers between the clamps and ``scan_out``
 than the trace crossed in one step; with the trace's limit raised (3ed391e) all
 18 chains trace in stitched order, and the shift simulation passed in both
-runs.
+runs. The floorplan table also stopped, because a clean ``make signoff`` had
+not run the plan check that it reads; with that prerequisite added (2b80ded)
+the table and the scan trace were run again on the same layout and passed.
 
 The IR drop is the one miss. The partitions' own grids drop 0.39%, so the rest
 lies in the top's grid between the bumps and the partitions' M6 pins. M8
