@@ -33,22 +33,20 @@ proc bump_row {low high pitch} {
 }
 
 # Place each rail's bumps on its own lattice
-# VDD runs down the spine and VDDP over the partitions, in the same rows. VSS
-# takes the lattice offset by half a pitch in both directions, over the whole
-# die.
-set rows [bump_row 0.0 $die_height $bump_pitch]
+# VDDP and VSS share the rows over the partitions, VSS half a pitch nearer the
+# spine than VDDP, and VDD runs down the spine in the rows between them.
+set full_rows [bump_row 0.0 $die_height $bump_pitch]
+set half [expr {$bump_pitch / 2}]
+set half_rows [bump_row $half [expr {$die_height - $half}] $bump_pitch]
 set bumps {}
-foreach y $rows {
-    lappend bumps VDD [expr {($spine_left + $spine_right) / 2}] $y
+foreach y $full_rows {
     foreach x [bump_row 0.0 $part_width $bump_pitch] {
         lappend bumps VDDP $x $y VDDP [expr {$die_width - $x}] $y
+        lappend bumps VSS [expr {$x + $half}] $y VSS [expr {$die_width - $x - $half}] $y
     }
 }
-set half [expr {$bump_pitch / 2}]
-foreach y [bump_row $half [expr {$die_height - $half}] $bump_pitch] {
-    foreach x [bump_row $half [expr {$die_width - $half}] $bump_pitch] {
-        lappend bumps VSS $x $y
-    }
+foreach y $half_rows {
+    lappend bumps VDD [expr {($spine_left + $spine_right) / 2}] $y
 }
 
 # Take the top-layer straps of each rail under each bump's pad

@@ -50,10 +50,10 @@ if {$level eq "vpmc_part"} {
     set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDP
 
     # Vertical straps of a rail pair over one column of the die
-    proc column_straps {layer nets left right width pitch} {
+    proc column_straps {layer nets left right width spacing pitch} {
         set offset [expr {$left + 1.0}]
-        set count [expr {int(floor(($right - $left - 2.0 - 2 * $width) / $pitch)) + 1}]
-        add_pdn_stripe -grid top -layer $layer -width $width -spacing $width -pitch $pitch \
+        set count [expr {int(floor(($right - $left - 2.0 - $width - $spacing) / $pitch)) + 1}]
+        add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch \
             -offset $offset -number_of_straps $count -nets $nets
     }
     set dbu [$block getDbUnitsPerMicron]
@@ -78,15 +78,20 @@ if {$level eq "vpmc_part"} {
     add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513 -nets {VDD VSS}
 
     # M7 and M9 by column: the switched rail over the partitions, the always-on rail over the spine
-    foreach layer {M7 M9} width {0.544 1.6} pitch [list $strap_pitch $bump_strap_pitch] {
-        column_straps $layer {VDDP VSS} 0.0 $spine_left $width $pitch
-        column_straps $layer {VDD VSS} $spine_left $spine_right $width $pitch
-        column_straps $layer {VDDP VSS} $spine_right $die_right $width $pitch
+    # M8 and M9 carry the rails alone, so their straps take nearly the kit's
+    # widest metal at its closest spacing; below 1.8 um a strap needs no second
+    # cut where it is joined.
+    foreach layer {M7 M9} width [list 0.544 $bump_strap_width] spacing [list 0.544 $bump_strap_spacing] \
+            pitch [list $strap_pitch [expr {2 * ($bump_strap_width + $bump_strap_spacing)}]] {
+        column_straps $layer {VDDP VSS} 0.0 $spine_left $width $spacing $pitch
+        column_straps $layer {VDD VSS} $spine_left $spine_right $width $spacing $pitch
+        column_straps $layer {VDDP VSS} $spine_right $die_right $width $spacing $pitch
     }
 
-    # M8 across the die in turn for the three nets, which joins the ground of both domains
-    add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch [expr {1.5 * $bump_strap_pitch}] \
-        -offset 2.0 -nets {VSS VDD VDDP}
+    # M8 across the die with the three rails in turn
+    # Each strap is joined only to straps of its own rail above and below it.
+    add_pdn_stripe -grid top -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing \
+        -pitch [expr {3 * ($bump_strap_width + $bump_strap_spacing)}] -offset 2.0 -nets {VSS VDD VDDP}
 
     # The via arrays between M6 and M7, and between M8 and M9, are spread to the
     # cut spacing of the kit's rule deck.

@@ -16,7 +16,8 @@ set tap_distance 25.0
 
 # Power grid
 set strap_pitch 5.4
-set bump_strap_pitch 12.0
+set bump_strap_width 1.8
+set bump_strap_spacing 1.0
 set macro_strap_pitch 1.08
 
 # Bumps of each rail, and the feed points on the straps under each pad
