@@ -34,13 +34,19 @@ proc bump_row {low high pitch} {
 
 # Place each rail's bumps on its own lattice
 # VDDP and VSS share the rows over the partitions, VSS half a pitch nearer the
-# spine than VDDP, and VDD runs down the spine in the rows between them.
+# spine than VDDP, and VDD runs down the spine in the rows between them. The
+# first column stands just inside the die edge, so that all three columns of
+# both rails lie over a partition; centred, the last VSS column fell into the
+# spine and the partitions' ground dropped a third more than their rail.
 set full_rows [bump_row 0.0 $die_height $bump_pitch]
 set half [expr {$bump_pitch / 2}]
 set half_rows [bump_row $half [expr {$die_height - $half}] $bump_pitch]
+set first_column [expr {$bump_pad / 2 + $bump_edge_clearance}]
+set columns [expr {int(floor(($part_width - $first_column - $half) / $bump_pitch)) + 1}]
 set bumps {}
 foreach y $full_rows {
-    foreach x [bump_row 0.0 $part_width $bump_pitch] {
+    for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {$first_column + $column * $bump_pitch}]
         lappend bumps VDDP $x $y VDDP [expr {$die_width - $x}] $y
         lappend bumps VSS [expr {$x + $half}] $y VSS [expr {$die_width - $x - $half}] $y
     }

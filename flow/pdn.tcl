@@ -108,9 +108,18 @@ if {$level eq "vpmc_part"} {
     add_pdn_connect -grid srams -layers {M4 M5}
     add_pdn_connect -grid srams -layers {M5 M6}
 
-    # Partitions take the M7 straps on their M6 supply pins
+    # Partitions take their own rail and ground on M7 and M8
+    # The whole partition current crosses these layers from the bumps to the
+    # partitions' M6 pins, so over a partition the M7 straps stand twice as
+    # dense as over the spine, and M8 carries VDDP and VSS alone.
     define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $part_master
+    add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch [expr {$strap_pitch / 2}] \
+        -offset 1.0 -nets {VDDP VSS}
+    add_pdn_stripe -grid partitions -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing \
+        -pitch [expr {2 * ($bump_strap_width + $bump_strap_spacing)}] -offset 1.0 -nets {VDDP VSS}
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid partitions -layers {M7 M8}
+    add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 }
 
 pdngen

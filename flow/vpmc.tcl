@@ -23,6 +23,7 @@ set macro_strap_pitch 1.08
 # Bumps of each rail, and the feed points on the straps under each pad
 set bump_pitch 50.0
 set bump_pad 16.0
+set bump_edge_clearance 0.2
 set bump_layer M9
 set bump_feed_offsets {-6.0 -2.0 2.0 6.0}
 

@@ -73,56 +73,56 @@ from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 macro_mw.fakeram_256x64 = 2.0
 sources.VDDP = [
-    ["M9", 23.400, 12.690], ["M9", 23.400, 16.690], ["M9", 23.400, 20.690], ["M9", 23.400, 24.690], ["M9", 17.800, 12.690], ["M9", 17.800, 16.690], ["M9", 17.800, 20.690], ["M9", 17.800, 24.690], ["M9", 12.200, 12.690], ["M9", 12.200, 16.690], ["M9", 12.200, 20.690], ["M9", 12.200, 24.690],
-    ["M9", 297.270, 12.690], ["M9", 297.270, 16.690], ["M9", 297.270, 20.690], ["M9", 297.270, 24.690], ["M9", 291.670, 12.690], ["M9", 291.670, 16.690], ["M9", 291.670, 20.690], ["M9", 291.670, 24.690], ["M9", 286.070, 12.690], ["M9", 286.070, 16.690], ["M9", 286.070, 20.690], ["M9", 286.070, 24.690],
-    ["M9", 73.800, 12.690], ["M9", 73.800, 16.690], ["M9", 73.800, 20.690], ["M9", 73.800, 24.690], ["M9", 68.200, 12.690], ["M9", 68.200, 16.690], ["M9", 68.200, 20.690], ["M9", 68.200, 24.690], ["M9", 62.600, 12.690], ["M9", 62.600, 16.690], ["M9", 62.600, 20.690], ["M9", 62.600, 24.690],
-    ["M9", 246.870, 12.690], ["M9", 246.870, 16.690], ["M9", 246.870, 20.690], ["M9", 246.870, 24.690], ["M9", 241.270, 12.690], ["M9", 241.270, 16.690], ["M9", 241.270, 20.690], ["M9", 241.270, 24.690], ["M9", 235.670, 12.690], ["M9", 235.670, 16.690], ["M9", 235.670, 20.690], ["M9", 235.670, 24.690],
-    ["M9", 124.200, 12.690], ["M9", 124.200, 16.690], ["M9", 124.200, 20.690], ["M9", 124.200, 24.690], ["M9", 118.600, 12.690], ["M9", 118.600, 16.690], ["M9", 118.600, 20.690], ["M9", 118.600, 24.690], ["M9", 113.000, 12.690], ["M9", 113.000, 16.690], ["M9", 113.000, 20.690], ["M9", 113.000, 24.690],
-    ["M9", 196.470, 12.690], ["M9", 196.470, 16.690], ["M9", 196.470, 20.690], ["M9", 196.470, 24.690], ["M9", 190.870, 12.690], ["M9", 190.870, 16.690], ["M9", 190.870, 20.690], ["M9", 190.870, 24.690], ["M9", 185.270, 12.690], ["M9", 185.270, 16.690], ["M9", 185.270, 20.690], ["M9", 185.270, 24.690],
-    ["M9", 23.400, 62.690], ["M9", 23.400, 66.690], ["M9", 23.400, 70.690], ["M9", 23.400, 74.690], ["M9", 17.800, 62.690], ["M9", 17.800, 66.690], ["M9", 17.800, 70.690], ["M9", 17.800, 74.690], ["M9", 12.200, 62.690], ["M9", 12.200, 66.690], ["M9", 12.200, 70.690], ["M9", 12.200, 74.690],
-    ["M9", 297.270, 62.690], ["M9", 297.270, 66.690], ["M9", 297.270, 70.690], ["M9", 297.270, 74.690], ["M9", 291.670, 62.690], ["M9", 291.670, 66.690], ["M9", 291.670, 70.690], ["M9", 291.670, 74.690], ["M9", 286.070, 62.690], ["M9", 286.070, 66.690], ["M9", 286.070, 70.690], ["M9", 286.070, 74.690],
-    ["M9", 73.800, 62.690], ["M9", 73.800, 66.690], ["M9", 73.800, 70.690], ["M9", 73.800, 74.690], ["M9", 68.200, 62.690], ["M9", 68.200, 66.690], ["M9", 68.200, 70.690], ["M9", 68.200, 74.690], ["M9", 62.600, 62.690], ["M9", 62.600, 66.690], ["M9", 62.600, 70.690], ["M9", 62.600, 74.690],
-    ["M9", 246.870, 62.690], ["M9", 246.870, 66.690], ["M9", 246.870, 70.690], ["M9", 246.870, 74.690], ["M9", 241.270, 62.690], ["M9", 241.270, 66.690], ["M9", 241.270, 70.690], ["M9", 241.270, 74.690], ["M9", 235.670, 62.690], ["M9", 235.670, 66.690], ["M9", 235.670, 70.690], ["M9", 235.670, 74.690],
-    ["M9", 124.200, 62.690], ["M9", 124.200, 66.690], ["M9", 124.200, 70.690], ["M9", 124.200, 74.690], ["M9", 118.600, 62.690], ["M9", 118.600, 66.690], ["M9", 118.600, 70.690], ["M9", 118.600, 74.690], ["M9", 113.000, 62.690], ["M9", 113.000, 66.690], ["M9", 113.000, 70.690], ["M9", 113.000, 74.690],
-    ["M9", 196.470, 62.690], ["M9", 196.470, 66.690], ["M9", 196.470, 70.690], ["M9", 196.470, 74.690], ["M9", 190.870, 62.690], ["M9", 190.870, 66.690], ["M9", 190.870, 70.690], ["M9", 190.870, 74.690], ["M9", 185.270, 62.690], ["M9", 185.270, 66.690], ["M9", 185.270, 70.690], ["M9", 185.270, 74.690],
-    ["M9", 23.400, 112.690], ["M9", 23.400, 116.690], ["M9", 23.400, 120.690], ["M9", 23.400, 124.690], ["M9", 17.800, 112.690], ["M9", 17.800, 116.690], ["M9", 17.800, 120.690], ["M9", 17.800, 124.690], ["M9", 12.200, 112.690], ["M9", 12.200, 116.690], ["M9", 12.200, 120.690], ["M9", 12.200, 124.690],
-    ["M9", 297.270, 112.690], ["M9", 297.270, 116.690], ["M9", 297.270, 120.690], ["M9", 297.270, 124.690], ["M9", 291.670, 112.690], ["M9", 291.670, 116.690], ["M9", 291.670, 120.690], ["M9", 291.670, 124.690], ["M9", 286.070, 112.690], ["M9", 286.070, 116.690], ["M9", 286.070, 120.690], ["M9", 286.070, 124.690],
-    ["M9", 73.800, 112.690], ["M9", 73.800, 116.690], ["M9", 73.800, 120.690], ["M9", 73.800, 124.690], ["M9", 68.200, 112.690], ["M9", 68.200, 116.690], ["M9", 68.200, 120.690], ["M9", 68.200, 124.690], ["M9", 62.600, 112.690], ["M9", 62.600, 116.690], ["M9", 62.600, 120.690], ["M9", 62.600, 124.690],
-    ["M9", 246.870, 112.690], ["M9", 246.870, 116.690], ["M9", 246.870, 120.690], ["M9", 246.870, 124.690], ["M9", 241.270, 112.690], ["M9", 241.270, 116.690], ["M9", 241.270, 120.690], ["M9", 241.270, 124.690], ["M9", 235.670, 112.690], ["M9", 235.670, 116.690], ["M9", 235.670, 120.690], ["M9", 235.670, 124.690],
-    ["M9", 124.200, 112.690], ["M9", 124.200, 116.690], ["M9", 124.200, 120.690], ["M9", 124.200, 124.690], ["M9", 118.600, 112.690], ["M9", 118.600, 116.690], ["M9", 118.600, 120.690], ["M9", 118.600, 124.690], ["M9", 113.000, 112.690], ["M9", 113.000, 116.690], ["M9", 113.000, 120.690], ["M9", 113.000, 124.690],
-    ["M9", 196.470, 112.690], ["M9", 196.470, 116.690], ["M9", 196.470, 120.690], ["M9", 196.470, 124.690], ["M9", 190.870, 112.690], ["M9", 190.870, 116.690], ["M9", 190.870, 120.690], ["M9", 190.870, 124.690], ["M9", 185.270, 112.690], ["M9", 185.270, 116.690], ["M9", 185.270, 120.690], ["M9", 185.270, 124.690],
-    ["M9", 23.400, 162.690], ["M9", 23.400, 166.690], ["M9", 23.400, 170.690], ["M9", 23.400, 174.690], ["M9", 17.800, 162.690], ["M9", 17.800, 166.690], ["M9", 17.800, 170.690], ["M9", 17.800, 174.690], ["M9", 12.200, 162.690], ["M9", 12.200, 166.690], ["M9", 12.200, 170.690], ["M9", 12.200, 174.690],
-    ["M9", 297.270, 162.690], ["M9", 297.270, 166.690], ["M9", 297.270, 170.690], ["M9", 297.270, 174.690], ["M9", 291.670, 162.690], ["M9", 291.670, 166.690], ["M9", 291.670, 170.690], ["M9", 291.670, 174.690], ["M9", 286.070, 162.690], ["M9", 286.070, 166.690], ["M9", 286.070, 170.690], ["M9", 286.070, 174.690],
-    ["M9", 73.800, 162.690], ["M9", 73.800, 166.690], ["M9", 73.800, 170.690], ["M9", 73.800, 174.690], ["M9", 68.200, 162.690], ["M9", 68.200, 166.690], ["M9", 68.200, 170.690], ["M9", 68.200, 174.690], ["M9", 62.600, 162.690], ["M9", 62.600, 166.690], ["M9", 62.600, 170.690], ["M9", 62.600, 174.690],
-    ["M9", 246.870, 162.690], ["M9", 246.870, 166.690], ["M9", 246.870, 170.690], ["M9", 246.870, 174.690], ["M9", 241.270, 162.690], ["M9", 241.270, 166.690], ["M9", 241.270, 170.690], ["M9", 241.270, 174.690], ["M9", 235.670, 162.690], ["M9", 235.670, 166.690], ["M9", 235.670, 170.690], ["M9", 235.670, 174.690],
-    ["M9", 124.200, 162.690], ["M9", 124.200, 166.690], ["M9", 124.200, 170.690], ["M9", 124.200, 174.690], ["M9", 118.600, 162.690], ["M9", 118.600, 166.690], ["M9", 118.600, 170.690], ["M9", 118.600, 174.690], ["M9", 113.000, 162.690], ["M9", 113.000, 166.690], ["M9", 113.000, 170.690], ["M9", 113.000, 174.690],
-    ["M9", 196.470, 162.690], ["M9", 196.470, 166.690], ["M9", 196.470, 170.690], ["M9", 196.470, 174.690], ["M9", 190.870, 162.690], ["M9", 190.870, 166.690], ["M9", 190.870, 170.690], ["M9", 190.870, 174.690], ["M9", 185.270, 162.690], ["M9", 185.270, 166.690], ["M9", 185.270, 170.690], ["M9", 185.270, 174.690],
+    ["M9", 12.200, 12.690], ["M9", 12.200, 16.690], ["M9", 12.200, 20.690], ["M9", 12.200, 24.690], ["M9", 6.600, 12.690], ["M9", 6.600, 16.690], ["M9", 6.600, 20.690], ["M9", 6.600, 24.690], ["M9", 1.000, 12.690], ["M9", 1.000, 16.690], ["M9", 1.000, 20.690], ["M9", 1.000, 24.690],
+    ["M9", 297.270, 12.690], ["M9", 297.270, 16.690], ["M9", 297.270, 20.690], ["M9", 297.270, 24.690], ["M9", 291.670, 12.690], ["M9", 291.670, 16.690], ["M9", 291.670, 20.690], ["M9", 291.670, 24.690],
+    ["M9", 62.600, 12.690], ["M9", 62.600, 16.690], ["M9", 62.600, 20.690], ["M9", 62.600, 24.690], ["M9", 57.000, 12.690], ["M9", 57.000, 16.690], ["M9", 57.000, 20.690], ["M9", 57.000, 24.690], ["M9", 51.400, 12.690], ["M9", 51.400, 16.690], ["M9", 51.400, 20.690], ["M9", 51.400, 24.690],
+    ["M9", 252.470, 12.690], ["M9", 252.470, 16.690], ["M9", 252.470, 20.690], ["M9", 252.470, 24.690], ["M9", 246.870, 12.690], ["M9", 246.870, 16.690], ["M9", 246.870, 20.690], ["M9", 246.870, 24.690], ["M9", 241.270, 12.690], ["M9", 241.270, 16.690], ["M9", 241.270, 20.690], ["M9", 241.270, 24.690],
+    ["M9", 113.000, 12.690], ["M9", 113.000, 16.690], ["M9", 113.000, 20.690], ["M9", 113.000, 24.690], ["M9", 107.400, 12.690], ["M9", 107.400, 16.690], ["M9", 107.400, 20.690], ["M9", 107.400, 24.690], ["M9", 101.800, 12.690], ["M9", 101.800, 16.690], ["M9", 101.800, 20.690], ["M9", 101.800, 24.690],
+    ["M9", 202.070, 12.690], ["M9", 202.070, 16.690], ["M9", 202.070, 20.690], ["M9", 202.070, 24.690], ["M9", 196.470, 12.690], ["M9", 196.470, 16.690], ["M9", 196.470, 20.690], ["M9", 196.470, 24.690], ["M9", 190.870, 12.690], ["M9", 190.870, 16.690], ["M9", 190.870, 20.690], ["M9", 190.870, 24.690],
+    ["M9", 12.200, 62.690], ["M9", 12.200, 66.690], ["M9", 12.200, 70.690], ["M9", 12.200, 74.690], ["M9", 6.600, 62.690], ["M9", 6.600, 66.690], ["M9", 6.600, 70.690], ["M9", 6.600, 74.690], ["M9", 1.000, 62.690], ["M9", 1.000, 66.690], ["M9", 1.000, 70.690], ["M9", 1.000, 74.690],
+    ["M9", 297.270, 62.690], ["M9", 297.270, 66.690], ["M9", 297.270, 70.690], ["M9", 297.270, 74.690], ["M9", 291.670, 62.690], ["M9", 291.670, 66.690], ["M9", 291.670, 70.690], ["M9", 291.670, 74.690],
+    ["M9", 62.600, 62.690], ["M9", 62.600, 66.690], ["M9", 62.600, 70.690], ["M9", 62.600, 74.690], ["M9", 57.000, 62.690], ["M9", 57.000, 66.690], ["M9", 57.000, 70.690], ["M9", 57.000, 74.690], ["M9", 51.400, 62.690], ["M9", 51.400, 66.690], ["M9", 51.400, 70.690], ["M9", 51.400, 74.690],
+    ["M9", 252.470, 62.690], ["M9", 252.470, 66.690], ["M9", 252.470, 70.690], ["M9", 252.470, 74.690], ["M9", 246.870, 62.690], ["M9", 246.870, 66.690], ["M9", 246.870, 70.690], ["M9", 246.870, 74.690], ["M9", 241.270, 62.690], ["M9", 241.270, 66.690], ["M9", 241.270, 70.690], ["M9", 241.270, 74.690],
+    ["M9", 113.000, 62.690], ["M9", 113.000, 66.690], ["M9", 113.000, 70.690], ["M9", 113.000, 74.690], ["M9", 107.400, 62.690], ["M9", 107.400, 66.690], ["M9", 107.400, 70.690], ["M9", 107.400, 74.690], ["M9", 101.800, 62.690], ["M9", 101.800, 66.690], ["M9", 101.800, 70.690], ["M9", 101.800, 74.690],
+    ["M9", 202.070, 62.690], ["M9", 202.070, 66.690], ["M9", 202.070, 70.690], ["M9", 202.070, 74.690], ["M9", 196.470, 62.690], ["M9", 196.470, 66.690], ["M9", 196.470, 70.690], ["M9", 196.470, 74.690], ["M9", 190.870, 62.690], ["M9", 190.870, 66.690], ["M9", 190.870, 70.690], ["M9", 190.870, 74.690],
+    ["M9", 12.200, 112.690], ["M9", 12.200, 116.690], ["M9", 12.200, 120.690], ["M9", 12.200, 124.690], ["M9", 6.600, 112.690], ["M9", 6.600, 116.690], ["M9", 6.600, 120.690], ["M9", 6.600, 124.690], ["M9", 1.000, 112.690], ["M9", 1.000, 116.690], ["M9", 1.000, 120.690], ["M9", 1.000, 124.690],
+    ["M9", 297.270, 112.690], ["M9", 297.270, 116.690], ["M9", 297.270, 120.690], ["M9", 297.270, 124.690], ["M9", 291.670, 112.690], ["M9", 291.670, 116.690], ["M9", 291.670, 120.690], ["M9", 291.670, 124.690],
+    ["M9", 62.600, 112.690], ["M9", 62.600, 116.690], ["M9", 62.600, 120.690], ["M9", 62.600, 124.690], ["M9", 57.000, 112.690], ["M9", 57.000, 116.690], ["M9", 57.000, 120.690], ["M9", 57.000, 124.690], ["M9", 51.400, 112.690], ["M9", 51.400, 116.690], ["M9", 51.400, 120.690], ["M9", 51.400, 124.690],
+    ["M9", 252.470, 112.690], ["M9", 252.470, 116.690], ["M9", 252.470, 120.690], ["M9", 252.470, 124.690], ["M9", 246.870, 112.690], ["M9", 246.870, 116.690], ["M9", 246.870, 120.690], ["M9", 246.870, 124.690], ["M9", 241.270, 112.690], ["M9", 241.270, 116.690], ["M9", 241.270, 120.690], ["M9", 241.270, 124.690],
+    ["M9", 113.000, 112.690], ["M9", 113.000, 116.690], ["M9", 113.000, 120.690], ["M9", 113.000, 124.690], ["M9", 107.400, 112.690], ["M9", 107.400, 116.690], ["M9", 107.400, 120.690], ["M9", 107.400, 124.690], ["M9", 101.800, 112.690], ["M9", 101.800, 116.690], ["M9", 101.800, 120.690], ["M9", 101.800, 124.690],
+    ["M9", 202.070, 112.690], ["M9", 202.070, 116.690], ["M9", 202.070, 120.690], ["M9", 202.070, 124.690], ["M9", 196.470, 112.690], ["M9", 196.470, 116.690], ["M9", 196.470, 120.690], ["M9", 196.470, 124.690], ["M9", 190.870, 112.690], ["M9", 190.870, 116.690], ["M9", 190.870, 120.690], ["M9", 190.870, 124.690],
+    ["M9", 12.200, 162.690], ["M9", 12.200, 166.690], ["M9", 12.200, 170.690], ["M9", 12.200, 174.690], ["M9", 6.600, 162.690], ["M9", 6.600, 166.690], ["M9", 6.600, 170.690], ["M9", 6.600, 174.690], ["M9", 1.000, 162.690], ["M9", 1.000, 166.690], ["M9", 1.000, 170.690], ["M9", 1.000, 174.690],
+    ["M9", 297.270, 162.690], ["M9", 297.270, 166.690], ["M9", 297.270, 170.690], ["M9", 297.270, 174.690], ["M9", 291.670, 162.690], ["M9", 291.670, 166.690], ["M9", 291.670, 170.690], ["M9", 291.670, 174.690],
+    ["M9", 62.600, 162.690], ["M9", 62.600, 166.690], ["M9", 62.600, 170.690], ["M9", 62.600, 174.690], ["M9", 57.000, 162.690], ["M9", 57.000, 166.690], ["M9", 57.000, 170.690], ["M9", 57.000, 174.690], ["M9", 51.400, 162.690], ["M9", 51.400, 166.690], ["M9", 51.400, 170.690], ["M9", 51.400, 174.690],
+    ["M9", 252.470, 162.690], ["M9", 252.470, 166.690], ["M9", 252.470, 170.690], ["M9", 252.470, 174.690], ["M9", 246.870, 162.690], ["M9", 246.870, 166.690], ["M9", 246.870, 170.690], ["M9", 246.870, 174.690], ["M9", 241.270, 162.690], ["M9", 241.270, 166.690], ["M9", 241.270, 170.690], ["M9", 241.270, 174.690],
+    ["M9", 113.000, 162.690], ["M9", 113.000, 166.690], ["M9", 113.000, 170.690], ["M9", 113.000, 174.690], ["M9", 107.400, 162.690], ["M9", 107.400, 166.690], ["M9", 107.400, 170.690], ["M9", 107.400, 174.690], ["M9", 101.800, 162.690], ["M9", 101.800, 166.690], ["M9", 101.800, 170.690], ["M9", 101.800, 174.690],
+    ["M9", 202.070, 162.690], ["M9", 202.070, 166.690], ["M9", 202.070, 170.690], ["M9", 202.070, 174.690], ["M9", 196.470, 162.690], ["M9", 196.470, 166.690], ["M9", 196.470, 170.690], ["M9", 196.470, 174.690], ["M9", 190.870, 162.690], ["M9", 190.870, 166.690], ["M9", 190.870, 170.690], ["M9", 190.870, 174.690],
 ]
 sources.VSS = [
-    ["M9", 48.600, 12.690], ["M9", 48.600, 16.690], ["M9", 48.600, 20.690], ["M9", 48.600, 24.690], ["M9", 43.000, 12.690], ["M9", 43.000, 16.690], ["M9", 43.000, 20.690], ["M9", 43.000, 24.690], ["M9", 37.400, 12.690], ["M9", 37.400, 16.690], ["M9", 37.400, 20.690], ["M9", 37.400, 24.690],
-    ["M9", 272.070, 12.690], ["M9", 272.070, 16.690], ["M9", 272.070, 20.690], ["M9", 272.070, 24.690], ["M9", 266.470, 12.690], ["M9", 266.470, 16.690], ["M9", 266.470, 20.690], ["M9", 266.470, 24.690], ["M9", 260.870, 12.690], ["M9", 260.870, 16.690], ["M9", 260.870, 20.690], ["M9", 260.870, 24.690],
-    ["M9", 99.000, 12.690], ["M9", 99.000, 16.690], ["M9", 99.000, 20.690], ["M9", 99.000, 24.690], ["M9", 93.400, 12.690], ["M9", 93.400, 16.690], ["M9", 93.400, 20.690], ["M9", 93.400, 24.690], ["M9", 87.800, 12.690], ["M9", 87.800, 16.690], ["M9", 87.800, 20.690], ["M9", 87.800, 24.690],
-    ["M9", 221.670, 12.690], ["M9", 221.670, 16.690], ["M9", 221.670, 20.690], ["M9", 221.670, 24.690], ["M9", 216.070, 12.690], ["M9", 216.070, 16.690], ["M9", 216.070, 20.690], ["M9", 216.070, 24.690], ["M9", 210.470, 12.690], ["M9", 210.470, 16.690], ["M9", 210.470, 20.690], ["M9", 210.470, 24.690],
-    ["M9", 148.380, 12.690], ["M9", 148.380, 16.690], ["M9", 148.380, 20.690], ["M9", 148.380, 24.690], ["M9", 142.780, 12.690], ["M9", 142.780, 16.690], ["M9", 142.780, 20.690], ["M9", 142.780, 24.690], ["M9", 137.180, 12.690], ["M9", 137.180, 16.690], ["M9", 137.180, 20.690], ["M9", 137.180, 24.690],
-    ["M9", 170.780, 12.690], ["M9", 170.780, 16.690], ["M9", 170.780, 20.690], ["M9", 170.780, 24.690], ["M9", 165.180, 12.690], ["M9", 165.180, 16.690], ["M9", 165.180, 20.690], ["M9", 165.180, 24.690], ["M9", 159.580, 12.690], ["M9", 159.580, 16.690], ["M9", 159.580, 20.690], ["M9", 159.580, 24.690],
-    ["M9", 48.600, 62.690], ["M9", 48.600, 66.690], ["M9", 48.600, 70.690], ["M9", 48.600, 74.690], ["M9", 43.000, 62.690], ["M9", 43.000, 66.690], ["M9", 43.000, 70.690], ["M9", 43.000, 74.690], ["M9", 37.400, 62.690], ["M9", 37.400, 66.690], ["M9", 37.400, 70.690], ["M9", 37.400, 74.690],
-    ["M9", 272.070, 62.690], ["M9", 272.070, 66.690], ["M9", 272.070, 70.690], ["M9", 272.070, 74.690], ["M9", 266.470, 62.690], ["M9", 266.470, 66.690], ["M9", 266.470, 70.690], ["M9", 266.470, 74.690], ["M9", 260.870, 62.690], ["M9", 260.870, 66.690], ["M9", 260.870, 70.690], ["M9", 260.870, 74.690],
-    ["M9", 99.000, 62.690], ["M9", 99.000, 66.690], ["M9", 99.000, 70.690], ["M9", 99.000, 74.690], ["M9", 93.400, 62.690], ["M9", 93.400, 66.690], ["M9", 93.400, 70.690], ["M9", 93.400, 74.690], ["M9", 87.800, 62.690], ["M9", 87.800, 66.690], ["M9", 87.800, 70.690], ["M9", 87.800, 74.690],
-    ["M9", 221.670, 62.690], ["M9", 221.670, 66.690], ["M9", 221.670, 70.690], ["M9", 221.670, 74.690], ["M9", 216.070, 62.690], ["M9", 216.070, 66.690], ["M9", 216.070, 70.690], ["M9", 216.070, 74.690], ["M9", 210.470, 62.690], ["M9", 210.470, 66.690], ["M9", 210.470, 70.690], ["M9", 210.470, 74.690],
-    ["M9", 148.380, 62.690], ["M9", 148.380, 66.690], ["M9", 148.380, 70.690], ["M9", 148.380, 74.690], ["M9", 142.780, 62.690], ["M9", 142.780, 66.690], ["M9", 142.780, 70.690], ["M9", 142.780, 74.690], ["M9", 137.180, 62.690], ["M9", 137.180, 66.690], ["M9", 137.180, 70.690], ["M9", 137.180, 74.690],
-    ["M9", 170.780, 62.690], ["M9", 170.780, 66.690], ["M9", 170.780, 70.690], ["M9", 170.780, 74.690], ["M9", 165.180, 62.690], ["M9", 165.180, 66.690], ["M9", 165.180, 70.690], ["M9", 165.180, 74.690], ["M9", 159.580, 62.690], ["M9", 159.580, 66.690], ["M9", 159.580, 70.690], ["M9", 159.580, 74.690],
-    ["M9", 48.600, 112.690], ["M9", 48.600, 116.690], ["M9", 48.600, 120.690], ["M9", 48.600, 124.690], ["M9", 43.000, 112.690], ["M9", 43.000, 116.690], ["M9", 43.000, 120.690], ["M9", 43.000, 124.690], ["M9", 37.400, 112.690], ["M9", 37.400, 116.690], ["M9", 37.400, 120.690], ["M9", 37.400, 124.690],
-    ["M9", 272.070, 112.690], ["M9", 272.070, 116.690], ["M9", 272.070, 120.690], ["M9", 272.070, 124.690], ["M9", 266.470, 112.690], ["M9", 266.470, 116.690], ["M9", 266.470, 120.690], ["M9", 266.470, 124.690], ["M9", 260.870, 112.690], ["M9", 260.870, 116.690], ["M9", 260.870, 120.690], ["M9", 260.870, 124.690],
-    ["M9", 99.000, 112.690], ["M9", 99.000, 116.690], ["M9", 99.000, 120.690], ["M9", 99.000, 124.690], ["M9", 93.400, 112.690], ["M9", 93.400, 116.690], ["M9", 93.400, 120.690], ["M9", 93.400, 124.690], ["M9", 87.800, 112.690], ["M9", 87.800, 116.690], ["M9", 87.800, 120.690], ["M9", 87.800, 124.690],
-    ["M9", 221.670, 112.690], ["M9", 221.670, 116.690], ["M9", 221.670, 120.690], ["M9", 221.670, 124.690], ["M9", 216.070, 112.690], ["M9", 216.070, 116.690], ["M9", 216.070, 120.690], ["M9", 216.070, 124.690], ["M9", 210.470, 112.690], ["M9", 210.470, 116.690], ["M9", 210.470, 120.690], ["M9", 210.470, 124.690],
-    ["M9", 148.380, 112.690], ["M9", 148.380, 116.690], ["M9", 148.380, 120.690], ["M9", 148.380, 124.690], ["M9", 142.780, 112.690], ["M9", 142.780, 116.690], ["M9", 142.780, 120.690], ["M9", 142.780, 124.690], ["M9", 137.180, 112.690], ["M9", 137.180, 116.690], ["M9", 137.180, 120.690], ["M9", 137.180, 124.690],
-    ["M9", 170.780, 112.690], ["M9", 170.780, 116.690], ["M9", 170.780, 120.690], ["M9", 170.780, 124.690], ["M9", 165.180, 112.690], ["M9", 165.180, 116.690], ["M9", 165.180, 120.690], ["M9", 165.180, 124.690], ["M9", 159.580, 112.690], ["M9", 159.580, 116.690], ["M9", 159.580, 120.690], ["M9", 159.580, 124.690],
-    ["M9", 48.600, 162.690], ["M9", 48.600, 166.690], ["M9", 48.600, 170.690], ["M9", 48.600, 174.690], ["M9", 43.000, 162.690], ["M9", 43.000, 166.690], ["M9", 43.000, 170.690], ["M9", 43.000, 174.690], ["M9", 37.400, 162.690], ["M9", 37.400, 166.690], ["M9", 37.400, 170.690], ["M9", 37.400, 174.690],
-    ["M9", 272.070, 162.690], ["M9", 272.070, 166.690], ["M9", 272.070, 170.690], ["M9", 272.070, 174.690], ["M9", 266.470, 162.690], ["M9", 266.470, 166.690], ["M9", 266.470, 170.690], ["M9", 266.470, 174.690], ["M9", 260.870, 162.690], ["M9", 260.870, 166.690], ["M9", 260.870, 170.690], ["M9", 260.870, 174.690],
-    ["M9", 99.000, 162.690], ["M9", 99.000, 166.690], ["M9", 99.000, 170.690], ["M9", 99.000, 174.690], ["M9", 93.400, 162.690], ["M9", 93.400, 166.690], ["M9", 93.400, 170.690], ["M9", 93.400, 174.690], ["M9", 87.800, 162.690], ["M9", 87.800, 166.690], ["M9", 87.800, 170.690], ["M9", 87.800, 174.690],
-    ["M9", 221.670, 162.690], ["M9", 221.670, 166.690], ["M9", 221.670, 170.690], ["M9", 221.670, 174.690], ["M9", 216.070, 162.690], ["M9", 216.070, 166.690], ["M9", 216.070, 170.690], ["M9", 216.070, 174.690], ["M9", 210.470, 162.690], ["M9", 210.470, 166.690], ["M9", 210.470, 170.690], ["M9", 210.470, 174.690],
-    ["M9", 148.380, 162.690], ["M9", 148.380, 166.690], ["M9", 148.380, 170.690], ["M9", 148.380, 174.690], ["M9", 142.780, 162.690], ["M9", 142.780, 166.690], ["M9", 142.780, 170.690], ["M9", 142.780, 174.690], ["M9", 137.180, 162.690], ["M9", 137.180, 166.690], ["M9", 137.180, 170.690], ["M9", 137.180, 174.690],
-    ["M9", 170.780, 162.690], ["M9", 170.780, 166.690], ["M9", 170.780, 170.690], ["M9", 170.780, 174.690], ["M9", 165.180, 162.690], ["M9", 165.180, 166.690], ["M9", 165.180, 170.690], ["M9", 165.180, 174.690], ["M9", 159.580, 162.690], ["M9", 159.580, 166.690], ["M9", 159.580, 170.690], ["M9", 159.580, 174.690],
+    ["M9", 37.400, 12.690], ["M9", 37.400, 16.690], ["M9", 37.400, 20.690], ["M9", 37.400, 24.690], ["M9", 31.800, 12.690], ["M9", 31.800, 16.690], ["M9", 31.800, 20.690], ["M9", 31.800, 24.690], ["M9", 26.200, 12.690], ["M9", 26.200, 16.690], ["M9", 26.200, 20.690], ["M9", 26.200, 24.690],
+    ["M9", 277.670, 12.690], ["M9", 277.670, 16.690], ["M9", 277.670, 20.690], ["M9", 277.670, 24.690], ["M9", 272.070, 12.690], ["M9", 272.070, 16.690], ["M9", 272.070, 20.690], ["M9", 272.070, 24.690], ["M9", 266.470, 12.690], ["M9", 266.470, 16.690], ["M9", 266.470, 20.690], ["M9", 266.470, 24.690],
+    ["M9", 87.800, 12.690], ["M9", 87.800, 16.690], ["M9", 87.800, 20.690], ["M9", 87.800, 24.690], ["M9", 82.200, 12.690], ["M9", 82.200, 16.690], ["M9", 82.200, 20.690], ["M9", 82.200, 24.690], ["M9", 76.600, 12.690], ["M9", 76.600, 16.690], ["M9", 76.600, 20.690], ["M9", 76.600, 24.690],
+    ["M9", 227.270, 12.690], ["M9", 227.270, 16.690], ["M9", 227.270, 20.690], ["M9", 227.270, 24.690], ["M9", 221.670, 12.690], ["M9", 221.670, 16.690], ["M9", 221.670, 20.690], ["M9", 221.670, 24.690], ["M9", 216.070, 12.690], ["M9", 216.070, 16.690], ["M9", 216.070, 20.690], ["M9", 216.070, 24.690],
+    ["M9", 137.180, 12.690], ["M9", 137.180, 16.690], ["M9", 137.180, 20.690], ["M9", 137.180, 24.690], ["M9", 127.000, 12.690], ["M9", 127.000, 16.690], ["M9", 127.000, 20.690], ["M9", 127.000, 24.690],
+    ["M9", 176.870, 12.690], ["M9", 176.870, 16.690], ["M9", 176.870, 20.690], ["M9", 176.870, 24.690], ["M9", 170.780, 12.690], ["M9", 170.780, 16.690], ["M9", 170.780, 20.690], ["M9", 170.780, 24.690], ["M9", 165.180, 12.690], ["M9", 165.180, 16.690], ["M9", 165.180, 20.690], ["M9", 165.180, 24.690],
+    ["M9", 37.400, 62.690], ["M9", 37.400, 66.690], ["M9", 37.400, 70.690], ["M9", 37.400, 74.690], ["M9", 31.800, 62.690], ["M9", 31.800, 66.690], ["M9", 31.800, 70.690], ["M9", 31.800, 74.690], ["M9", 26.200, 62.690], ["M9", 26.200, 66.690], ["M9", 26.200, 70.690], ["M9", 26.200, 74.690],
+    ["M9", 277.670, 62.690], ["M9", 277.670, 66.690], ["M9", 277.670, 70.690], ["M9", 277.670, 74.690], ["M9", 272.070, 62.690], ["M9", 272.070, 66.690], ["M9", 272.070, 70.690], ["M9", 272.070, 74.690], ["M9", 266.470, 62.690], ["M9", 266.470, 66.690], ["M9", 266.470, 70.690], ["M9", 266.470, 74.690],
+    ["M9", 87.800, 62.690], ["M9", 87.800, 66.690], ["M9", 87.800, 70.690], ["M9", 87.800, 74.690], ["M9", 82.200, 62.690], ["M9", 82.200, 66.690], ["M9", 82.200, 70.690], ["M9", 82.200, 74.690], ["M9", 76.600, 62.690], ["M9", 76.600, 66.690], ["M9", 76.600, 70.690], ["M9", 76.600, 74.690],
+    ["M9", 227.270, 62.690], ["M9", 227.270, 66.690], ["M9", 227.270, 70.690], ["M9", 227.270, 74.690], ["M9", 221.670, 62.690], ["M9", 221.670, 66.690], ["M9", 221.670, 70.690], ["M9", 221.670, 74.690], ["M9", 216.070, 62.690], ["M9", 216.070, 66.690], ["M9", 216.070, 70.690], ["M9", 216.070, 74.690],
+    ["M9", 137.180, 62.690], ["M9", 137.180, 66.690], ["M9", 137.180, 70.690], ["M9", 137.180, 74.690], ["M9", 127.000, 62.690], ["M9", 127.000, 66.690], ["M9", 127.000, 70.690], ["M9", 127.000, 74.690],
+    ["M9", 176.870, 62.690], ["M9", 176.870, 66.690], ["M9", 176.870, 70.690], ["M9", 176.870, 74.690], ["M9", 170.780, 62.690], ["M9", 170.780, 66.690], ["M9", 170.780, 70.690], ["M9", 170.780, 74.690], ["M9", 165.180, 62.690], ["M9", 165.180, 66.690], ["M9", 165.180, 70.690], ["M9", 165.180, 74.690],
+    ["M9", 37.400, 112.690], ["M9", 37.400, 116.690], ["M9", 37.400, 120.690], ["M9", 37.400, 124.690], ["M9", 31.800, 112.690], ["M9", 31.800, 116.690], ["M9", 31.800, 120.690], ["M9", 31.800, 124.690], ["M9", 26.200, 112.690], ["M9", 26.200, 116.690], ["M9", 26.200, 120.690], ["M9", 26.200, 124.690],
+    ["M9", 277.670, 112.690], ["M9", 277.670, 116.690], ["M9", 277.670, 120.690], ["M9", 277.670, 124.690], ["M9", 272.070, 112.690], ["M9", 272.070, 116.690], ["M9", 272.070, 120.690], ["M9", 272.070, 124.690], ["M9", 266.470, 112.690], ["M9", 266.470, 116.690], ["M9", 266.470, 120.690], ["M9", 266.470, 124.690],
+    ["M9", 87.800, 112.690], ["M9", 87.800, 116.690], ["M9", 87.800, 120.690], ["M9", 87.800, 124.690], ["M9", 82.200, 112.690], ["M9", 82.200, 116.690], ["M9", 82.200, 120.690], ["M9", 82.200, 124.690], ["M9", 76.600, 112.690], ["M9", 76.600, 116.690], ["M9", 76.600, 120.690], ["M9", 76.600, 124.690],
+    ["M9", 227.270, 112.690], ["M9", 227.270, 116.690], ["M9", 227.270, 120.690], ["M9", 227.270, 124.690], ["M9", 221.670, 112.690], ["M9", 221.670, 116.690], ["M9", 221.670, 120.690], ["M9", 221.670, 124.690], ["M9", 216.070, 112.690], ["M9", 216.070, 116.690], ["M9", 216.070, 120.690], ["M9", 216.070, 124.690],
+    ["M9", 137.180, 112.690], ["M9", 137.180, 116.690], ["M9", 137.180, 120.690], ["M9", 137.180, 124.690], ["M9", 127.000, 112.690], ["M9", 127.000, 116.690], ["M9", 127.000, 120.690], ["M9", 127.000, 124.690],
+    ["M9", 176.870, 112.690], ["M9", 176.870, 116.690], ["M9", 176.870, 120.690], ["M9", 176.870, 124.690], ["M9", 170.780, 112.690], ["M9", 170.780, 116.690], ["M9", 170.780, 120.690], ["M9", 170.780, 124.690], ["M9", 165.180, 112.690], ["M9", 165.180, 116.690], ["M9", 165.180, 120.690], ["M9", 165.180, 124.690],
+    ["M9", 37.400, 162.690], ["M9", 37.400, 166.690], ["M9", 37.400, 170.690], ["M9", 37.400, 174.690], ["M9", 31.800, 162.690], ["M9", 31.800, 166.690], ["M9", 31.800, 170.690], ["M9", 31.800, 174.690], ["M9", 26.200, 162.690], ["M9", 26.200, 166.690], ["M9", 26.200, 170.690], ["M9", 26.200, 174.690],
+    ["M9", 277.670, 162.690], ["M9", 277.670, 166.690], ["M9", 277.670, 170.690], ["M9", 277.670, 174.690], ["M9", 272.070, 162.690], ["M9", 272.070, 166.690], ["M9", 272.070, 170.690], ["M9", 272.070, 174.690], ["M9", 266.470, 162.690], ["M9", 266.470, 166.690], ["M9", 266.470, 170.690], ["M9", 266.470, 174.690],
+    ["M9", 87.800, 162.690], ["M9", 87.800, 166.690], ["M9", 87.800, 170.690], ["M9", 87.800, 174.690], ["M9", 82.200, 162.690], ["M9", 82.200, 166.690], ["M9", 82.200, 170.690], ["M9", 82.200, 174.690], ["M9", 76.600, 162.690], ["M9", 76.600, 166.690], ["M9", 76.600, 170.690], ["M9", 76.600, 174.690],
+    ["M9", 227.270, 162.690], ["M9", 227.270, 166.690], ["M9", 227.270, 170.690], ["M9", 227.270, 174.690], ["M9", 221.670, 162.690], ["M9", 221.670, 166.690], ["M9", 221.670, 170.690], ["M9", 221.670, 174.690], ["M9", 216.070, 162.690], ["M9", 216.070, 166.690], ["M9", 216.070, 170.690], ["M9", 216.070, 174.690],
+    ["M9", 137.180, 162.690], ["M9", 137.180, 166.690], ["M9", 137.180, 170.690], ["M9", 137.180, 174.690], ["M9", 127.000, 162.690], ["M9", 127.000, 166.690], ["M9", 127.000, 170.690], ["M9", 127.000, 174.690],
+    ["M9", 176.870, 162.690], ["M9", 176.870, 166.690], ["M9", 176.870, 170.690], ["M9", 176.870, 174.690], ["M9", 170.780, 162.690], ["M9", 170.780, 166.690], ["M9", 170.780, 170.690], ["M9", 170.780, 174.690], ["M9", 165.180, 162.690], ["M9", 165.180, 166.690], ["M9", 165.180, 170.690], ["M9", 165.180, 174.690],
 ]
 sources.VDD = [
     ["M9", 156.780, 37.690], ["M9", 156.780, 41.690], ["M9", 156.780, 45.690], ["M9", 156.780, 49.690], ["M9", 151.180, 37.690], ["M9", 151.180, 41.690], ["M9", 151.180, 45.690], ["M9", 151.180, 49.690], ["M9", 145.580, 37.690], ["M9", 145.580, 41.690], ["M9", 145.580, 45.690], ["M9", 145.580, 49.690],
