@@ -129,6 +129,16 @@ aside. A dash marks a figure that the run's last stage does not give.
      - 0
      - 0
      - 3,349
+   * - 009
+     - 8ff3e00
+     - top
+     - sign-off, PASS
+     - +63
+     - 0
+     - +11
+     - 0
+     - 0
+     - 3,295
 
 Records:
 
@@ -143,3 +153,4 @@ Records:
    006-top-floorplan-and-grid
    007-top-clock-tree
    008-clean-rebuild
+   009-top-static-drop
