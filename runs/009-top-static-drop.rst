@@ -67,7 +67,8 @@ half as much again on VDDP, so it needs a denser VDDP elsewhere too.
 
 The run on 8ff3e00 then gave ``SIGNOFF PASS vpmc`` with 30 checks passed,
 setup +63.4 ps at SS, hold +11.3 ps at FF, 246.6 mW and no routing or DRC
-marker, and the partition's pass of run 008 stood for the same GDS and RTL.
+marker, and the partition's last whole run, a pass on the same GDS and RTL,
+stood for its level.
 The project's checks on the same layout passed too: flat clk insertion
 372.1 ps and skew 23.9 ps, the top's registers inside the partitions' window
 (331.6 to 354.3 ps), flat setup +45.5 ps and hold +10.2 ps in every mode and
