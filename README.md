@@ -18,15 +18,18 @@ the north edge and its four batch macros at the south edge, and the placed top
 triangle-store SRAMs at the spine's north end. `make images` draws it from the
 placed DEFs.
 
-**Status.** The design is not signed off. The partition passes sign-off
-(SIGNOFF PASS). The top fails only the static IR drop on VDDP and VSS, which
-stands open in [signoff/pending](signoff/pending) with its figure and likely
-cause. The RTL is frozen; see the specification.
+**Status.** Both levels give SIGNOFF PASS: the partition in the clean rebuild
+of run 008, and the top in run 009 (commit 8ff3e00), an incremental rebuild
+after the top's power grid was changed to meet its IR-drop share. The
+project's own checks pass on that layout. A clean rebuild of 8ff3e00 from an
+empty build folder has not been run yet, so the release criterion of one
+clean rebuild is still open. The RTL is frozen; see the specification.
 
 ## Targets and results
 
-Figures come from run 008 in [runs/](runs/), a clean rebuild of commit
-fe5be33 by `make signoff`, unless the last column says otherwise. Timing is at
+Figures come from run 009 in [runs/](runs/) (commit 8ff3e00), whose
+partition is the same GDS as the clean rebuild of run 008, unless the last
+column says otherwise. Timing is at
 SS, 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs (which have
 only a typical view), 30 ps of setup and 8 ps of hold uncertainty.
 
@@ -34,30 +37,32 @@ only a typical view), 30 ps of setup and 8 ps of hold uncertainty.
 |---|---|---|---|
 | Setup slack, partition | 0 ps or more | +29.1 ps | sign-off, `vpmc_part` |
 | Hold slack, partition, at FF | 0 ps or more | +10.2 ps | sign-off, `vpmc_part` |
-| Setup slack, top, func, poff and shift | 0 ps or more | +68.0 ps (worst mode) | sign-off, `vpmc` |
-| Hold slack, top, at FF | 0 ps or more | +10.2 ps | sign-off, `vpmc` |
+| Setup slack, top, func, poff and shift | 0 ps or more | +63.4 ps (worst mode) | sign-off, `vpmc` |
+| Hold slack, top, at FF | 0 ps or more | +11.3 ps | sign-off, `vpmc` |
 | Flat setup and hold, every mode, SS and FF | 0 ps or more | setup +45.5 ps, hold +10.2 ps | [runs/flat_timing.txt](runs/flat_timing.txt) |
 | Port budgets (tri_ 450/400 ps, rast_ 400/500 ps, apb_ 2.0 ns) | met | met in every mode and corner | sign-off `sdc` and `slack` |
-| Clock insertion, flat, late derate | 595 ps or less | 378.8 ps on clk, 156.8 ps on pclk | [runs/clock_tree.txt](runs/clock_tree.txt) |
-| Clock skew, flat | 100 ps or less | 23.5 ps on clk | [runs/clock_tree.txt](runs/clock_tree.txt) |
-| Partition clk pins | 240 ps or less, within 10 ps | 161.0 ps, within 0.7 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
-| Insertion inside a partition | 300 ps or less, skew 60 ps | 199.9 ps, skew 20.6 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
+| Clock insertion, flat, late derate | 595 ps or less | 372.1 ps on clk, 155.0 ps on pclk | [runs/clock_tree.txt](runs/clock_tree.txt) |
+| Clock skew, flat | 100 ps or less | 23.9 ps on clk | [runs/clock_tree.txt](runs/clock_tree.txt) |
+| Partition clk pins | 240 ps or less, within 10 ps | 154.2 ps, within 0.9 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
+| Insertion inside a partition | 300 ps or less, skew 60 ps | 200.2 ps, skew 20.6 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
 | Remap copies and loop registers | 20 ps of skew or less | 11.7 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
 | Starting utilization, partition | 54% | 54.1% after the scan swap | [runs/floorplan.txt](runs/floorplan.txt) |
 | Starting utilization, top spine | 52% | 52.0% after the scan swap | [runs/floorplan.txt](runs/floorplan.txt) |
 | Channels between partitions | 12 um or less | 8.09 um | [runs/floorplan.txt](runs/floorplan.txt) |
-| SLVT share of cells | 35% or less | 2.8% partition, 7.7% top, 3.7% whole unit | [runs/slvt.txt](runs/slvt.txt) |
+| SLVT share of cells | 35% or less | 2.8% partition, 7.1% top, 3.5% whole unit | [runs/slvt.txt](runs/slvt.txt) |
 | Static IR drop, partition | 0.5% (its share) | 0.39% | sign-off, `vpmc_part` |
-| Static IR drop, top | 1.9% (its share) | VDD 0.58%, **VDDP 3.60%, VSS 5.59%: missed** | sign-off, `vpmc` |
+| Static IR drop, top | 1.9% (its share) | VDD 0.54%, VDDP 1.63%, VSS 1.86% | sign-off, `vpmc` |
 | Sustained rate, `bench_rate_pct` | 100 or more | 105.35 | bench, `+test=workload` |
 | Four-state power-down of the final netlist | no unknown top output or flop | POWER PASS | `make tb-power-netlist` |
 | DRC and LVS | no error beyond a stock block's | 0 at both levels | sign-off `drc` and `lvs` |
 | Cells, partition | 26,000 estimated | 22,621 synthesized, 25,795 placed | sign-off, `vpmc_part` |
-| Cells, top | 12,000 estimated | 12,513 synthesized, 22,636 placed | sign-off, `vpmc` |
+| Cells, top | 12,000 estimated | 12,513 synthesized, 22,067 placed | sign-off, `vpmc` |
 
 The die is 306.45 x 187.38 um (57,423 um2), with partitions of 133.38 x 89.64 um.
-The power of the 16-way multicast phase is 246.7 mW for the whole unit, with the
-SRAMs at the requirement's estimates, so it and the IR drop are estimates.
+The power of the 16-way multicast phase is 246.6 mW for the whole unit, with the
+SRAMs at the requirement's estimates, so it and the IR drop are estimates. The
+VSS drop passes with 0.04 points to spare, and the top's registers sit 1 to 7 ps
+inside the partitions' clock window, so both margins are thin.
 
 ## Using the repository
 
