@@ -61,7 +61,7 @@ reason = "the registers hold the answer while their acknowledge is high, and the
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan swap after the floorplan gives every flop its scan enable and the inferred clock gates their test enable, and the top's two chains are stitched between the scan ports after global placement"
+reason = "the scan swap after the floorplan gives every flop its scan enable and the inferred clock gates their test enable, and the top's four chains are stitched between the scan ports after global placement"
 
 # Power of the 16-way multicast phase of the workload run, with the SRAMs at
 # their estimates, fed from each rail's bumps at 50 um pitch: four points along

@@ -77,11 +77,11 @@ set_output_delay {*}$apb -max 2000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan chain ends
-# Chain 17 runs through the pclk flops and the others through clk flops; the
+# Chain 19 runs through the pclk flops and the others through clk flops; the
 # chains keep half a period outside in this mode.
 set core_chains {}
 set core_chain_ends {}
-for {set chain 0} {$chain < 17} {incr chain} {
+for {set chain 0} {$chain < 19} {incr chain} {
     lappend core_chains [get_ports "scan_in\[$chain\]"]
     lappend core_chain_ends [get_ports "scan_out\[$chain\]"]
 }
@@ -89,10 +89,10 @@ set_input_delay {*}$core -max 500 $core_chains
 set_input_delay {*}$core -min 0 $core_chains
 set_output_delay {*}$core -max 500 $core_chain_ends
 set_output_delay {*}$core -min 0 $core_chain_ends
-set_input_delay {*}$apb -max 2500 [get_ports {scan_in[17]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[17]}]
-set_output_delay {*}$apb -max 2500 [get_ports {scan_out[17]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[17]}]
+set_input_delay {*}$apb -max 2500 [get_ports {scan_in[19]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$apb -max 2500 [get_ports {scan_out[19]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
 
 # Asynchronous inputs
 # The core reset, the APB reset and the power request each enter through a

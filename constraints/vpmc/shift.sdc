@@ -45,12 +45,12 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # Every port, with the tester's share of the shift cycle
-# The APB ports and chain 17 belong to pclk, every other port to clk.
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[17]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[17]}]
+# The APB ports and chain 19 belong to pclk, every other port to clk.
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[19]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[19]}]
 set core_inputs [get_ports {tri_valid tri_data[*] rast_ready[*]}]
 set core_outputs [get_ports {tri_ready rast_valid[*] rast_last[*] rast_data[*] pwr_off_ack}]
-for {set chain 0} {$chain < 17} {incr chain} {
+for {set chain 0} {$chain < 19} {incr chain} {
     lappend core_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
