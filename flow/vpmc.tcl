@@ -49,9 +49,11 @@ foreach flavour {R L SL} {
 
 # Scan
 set utilization_tolerance 0.015
-set top_chain_clocks {clk pclk}
-set top_chain_ports {16 17}
-set strips_per_chain 6
+set top_chain_clocks {clk clk clk pclk}
+set top_chain_ports {16 17 18 19}
+# The stitch tries every strip count in steps of four up to this one, and
+# keeps the one that gives the least wire in each band.
+set strips_per_chain 96
 
 # Checks after placement
 set pin_edges {north {clk tri_*} south {rast_*} west *}
