@@ -40,7 +40,7 @@ set channel_max_um 12.0
 set targets(vpmc_part,top_layer) M6
 set targets(vpmc,top_layer) M7
 set targets(vpmc_part,chains) 4
-set targets(vpmc,chains) 2
+set targets(vpmc,chains) 20
 set pin_channel_um 2.0
 
 # Settings of the flow
@@ -51,7 +51,14 @@ if {$setting * 100.0 != $targets($level,utilization)} {
 if {$max_routing_layer ne $targets($level,top_layer)} {
     fail "flow setting max_routing_layer is $max_routing_layer, the target is $targets($level,top_layer)"
 }
-set chain_setting [expr {$level eq "vpmc" ? [llength $top_chain_ports] : $scan_chains}]
+if {$level eq "vpmc"} {
+    set chain_setting [expr {4 * $targets(vpmc_part,chains) + [llength $top_chain_ports]}]
+    if {[llength $top_chain_clocks] != [llength $top_chain_ports]} {
+        fail "flow settings give [llength $top_chain_clocks] clocks for [llength $top_chain_ports] top chains"
+    }
+} else {
+    set chain_setting $scan_chains
+}
 if {$chain_setting != $targets($level,chains)} {
     fail "flow setting of the chain count is $chain_setting, the target is $targets($level,chains)"
 }
@@ -295,13 +302,28 @@ foreach cell $cells {
 if {$plain_flops} {
     fail "$plain_flops flops have no scan"
 }
+
+# One scan_in and one scan_out bit for each chain
+foreach base {scan_in scan_out} {
+    set bits 0
+    foreach bterm [$block getBTerms] {
+        if {[regexp "^$base\\\[\\d+\\\]\$" [$bterm getName]]} {
+            incr bits
+        }
+    }
+    if {$bits != $targets($level,chains)} {
+        fail "$base has $bits bits, the target is $targets($level,chains) chains"
+    }
+}
+
+# Chains that this level stitches itself
 if {$level eq "vpmc_part"} {
     set chain_ports {}
     for {set chain 0} {$chain < $targets($level,chains)} {incr chain} {
         lappend chain_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
     }
 } else {
-    set chain_ports [list {scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]}]
+    set chain_ports [lmap chain $top_chain_ports {list "scan_in\[$chain\]" "scan_out\[$chain\]"}]
 }
 
 # Follow a chain from the net of its input port through SI and QN pins
@@ -363,6 +385,7 @@ proc follow_chain {input_name output_name} {
 }
 set chained 0
 set lengths {}
+set chain_lengths [dict create]
 foreach ports [expr {$plan_stage eq "placed" ? $chain_ports : {}}] {
     if {[catch {follow_chain {*}$ports} members]} {
         fail $members
@@ -370,6 +393,7 @@ foreach ports [expr {$plan_stage eq "placed" ? $chain_ports : {}}] {
     }
     incr chained [llength $members]
     lappend lengths [llength $members]
+    dict set chain_lengths [lindex $ports 0] [llength $members]
 }
 if {$plan_stage eq "placed" && [llength $lengths] == [llength $chain_ports]} {
     if {$chained != [llength $flops]} {
@@ -434,6 +458,42 @@ if {$level eq "vpmc"} {
     }
     if {!$broken} {
         pass "16 partition chains pass from scan_in to scan_out"
+    }
+}
+
+# No top chain longer than the longest partition chain, which sets the shift time
+# The top holds the partitions as abstracts, so their chain lengths come from
+# the partition's own stitch log.
+if {$level eq "vpmc" && $plan_stage eq "placed"} {
+    set stitch_log [file join [file dirname $level_dir] vpmc_part logs scan_stitch.log]
+    set part_lengths [dict create]
+    if {[file readable $stitch_log]} {
+        set in [open $stitch_log]
+        while {[gets $in line] >= 0} {
+            if {[regexp {^scan stitch: scan_in\[(\d+)\] -> scan_out\[\d+\] through (\d+) flops} $line -> chain length]} {
+                dict set part_lengths $chain $length
+            }
+        }
+        close $in
+    }
+    if {[dict size $part_lengths] != $targets(vpmc_part,chains)} {
+        fail "$stitch_log gives [dict size $part_lengths] partition chains, not $targets(vpmc_part,chains)"
+    } else {
+        set longest [tcl::mathfunc::max {*}[dict values $part_lengths]]
+        set too_long 0
+        dict for {port length} $chain_lengths {
+            if {$length > $longest} {
+                fail "$port starts a chain of $length flops, longer than the longest partition chain of $longest"
+                incr too_long
+            }
+        }
+        set count [expr {4 * [dict size $part_lengths] + [dict size $chain_lengths]}]
+        if {$count != $targets(vpmc,chains)} {
+            fail "$count chains traced, the target is $targets(vpmc,chains)"
+        } elseif {!$too_long} {
+            pass "$count chains, of which [dict size $chain_lengths] in the top hold at most\
+                [tcl::mathfunc::max {*}[dict values $chain_lengths]] flops against $longest in a partition"
+        }
     }
 }
 
