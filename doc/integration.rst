@@ -199,14 +199,33 @@ Test
      - Opens the clamps, runs the partition clock, releases the partition reset
        and enables every clock gate
    * - ``scan_in``, ``scan_out``
-     - 18 each
-     - Chains 0 to 15 through the partitions, 16 on ``clk``, 17 on ``pclk``
+     - 20 each
+     - Chains 0 to 15 through the partitions, 16 to 18 through the top's
+       ``clk`` flops, 19 through its ``pclk`` flops
 
 Hold ``scan_en`` and ``test_mode`` low in functional operation. Shift runs at
 100 MHz on both clocks, so drive ``clk`` and ``pclk`` at 10 ns in shift. Every
 flop is an SDFH flop, whose scan output is QN, so each flop inverts the shifted
 bit. Scan needs VDDP on, because most of the chains run through the
 partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0 to 15, four in each partition
+     - ``clk``
+     - 1,826, or 1,824 for chains 3, 7, 11 and 15
+   * - 16 to 18, in the top
+     - ``clk``
+     - 1,423
+   * - 19, in the top
+     - ``pclk``
+     - 69
+
+A full load takes 1,826 shift cycles, set by the partition chains.
 
 Not yet delivered
 -----------------

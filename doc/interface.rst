@@ -423,19 +423,48 @@ Test ports
        and enables every clock gate
    * - ``scan_in``
      - in
-     - 18
-     - Chains 0 to 15 run through the partitions (chain 4p+c in ``u_partp``),
-       chain 16 through the top's ``clk`` flops, chain 17 through its ``pclk``
-       flops
+     - 20
+     - Chain inputs, bit n for chain n
    * - ``scan_out``
      - out
-     - 18
-     - Chain outputs, in the same order
+     - 20
+     - Chain outputs, bit n for chain n
 
 Hold ``scan_en`` and ``test_mode`` low in functional operation. While
 ``test_mode`` is low, ``scan_out`` bits 0 to 15 are held at zero by the
 partition clamps, so that a chain's last flop, which has no reset, cannot make
 them unknown after a power-up.
+
+Each flop inverts, so a chain with an odd number of flops returns its input
+inverted. The chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Runs through
+     - Flops
+   * - 4p+c (p, c = 0 to 3)
+     - ``clk``
+     - Chain c of ``u_partp``
+     - 1,826 for c = 0 to 2, 1,824 for c = 3
+   * - 16
+     - ``clk``
+     - The southern third of the top's ``clk`` flops, by height in the spine
+     - 1,423
+   * - 17
+     - ``clk``
+     - The middle third
+     - 1,423
+   * - 18
+     - ``clk``
+     - The northern third
+     - 1,423
+   * - 19
+     - ``pclk``
+     - Every ``pclk`` flop of the top
+     - 69
 
 Partition interface
 -------------------

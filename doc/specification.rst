@@ -19,9 +19,15 @@ given in *Partition microarchitecture*.
 
 RTL freeze
   The RTL and this specification are frozen at commit fe5be33; the RTL itself
-  last changed at dbdc960, where the four-state simulation of the final
+  had last changed at dbdc960, where the four-state simulation of the final
   netlist called for the test-mode clamp on the partitions' scan outputs. A
   later RTL change needs a reason from a report, a review or a failing test.
+  The top's scan ports changed once after freeze. A design review found the
+  chains unbalanced. The top's ``clk`` chain held 4,269 flops against at most
+  1,826 in a partition chain, so shift took 2.3 times the cycles that the
+  flops need. The top's ``clk`` flops were split into three chains, and
+  ``scan_in`` and ``scan_out`` grew from 18 to 20 bits. No other port and no
+  function changed.
   The outline at freeze is a die of 306.45 x 187.38 um (57,423 um\ :sup:`2`),
   partitions of 133.38 x 89.64 um, a spine of 39.69 um and channels of
   8.09 um, derived as `Outline`_ shows from 54% in the partitions and 52% in
@@ -413,12 +419,22 @@ inverts, and a chain with an odd number of flops returns its input inverted.
 Clock gates are ICG cells whose SE pin is driven by ``scan_en`` or
 ``test_mode``.
 
-There are 18 chains. Each partition has four of about 1,500 flops (chains 4p to
-4p+3 of ``u_partp``), which go straight to top ports. The top has chain 16 on
-``clk`` and chain 17 on ``pclk``, so no chain crosses a clock domain. With the
-raster FIFOs, chain 16 holds about 3,100 flops (an estimate), about twice a
-partition chain, and sets the shift time. Chains are stitched by location after
-a first global placement, and ``scan_en`` gets a buffer tree.
+There are 20 chains. Each partition has four of 1,824 to 1,826 flops (chains
+4p to 4p+3 of ``u_partp``), which go straight to top ports. The top has chains
+16 to 18 on ``clk`` and chain 19 on ``pclk``, so no chain crosses a clock
+domain. The longest chain sets the shift time, so no top chain may hold more
+flops than the longest partition chain. The top has 4,269 ``clk`` flops, so
+three chains are the fewest that stay within 1,826, and they are split by
+height into bands of 1,423 flops each, chain 16 to the south and chain 18 to
+the north of the spine. The 69 ``pclk`` flops form chain 19. A full load then
+takes 1,826 shift cycles.
+
+Chains are stitched by location after a first global placement, and
+``scan_en`` gets a buffer tree. Every scan pin is on the west edge, in the
+channel between ``u_part0`` and ``u_part2``. A top chain runs north through
+the west half of its band and back south through the east half, in strips of
+rows, and is cut where the band comes nearest the pins, so it starts and ends
+at that edge of its band.
 
 Floorplan
 ---------
