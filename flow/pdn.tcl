@@ -94,11 +94,13 @@ if {$level eq "vpmc_part"} {
         -pitch [expr {3 * ($bump_strap_width + $bump_strap_spacing)}] -offset 2.0 -nets {VSS VDD VDDP}
 
     # The via arrays between M6 and M7, and between M8 and M9, are spread to the
-    # cut spacing of the kit's rule deck.
+    # cut spacing of the kit's rule deck. Between M6 and M7 that is a full array
+    # at 80 nm in both directions (21 cuts where a partition pin meets a strap),
+    # because a sparser array of 6 cuts left a third of the partitions' drop in V6.
     add_pdn_connect -grid top -layers {M1 M2}
     add_pdn_connect -grid top -layers {M2 M5}
     add_pdn_connect -grid top -layers {M5 M6}
-    add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
     add_pdn_connect -grid top -layers {M7 M8}
     add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -117,7 +119,7 @@ if {$level eq "vpmc_part"} {
         -offset 1.0 -nets {VDDP VSS}
     add_pdn_stripe -grid partitions -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing \
         -pitch [expr {2 * ($bump_strap_width + $bump_strap_spacing)}] -offset 1.0 -nets {VDDP VSS}
-    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
     add_pdn_connect -grid partitions -layers {M7 M8}
     add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 }
