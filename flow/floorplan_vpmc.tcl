@@ -68,3 +68,35 @@ foreach inst $srams {
     place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0
     set sram_y [snap [expr {$sram_y - $sram_height - 2 * $macro_halo}] $row_height]
 }
+
+# Keep each partition output's clamp as the first gate behind the partition
+# An output floats while VDDP is off, so a buffer on the always-on rail ahead
+# of the clamp would draw crowbar current, and a clamp merged into other
+# logic no longer isolates. Repair leaves the clamps and these nets alone.
+set clamp_nets 0
+set clamps {}
+foreach inst $partitions {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        incr clamp_nets
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} {
+                continue
+            }
+            set load_inst [$load getInst]
+            if {[[$load_inst getMaster] getName] ne $clamp_master} {
+                error "floorplan: [$inst getName]/[[$iterm getMTerm] getName] reaches [$load_inst getName] ahead of a clamp"
+            }
+            $load_inst setDoNotTouch 1
+            lappend clamps $load_inst
+        }
+        if {[llength [$net getBTerms]]} {
+            error "floorplan: [$inst getName]/[[$iterm getMTerm] getName] reaches a port ahead of a clamp"
+        }
+    }
+}
+puts "floorplan: [llength [lsort -unique $clamps]] clamps and $clamp_nets partition output nets kept from repair"

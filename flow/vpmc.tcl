@@ -6,6 +6,7 @@ set channel_height 8.1
 set pin_track_step 0.192
 set sram_master fakeram_256x64
 set part_master vpmc_part
+set clamp_master AND2x2_ASAP7_75t_R
 set sram_back_strip 5.4
 set macro_halo 1.0
 set pin_layers_horizontal {M4 M6}
