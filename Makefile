@@ -164,6 +164,10 @@ $(BUILD)/%/reports/plan_floorplan.rpt: $(call stamp,scripts/check_plan.tcl $(FLO
 $(BUILD)/%/reports/plan_placed.rpt: $(call stamp,scripts/check_plan.tcl $(FLOW_COMMON)) $(BUILD)/%/detail_place.odb
 	$(call on_checkpoint,$*,detail_place,scripts/check_plan.tcl,plan_placed,PLAN_STAGE=placed)
 
+# The top's plan check compares its chains with the partition's, from the
+# partition's stitch log
+$(BUILD)/vpmc/reports/plan_floorplan.rpt $(BUILD)/vpmc/reports/plan_placed.rpt: $(BUILD)/vpmc_part/scan_stitch.odb
+
 # The plan check must name every damage done to a placed partition
 $(BUILD)/vpmc_part/reports/plan_fault.log: $(call stamp,tests/faults/plan_damage.tcl scripts/check_plan.tcl) \
 		$(BUILD)/vpmc_part/detail_place.odb
@@ -249,12 +253,15 @@ early-part: $(BUILD)/vpmc_part/reports/checks.rpt
 early-top: $(BUILD)/vpmc/synth/vpmc.v
 	signoff run signoff/vpmc.toml --early $<
 
-# Layout pictures for the documents, drawn from each level's last DEF
-IMAGE_STAGE ?= detail_place
-images: $(BUILD)/vpmc_part/views/vpmc_part.lef
+# Layout pictures for the documents, drawn from each level's routed DEF, or
+# from a stage's checkpoint DEF such as IMAGE_STAGE=detail_place
+IMAGE_STAGE ?= final
+image_input = $(if $(filter final,$(IMAGE_STAGE)),$(BUILD)/$(1)/final/final.log,$(BUILD)/$(1)/$(IMAGE_STAGE).odb)
+images: $(BUILD)/vpmc_part/views/vpmc_part.lef $(call image_input,$(PART)) $(call image_input,$(TOP))
 	@mkdir -p $(BUILD)/images doc/images
 	for level in $(PART) $(TOP); do \
-	  LEVEL=$$level DEF=$(BUILD)/$$level/$(IMAGE_STAGE).def PART_LEF=$(BUILD)/vpmc_part/views/vpmc_part.lef \
+	  LEVEL=$$level DEF=$(BUILD)/$$level/$(if $(filter final,$(IMAGE_STAGE)),final/$$level,$(IMAGE_STAGE)).def \
+	  PART_LEF=$(BUILD)/vpmc_part/views/vpmc_part.lef ROUTED=$(if $(filter final,$(IMAGE_STAGE)),1,0) \
 	  IMAGE=$(abspath $(BUILD))/images/$$level.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit scripts/layout_image.tcl > $(BUILD)/images/$$level.log 2>&1 || exit 1; \
 	done

@@ -12,10 +12,16 @@ if {$::env(LEVEL) eq "vpmc"} {
 }
 read_def $::env(DEF)
 
-# Show cells and macros, with the metals hidden so the grid covers nothing
+# Show cells and macros, and the signal wires of a routed layout
+# The supply nets stay hidden, since the straps above M6 would cover the die.
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+}
 
 # Frame the whole die
 set block [ord::get_db_block]
