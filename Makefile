@@ -269,3 +269,4 @@ versions:
 # Run a script on a checkpoint, such as make inspect LEVEL=vpmc_part STAGE=resize SCRIPT=my.tcl
 inspect:
 	$(call on_checkpoint,$(LEVEL),$(STAGE),$(SCRIPT),inspect)
+include flow/views.mk

@@ -1,0 +1,143 @@
+# Hand-off views of both levels
+
+VIEW_LEVELS = $(PART) $(TOP)
+view_dir = $(BUILD)/$(1)/views
+mode_names = $(foreach sdc,$($(1)_SDC),$(call mode_of,$(sdc)))
+
+# Parasitics of each level, from the final DEF in OpenROAD's extraction as at sign-off
+vpmc_part_BLOCK_LEFS =
+vpmc_BLOCK_LEFS = $(BUILD)/vpmc_part/views/vpmc_part.lef
+view_spefs = $(foreach corner,$(CORNERS),$(call view_dir,$(1))/$(1)_$(corner).spef)
+
+define spef_rule
+$(call view_spefs,$(1)) &: $(call stamp,flow/extract.tcl) $(BUILD)/$(1)/final/final.log $($(1)_BLOCK_LEFS)
+	@mkdir -p $(call view_dir,$(1)) $(BUILD)/$(1)/logs
+	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) VIEW_DIR=$(call view_dir,$(1)) BLOCK_LEFS="$($(1)_BLOCK_LEFS)" \
+	openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $(BUILD)/$(1)/logs/views_extract.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/$(1)/logs/views_extract.log; exit 1; }
+	$(PNR_LOG_CHECK) $(BUILD)/$(1)/logs/views_extract.log
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call spef_rule,$(level))))
+
+# Constraints of each mode and corner as the timer holds them after the tree,
+# and the netlists with and without supply pins from the first session
+view_sdcs = $(foreach mode,$(call mode_names,$(1)),$(foreach corner,$(CORNERS),$(call view_dir,$(1))/$(1)_$(mode)_$(corner).sdc))
+view_netlists = $(call view_dir,$(1))/$(1).v $(call view_dir,$(1))/$(1)_supply.v
+
+# $(call sdc_rule,LEVEL,SDC,CORNER,NETLISTS TOO)
+define sdc_rule
+$(call view_dir,$(1))/$(1)_$(call mode_of,$(2))_$(3).sdc $(if $(4),$(call view_netlists,$(1))) &: \
+		$(call stamp,flow/views.tcl $(2)) $(call view_dir,$(1))/$(1)_$(3).spef $(PART_VIEWS)
+	$(call on_checkpoint,$(1),final/$(1),flow/views.tcl,views_$(call mode_of,$(2))_$(3),MODE_SDC=$(2) CORNER=$(3) VIEW_DIR=$(call view_dir,$(1)) NETLIST_SESSION=$(if $(4),1,0))
+endef
+$(foreach level,$(VIEW_LEVELS),$(foreach sdc,$($(level)_SDC),$(foreach corner,$(CORNERS),\
+	$(eval $(call sdc_rule,$(level),$(sdc),$(corner),$(and $(filter $(sdc),$(firstword $($(level)_SDC))),$(filter slow,$(corner))))))))
+
+# Top abstract and timing views
+# As for the partition, each corner is written in a session of its own from a
+# copy of the functional constraints without driving cells and derates.
+TOP_VIEWS = $(foreach corner,$(CORNERS),$(BUILD)/vpmc/views/vpmc_$(corner).lib) $(BUILD)/vpmc/views/vpmc.lef
+TOP_VIEW_SDC = $(BUILD)/vpmc/views/vpmc_view.sdc
+
+$(TOP_VIEWS) &: $(call stamp,flow/abstract_top.tcl $(FLOW_COMMON) $(vpmc_SDC)) $(call view_spefs,vpmc) $(PART_VIEWS)
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(firstword $(vpmc_SDC)) > $(TOP_VIEW_SDC)
+	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(TOP),final/vpmc,flow/abstract_top.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(TOP_VIEW_SDC) CLOCK_TREE_BUILT=1 VIEW_DIR=$(BUILD)/vpmc/views))
+
+# Every view that integration takes, in one list
+VIEWS = $(BUILD)/vpmc/final/vpmc.gds $(BUILD)/vpmc_part/final/vpmc_part.gds \
+	$(BUILD)/vpmc/views/vpmc.lef $(BUILD)/vpmc_part/views/vpmc_part.lef \
+	$(filter %.lib,$(TOP_VIEWS) $(PART_VIEWS)) \
+	$(foreach level,$(VIEW_LEVELS),$(call view_netlists,$(level)) $(call view_spefs,$(level)) $(call view_sdcs,$(level))) \
+	upf/vpmc.upf
+
+$(BUILD)/views/views.txt: $(VIEWS) $(BUILD)/vpmc/final/gds.log $(BUILD)/vpmc_part/final/gds.log
+	@mkdir -p $(@D)
+	sha256sum $(VIEWS) > $@.partial
+	mv $@.partial $@
+	@echo "views: $(words $(VIEWS)) files listed in $@"
+
+.PHONY: views views-check upf-check views-damage upf-damage
+views: gds-part gds-top $(BUILD)/views/views.txt
+
+# Read-back of the views as integration loads them
+# Each level's netlist, parasitics and written constraints are timed at each
+# corner in OpenSTA, the timer of sign-off, whose worst setup and hold slack
+# of each mode must come within VIEW_TOLERANCE ps of the sign-off report.
+# The layout tool then reads each abstract and timing view against the netlist.
+VIEW_CHECK = $(BUILD)/views/check
+VIEW_TOLERANCE = 2
+VIEW_RUNS = $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(call mode_names,$(level)),$(foreach corner,$(CORNERS),$(level).$(mode).$(corner))))
+VIEW_RESULTS = $(patsubst %,$(VIEW_CHECK)/%.txt,$(VIEW_RUNS))
+VIEW_PORTS = $(patsubst %,$(VIEW_CHECK)/%.ports,$(VIEW_LEVELS))
+view_word = $(word $(2),$(subst ., ,$(1)))
+
+# Run-time copies of the flop libraries, whose clock gates pass the clock
+# unconditionally. The kit's gates pass a rising edge only when ENA or SE is
+# low, so with test_mode held at 1 in shift every gated register would go
+# untimed, where sign-off times it.
+VIEW_LIBERTY = $(VIEW_CHECK)/liberty
+view_cell_libs = $(foreach lib,$(LIBS_$(call upper,$(1))),$(if $(findstring _SEQ_,$(lib)),$(VIEW_LIBERTY)/$(notdir $(lib)),$(lib)))
+upper = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
+
+$(VIEW_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	grep -v 'when : "(ENA) + (!ENA \* SE)";' $< > $@
+
+# $(call view_timing,LEVEL.MODE.CORNER,RESULT,LOG,MORE VARIABLES)
+define view_timing
+	@mkdir -p $(dir $(2))
+	LEVEL=$(call view_word,$(1),1) MODE=$(call view_word,$(1),2) CORNER=$(call view_word,$(1),3) \
+	VIEW_DIR=$(BUILD)/$(call view_word,$(1),1)/views PART_VIEW_DIR=$(BUILD)/vpmc_part/views RESULT=$(2) $(4) \
+	CELL_LIBS="$(call view_cell_libs,$(call view_word,$(1),3))" \
+	sta -no_splash -exit scripts/views_timing.tcl > $(3) 2>&1 || { grep '^views:' $(3); exit 1; }
+	@grep '^views: $(call view_word,$(1),1) ' $(3)
+	@! grep -E '^(Warning|Error)' $(3) || { echo "views: FAIL the timer warned while reading, see $(3)"; rm -f $(2); exit 1; }
+endef
+
+# $(call view_ports,LEVEL,LOG,MORE VARIABLES)
+define view_ports
+	@mkdir -p $(dir $(2))
+	LEVEL=$(1) VIEW_DIR=$(BUILD)/$(1)/views BLOCK_LEFS="$($(1)_BLOCK_LEFS)" $(3) \
+	$(PNR) scripts/views_ports.tcl > $(2) 2>&1 || { grep '^views:' $(2); exit 1; }
+	@grep '^views:' $(2)
+	@$(PNR_LOG_CHECK) $(2) > /dev/null || { echo "views: FAIL the layout tool warned while reading, see $(2)"; exit 1; }
+endef
+
+# Other inputs in place of the views, such as VIEW_NETLIST=damaged.v
+VIEW_NETLIST ?=
+VIEW_SDC ?=
+
+$(VIEW_CHECK)/%.txt: scripts/views_timing.tcl $(BUILD)/views/views.txt $(foreach corner,$(CORNERS),$(call view_cell_libs,$(corner)))
+	$(call view_timing,$*,$@,$(VIEW_CHECK)/$*.log,NETLIST=$(VIEW_NETLIST) SDC=$(VIEW_SDC))
+
+$(VIEW_CHECK)/%.ports: scripts/views_ports.tcl $(BUILD)/views/views.txt
+	$(call view_ports,$*,$(VIEW_CHECK)/$*.log,NETLIST=$(VIEW_NETLIST))
+	@touch $@
+
+views-check: $(VIEW_RESULTS) $(VIEW_PORTS)
+	tclsh scripts/views_compare.tcl $(BUILD)/signoff $(VIEW_TOLERANCE) $(VIEW_RESULTS) > $(VIEW_CHECK)/compare.log 2>&1; \
+	status=$$?; cat $(VIEW_CHECK)/compare.log; \
+	cat $(patsubst %,$(VIEW_CHECK)/%.log,$(VIEW_LEVELS) $(VIEW_RUNS)) $(VIEW_CHECK)/compare.log | grep '^views:' > $(VIEW_CHECK)/views_check.log; \
+	echo "views: log in $(VIEW_CHECK)/views_check.log"; exit $$status
+
+# Damaged views, on each of which the read-back must fail for the reason named
+VIEW_DAMAGE = $(BUILD)/views/damage
+
+$(VIEW_DAMAGE)/vpmc_part.v: $(BUILD)/vpmc_part/views/vpmc_part.v tests/faults/views_damage.tcl
+	@mkdir -p $(@D)
+	DAMAGE=port INPUT=$< OUTPUT=$@ tclsh tests/faults/views_damage.tcl
+$(VIEW_DAMAGE)/vpmc_part_func.sdc: $(BUILD)/vpmc_part/views/vpmc_part_func.sdc tests/faults/views_damage.tcl
+	@mkdir -p $(@D)
+	DAMAGE=object INPUT=$< OUTPUT=$@ tclsh tests/faults/views_damage.tcl
+
+views-damage: $(VIEW_DAMAGE)/vpmc_part.v $(VIEW_DAMAGE)/vpmc_part_func.sdc
+	! $(CHECK_MAKE) $(VIEW_DAMAGE)/port/vpmc_part.ports VIEW_CHECK=$(VIEW_DAMAGE)/port VIEW_NETLIST=$(VIEW_DAMAGE)/vpmc_part.v \
+	    > $(VIEW_DAMAGE)/port_views.log 2>&1
+	grep -F 'views: port part_idle_renamed has no pin' $(VIEW_DAMAGE)/port_views.log
+	! $(CHECK_MAKE) $(VIEW_DAMAGE)/port/vpmc_part.func.slow.txt VIEW_CHECK=$(VIEW_DAMAGE)/port VIEW_NETLIST=$(VIEW_DAMAGE)/vpmc_part.v \
+	    > $(VIEW_DAMAGE)/port_timing.log 2>&1
+	grep -E '^(Warning|Error).*part_idle' $(VIEW_DAMAGE)/port/vpmc_part.func.slow.log
+	! $(CHECK_MAKE) $(VIEW_DAMAGE)/object/vpmc_part.func.slow.txt VIEW_CHECK=$(VIEW_DAMAGE)/object VIEW_SDC=$(VIEW_DAMAGE)/vpmc_part_func.sdc \
+	    > $(VIEW_DAMAGE)/object_timing.log 2>&1
+	grep -E '^Warning.*damaged_missing' $(VIEW_DAMAGE)/object/vpmc_part.func.slow.log
+	@echo "views-damage: the read-back fails on a renamed port and on a constraint that matches nothing"
