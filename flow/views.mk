@@ -126,18 +126,37 @@ VIEW_DAMAGE = $(BUILD)/views/damage
 $(VIEW_DAMAGE)/vpmc_part.v: $(BUILD)/vpmc_part/views/vpmc_part.v tests/faults/views_damage.tcl
 	@mkdir -p $(@D)
 	DAMAGE=port INPUT=$< OUTPUT=$@ tclsh tests/faults/views_damage.tcl
-$(VIEW_DAMAGE)/vpmc_part_func.sdc: $(BUILD)/vpmc_part/views/vpmc_part_func.sdc tests/faults/views_damage.tcl
+$(VIEW_DAMAGE)/vpmc_part_func_slow.sdc: $(BUILD)/vpmc_part/views/vpmc_part_func_slow.sdc tests/faults/views_damage.tcl
 	@mkdir -p $(@D)
 	DAMAGE=object INPUT=$< OUTPUT=$@ tclsh tests/faults/views_damage.tcl
 
-views-damage: $(VIEW_DAMAGE)/vpmc_part.v $(VIEW_DAMAGE)/vpmc_part_func.sdc
+views-damage: $(VIEW_DAMAGE)/vpmc_part.v $(VIEW_DAMAGE)/vpmc_part_func_slow.sdc
 	! $(CHECK_MAKE) $(VIEW_DAMAGE)/port/vpmc_part.ports VIEW_CHECK=$(VIEW_DAMAGE)/port VIEW_NETLIST=$(VIEW_DAMAGE)/vpmc_part.v \
 	    > $(VIEW_DAMAGE)/port_views.log 2>&1
 	grep -F 'views: port part_idle_renamed has no pin' $(VIEW_DAMAGE)/port_views.log
 	! $(CHECK_MAKE) $(VIEW_DAMAGE)/port/vpmc_part.func.slow.txt VIEW_CHECK=$(VIEW_DAMAGE)/port VIEW_NETLIST=$(VIEW_DAMAGE)/vpmc_part.v \
 	    > $(VIEW_DAMAGE)/port_timing.log 2>&1
 	grep -E '^(Warning|Error).*part_idle' $(VIEW_DAMAGE)/port/vpmc_part.func.slow.log
-	! $(CHECK_MAKE) $(VIEW_DAMAGE)/object/vpmc_part.func.slow.txt VIEW_CHECK=$(VIEW_DAMAGE)/object VIEW_SDC=$(VIEW_DAMAGE)/vpmc_part_func.sdc \
+	! $(CHECK_MAKE) $(VIEW_DAMAGE)/object/vpmc_part.func.slow.txt VIEW_CHECK=$(VIEW_DAMAGE)/object VIEW_SDC=$(VIEW_DAMAGE)/vpmc_part_func_slow.sdc \
 	    > $(VIEW_DAMAGE)/object_timing.log 2>&1
 	grep -E '^Warning.*damaged_missing' $(VIEW_DAMAGE)/object/vpmc_part.func.slow.log
 	@echo "views-damage: the read-back fails on a renamed port and on a constraint that matches nothing"
+
+# Power intent against the final netlists
+UPF_CHECK = $(BUILD)/views/upf
+UPF_TOP_NETLIST ?= $(BUILD)/vpmc/views/vpmc.v
+
+upf-check: scripts/upf_check.tcl $(BUILD)/views/views.txt
+	@mkdir -p $(UPF_CHECK)
+	TOP_NETLIST=$(UPF_TOP_NETLIST) TOP_SUPPLY_NETLIST=$(BUILD)/vpmc/views/vpmc_supply.v \
+	PART_SUPPLY_NETLIST=$(BUILD)/vpmc_part/views/vpmc_part_supply.v UPF=upf/vpmc.upf \
+	PART_LEF=$(BUILD)/vpmc_part/views/vpmc_part.lef $(PNR) scripts/upf_check.tcl > $(UPF_CHECK)/upf.log 2>&1; \
+	status=$$?; grep '^upf:' $(UPF_CHECK)/upf.log; exit $$status
+
+# The check must name a clamp whose enable is tied
+upf-damage: $(BUILD)/vpmc/views/vpmc.v tests/faults/clamp_damage.tcl
+	@mkdir -p $(UPF_CHECK)/damage
+	INPUT_NETLIST=$< OUTPUT_NETLIST=$(UPF_CHECK)/damage/vpmc.v CLAMP='$(TB_DAMAGE_CLAMP)' tclsh tests/faults/clamp_damage.tcl
+	! $(CHECK_MAKE) upf-check UPF_TOP_NETLIST=$(UPF_CHECK)/damage/vpmc.v UPF_CHECK=$(UPF_CHECK)/damage > $(UPF_CHECK)/damage/make.log 2>&1
+	grep -F 'clamp u_clamp.g_part_idle\[1\].u_cell.u_and on u_part1/part_idle is enabled from {undriven' $(UPF_CHECK)/damage/upf.log
+	@echo "upf-damage: the check fails on a clamp whose enable is tied high"
