@@ -235,6 +235,10 @@ signoff:
 	$(MAKE) tb-reset-netlist || status=1; \
 	$(MAKE) tb-power-netlist || status=1; \
 	$(MAKE) tb-power-netlist-damage || status=1; \
+	$(MAKE) -j 4 views-check || status=1; \
+	$(MAKE) views-damage || status=1; \
+	$(MAKE) upf-check || status=1; \
+	$(MAKE) upf-damage || status=1; \
 	exit $$status
 
 # Continuous integration: the partition through placement with its checks,

@@ -181,5 +181,34 @@ has not run yet.
      - ``+test=apb`` and ``+test=resets``, with a core reset at each step of an
        access (passes)
 
+A closure review of the signed-off layout added three cases (C). Each was
+fixed at its cause and judged by the run that the last column names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The top's VSS drop is 1.86% against its share of 1.9%. A rise of 2% in
+       the partitions' power, or a register file above its estimate, fails the
+       drop at the top
+     - medium
+     - Every V6 array between a partition's M6 pins and the top's M7 straps
+       is filled at the deck's cut spacing (21 cuts in place of 6). The top
+       then drops 0.49% on VDD, 1.42% on VDDP and 1.60% on VSS
+     - Whole ``ir`` runs of run 011 (passes)
+   * - C3
+     - A full scan load takes 4,269 shift cycles, set by the top's one
+       ``clk`` chain, where the partition chains need 1,826
+     - low
+     - The top's ``clk`` flops form three chains of 1,423, and ``scan_in``
+       and ``scan_out`` have 20 bits
+     - Plan check and shift simulation through every chain, run 012 (passes)
+
 Later work that changes the architecture gets the same review, and its cases
-are added to this table.
+are added to these tables.

@@ -22,8 +22,8 @@ RTL freeze
   had last changed at dbdc960, where the four-state simulation of the final
   netlist called for the test-mode clamp on the partitions' scan outputs. A
   later RTL change needs a reason from a report, a review or a failing test.
-  The top's scan ports changed once after freeze. A design review found the
-  chains unbalanced. The top's ``clk`` chain held 4,269 flops against at most
+  The top's scan ports changed once after freeze, for case C3 of *Design
+  review*, which found the chains unbalanced. The top's ``clk`` chain held 4,269 flops against at most
   1,826 in a partition chain, so shift took 2.3 times the cycles that the
   flops need. The top's ``clk`` flops were split into three chains, and
   ``scan_in`` and ``scan_out`` grew from 18 to 20 bits. No other port and no
