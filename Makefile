@@ -107,6 +107,10 @@ shift_hold_ENV += MODE_SDC=$(filter %/shift.sdc,$($(1)_SDC))
 # The top places its pins after its power grid
 vpmc_pdn_INPUTS = flow/pins_vpmc.tcl
 
+# Each level's own outline and macros
+vpmc_part_floorplan_INPUTS = flow/floorplan_vpmc_part.tcl
+vpmc_floorplan_INPUTS = flow/floorplan_vpmc.tcl
+
 # Extra inputs of a level's floorplan
 vpmc_part_FLOORPLAN_INPUTS =
 vpmc_FLOORPLAN_INPUTS = $(call stamp,$(BUILD)/vpmc_part/views/vpmc_part.lef $(BUILD)/vpmc_part/views/vpmc_part_slow.lib \
