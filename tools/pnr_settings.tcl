@@ -3,3 +3,9 @@
 # Keep the reset gates of synthesis through repair, so that a four-state
 # simulation of the netlist still clears every flop on reset.
 set_opt_config -keep_reset_gates 1
+
+# Leave nets into and over hardened blocks to the limits alone
+# Without the timing aim the router's repair still buffers such nets against
+# noise from their neighbours. No limit asks for it, and on the top it put
+# about 5,300 buffers on the spine's nets at global routing.
+set_signoff_parts -noise_cures 0
