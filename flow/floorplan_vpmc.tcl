@@ -68,3 +68,12 @@ foreach inst $srams {
     place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0
     set sram_y [snap [expr {$sram_y - $sram_height - 2 * $macro_halo}] $row_height]
 }
+
+# Keep every clamp cell of the power intent
+# Setup repair rebuilds cones of logic and can fold a clamp into the gate
+# behind it, which leaves a partition output without its isolation cell.
+foreach inst [$block getInsts] {
+    if {[string match u_clamp.* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
