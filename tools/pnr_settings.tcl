@@ -9,3 +9,11 @@ set_opt_config -keep_reset_gates 1
 # noise from their neighbours. No limit asks for it, and on the top it put
 # about 5,300 buffers on the spine's nets at global routing.
 set_signoff_parts -noise_cures 0
+
+# Extra options of hold repair, for levels that set hold_padding to 0
+# By default repair also pads ends that already meet the hold margin. With
+# this option it stops at the margin.
+set hold_repair_options {}
+if {[info exists hold_padding] && !$hold_padding} {
+    set hold_repair_options -hold_missed_only
+}
