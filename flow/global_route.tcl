@@ -42,7 +42,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repaired.rpt

@@ -66,6 +66,7 @@ if {$::env(INPUT_DB) ne ""} {
 }
 
 # Take the tool's own settings, where the tool has any
+set hold_repair_options {}
 if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
     source $::env(PNR_SETTINGS)
 }

@@ -10,12 +10,12 @@ repair_design
 
 # Repair setup, then hold at the slow and fast corners together
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
 
 # Repair the slew of hold buffers, some of which drive a whole byte of mask
 # pins, and then hold once more
 repair_design
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
 
 # Legalize the new cells
 detailed_placement

@@ -12,7 +12,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 
 # Repair hold on the chains at the slow and fast corners
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 detailed_placement
 check_placement

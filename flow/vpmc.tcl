@@ -59,6 +59,10 @@ set pin_edges {north {clk tri_*} south {rast_*} west *}
 # Repair
 set setup_margin 0.0
 set hold_margin 10.0
+# Stop hold repair at the margin
+# Padding the ends that already met it took about 730 buffers at global
+# routing, on the partitions' batch outputs and the scan links of the crossbar.
+set hold_padding 0
 
 # Clock tree
 # The builder balances the partitions' clk pins against the top's registers
