@@ -7,6 +7,29 @@ estimate_parasitics -placement
 # Case analysis holds scan_en in this mode, so its nets are named for repair
 # to get the tree that shift needs.
 buffer_ports
+
+# Buffer the outputs that buffer_ports leaves out
+# It skips ports that case analysis holds constant, such as the chain outputs
+# behind the clamps, though they switch in the other modes.
+set port_buffer_cell ""
+set bare_outputs {}
+foreach port [get_ports -quiet -filter "direction == output" *] {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $driver]]
+    if {[get_property $cell is_buffer]} {
+        set port_buffer_cell [get_name $cell]
+    } else {
+        lappend bare_outputs $port
+    }
+}
+foreach port $bare_outputs {
+    insert_buffer -load_pins $port -buffer_cell $port_buffer_cell -buffer_name output -net_name net
+}
+puts "resize: [llength $bare_outputs] constant outputs buffered with $port_buffer_cell"
+
 repair_design -case_ports
 
 # Repair setup with ideal clocks
