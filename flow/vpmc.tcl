@@ -39,8 +39,8 @@ set pin_edge_obstruction_outside 0.3
 # Placement
 set place_density 0.62
 # Keep none of the placer's buffering
-# It buffered the spine's nets at an overflow of 0.3 and kept about 1,700
-# cells, of which repair on the spread placement needs about 850.
+# Its buffering on rough places left about 460 more cells in the top than the
+# repair on the spread placement puts in.
 set placement_repair_overflow 0
 
 # Fill and decaps of every flavour, since a gap takes the flavour of its neighbours
