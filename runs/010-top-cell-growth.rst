@@ -254,10 +254,19 @@ buffer at every port, and the scan enable reaches 4,338 registers.
 Hold slack at sign-off is now 5.6 ps, where the padding had left 11.3 ps. The
 margin of 10 ps on estimates loses about 4 ps to extraction on the port paths.
 
+A whole sign-off of the top on the new GDS passed every check but the record,
+which compares with ``runs/signoff.csv`` and fails on the changed figures::
+
+  fail cell_area_um2: 2741.6, recorded as 3294.6 (within 65.9)
+  fail setup_slack_ns: 0.11063, recorded as 0.06343 (within 0.02)
+  fail wire_length_um: 2.1007e+05, recorded as 2.1609e+05 (within 4.32e+03)
+
+DRC and LVS are clean, the static drop is 1.86% (as in run 009) and the power
+246.3 mW. A run with ``--record`` renews the file. The partition was not run
+again, since its layout and views did not change.
+
 Not tried: a coarser clock tree (larger leaves or another slew aim), an earlier
 clock at the SRAMs against their hold, a placement density that leaves room for
 the repair now that the placer keeps none (global routing has 28 edges over the
 adjusted capacity, against 5), and any change of the partitions' pins or
-orientation. The whole sign-off on the new GDS, with DRC, LVS, antennas, IR
-drop, power and the run record, was started but is not part of this record, and
-``runs/signoff.csv`` holds the figures of run 009 until a run with ``--record``.
+orientation.
