@@ -39,6 +39,10 @@ set pin_edge_obstruction_outside 0.3
 
 # Placement
 set place_density 0.62
+# Keep none of the placer's buffering
+# Its buffering on rough places left about 460 more cells in the top than the
+# repair on the spread placement puts in.
+set placement_repair_overflow 0
 
 # Fill and decaps of every flavour, since a gap takes the flavour of its neighbours
 set fill_cells {}
@@ -62,6 +66,10 @@ set pin_edges {north {clk tri_*} south {rast_*} west *}
 # Repair
 set setup_margin 0.0
 set hold_margin 10.0
+# Stop hold repair at the margin
+# Padding the ends that already met it took about 730 buffers at global
+# routing, on the partitions' batch outputs and the scan links of the crossbar.
+set hold_padding 0
 
 # Clock tree
 # The builder balances the partitions' clk pins against the top's registers
