@@ -84,3 +84,20 @@ is macro power, 14.7 mW of it the estimates. The drop is a linear function of
 the currents, so with the estimates alone the partitions would draw a third of
 what the analysis gives them, and the drop figures here are estimates that lie
 on the high side. The integration notes give the same caveat.
+
+Whole run
+---------
+
+The whole sign-off of the top on 96b6df7, with the 20 scan chains, passed 29
+checks, among them ``ir``, ``drc`` and ``lvs``::
+
+  PASS  ir           3 of 3 items passed, 975 s
+  PASS  drc          3 of 3 items passed, 1644 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail vpmc_part: build/signoff/vpmc_part/report.json says PASS, but changed since: rtl/top/vpmc.sv
+  FAIL  record       20 of 22 items passed, 0 s
+
+It failed ``levels`` because the top's RTL had changed since the partition's
+last whole run, and ``record`` because the recorded cell area and wire length
+were run 009's. Both are judged again in the clean rebuild of the release.
+Setup slack was +78.4 ps at SS and hold slack +9.4 ps at FF.

@@ -139,6 +139,36 @@ aside. A dash marks a figure that the run's last stage does not give.
      - 0
      - 0
      - 3,295
+   * - 010
+     - 7c8ce14
+     - top
+     - sign-off, FAIL in record only
+     - +111
+     - 0
+     - +6
+     - 0
+     - 0
+     - 2,742
+   * - 011
+     - 96b6df7
+     - top
+     - sign-off, FAIL in levels and record only
+     - +78
+     - 0
+     - +9
+     - 0
+     - 0
+     - 3,152
+   * - 012
+     - 764b86e
+     - top
+     - clock tree, 20 scan chains
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records:
 
@@ -154,3 +184,6 @@ Records:
    007-top-clock-tree
    008-clean-rebuild
    009-top-static-drop
+   010-top-cell-growth
+   011-top-drop-margin
+   012-balanced-scan-chains
