@@ -202,6 +202,19 @@ fixed at its cause and judged by the run that the last column names.
        is filled at the deck's cut spacing (21 cuts in place of 6). The top
        then drops 0.49% on VDD, 1.42% on VDDP and 1.60% on VSS
      - Whole ``ir`` runs of run 011 (passes)
+   * - C2
+     - The routed top holds 22,067 cells against 12,513 synthesized (+76%),
+       where the partition grows 14%. 5,117 of the added cells are buffers
+       against crosstalk, which no limit asks for, and 1,882 are buffers kept
+       from timing-driven placement, so the top draws power and area for
+       nothing and its repair can fold a clamp into other logic
+     - medium
+     - Noise repair is off, the top keeps none of the placer's buffering,
+       hold repair stops at its margin, and the clamp cells and the nets from
+       the partition outputs to them are kept from repair. The top holds about
+       15,400 cells (+23%)
+     - Class count of run 010, and the power-intent check on the final
+       netlists (passes)
    * - C3
      - A full scan load takes 4,269 shift cycles, set by the top's one
        ``clk`` chain, where the partition chains need 1,826
