@@ -40,7 +40,18 @@ global_route -congestion_report_file $level_dir/reports/congestion.rpt -verbose
 # Repair setup, hold and slew on the routes, and route the changes again
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Free the ports that case analysis holds while slew and load are repaired
+# Repair leaves nets that are constant in this mode alone, yet sign-off judges
+# their slew in every mode.
+if {[info exists case_repair_ports]} {
+    unset_case_analysis [get_ports $case_repair_ports]
+}
 repair_design
+if {[info exists case_repair_ports]} {
+    set_case_analysis 0 [get_ports $case_repair_ports]
+}
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement

@@ -64,6 +64,10 @@ set strips_per_chain 96
 set pin_edges {north {clk tri_*} south {rast_*} west *}
 
 # Repair
+# The functional mode holds these ports constant, so repair after the tree
+# frees them for a moment to reach the slew of their trees, which sign-off
+# judges in every mode.
+set case_repair_ports {scan_en test_mode}
 set setup_margin 0.0
 set hold_margin 10.0
 # Stop hold repair at the margin
