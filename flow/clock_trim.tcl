@@ -11,7 +11,7 @@ source flow/clock_window.tcl
 # no window of its own and passes through unchanged.
 if {[info exists partition_branch_buffers]} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set buffer [partition_branch_buffer]
+    set buffer [partition_branch_buffer 0]
     set size [regsub {_ASAP7_75t_\w+$} [[$buffer getMaster] getName] {}]
     centre_partition_window $buffer [lmap flavour {SL L R} {format %s_ASAP7_75t_%s $size $flavour}] ""
 }

@@ -19,8 +19,15 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 
 # Put a buffer behind the partition clock gate and centre the top's registers
 # in the partitions' window with it
+# If even its fastest cell leaves the window late, the buffer is taken out
+# again and the builder's first buffer behind the gate is sized instead.
 if {[info exists partition_branch_buffers]} {
-    centre_partition_window [partition_branch_buffer] $partition_branch_buffers -placement
+    set buffer [partition_branch_buffer 1]
+    set offset [centre_partition_window $buffer $partition_branch_buffers -placement]
+    if {$offset > $window_tolerance} {
+        remove_buffers [$buffer getName]
+        centre_partition_window [partition_branch_buffer 0] $partition_branch_buffers -placement
+    }
 }
 
 # Legalize the tree's cells

@@ -83,6 +83,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
 set clock_cluster_size 32
 
+# Offset of the partitions' window from the top's registers, in ps, beyond
+# which the added buffer gives way to the builder's own first buffer
+set window_tolerance 2.0
+
 # Candidate buffers behind the partition clock gate
 set partition_branch_buffers {}
 foreach flavour {SL L} {
