@@ -11,37 +11,114 @@ viewport-array multicast unit*.
 Hand-off views
 --------------
 
+``make views`` builds every view below from the final layout of each level,
+in ``build/vpmc/`` and ``build/vpmc_part/``, and lists them with their
+checksums in ``build/views/views.txt``. It takes about a minute once
+``make gds-top`` has run, and ``make`` alone builds the layouts first.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Level
-     - Use
+     - Files
+     - Notes
    * - GDS
-     - ``vpmc``, with the partitions merged
-     - Chip assembly
+     - ``vpmc/final/vpmc.gds``, ``vpmc_part/final/vpmc_part.gds``
+     - The top's GDS holds the four partitions. The SRAM macros are the
+       kit's abstracts and have no layout
    * - LEF abstract
-     - ``vpmc``, and ``vpmc_part`` for reference
-     - Chip floorplan and routing
-   * - Liberty, slow and fast
-     - ``vpmc``, and ``vpmc_part``
-     - Chip timing
+     - ``vpmc/views/vpmc.lef``, ``vpmc_part/views/vpmc_part.lef``
+     - Pins on their edges and layers, blockages over the whole block up to
+       M9 for the top (its M8 and M9 carry the rails) and up to M6 for the
+       partition
+   * - Liberty
+     - ``LEVEL/views/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Each corner written in a session of its own, from the functional
+       constraints without driving cells and derates, so that the chip applies
+       its own. The top reads the partitions' view of the same corner
    * - Netlist
-     - ``vpmc`` and ``vpmc_part``
-     - Chip netlist, equivalence and gate-level simulation
-   * - SPEF, slow and fast
-     - ``vpmc`` and each partition instance
-     - Flat timing with ``-path`` per partition instance
-   * - SDC per mode
-     - ``func``, ``poff`` and ``shift`` for ``vpmc``, ``func`` and ``shift``
-       for ``vpmc_part``
-     - Chip timing, one mode at a time
+     - ``LEVEL/views/LEVEL.v``, and ``LEVEL_supply.v`` with supply pins
+     - Taps, fill and decaps left out
+   * - SPEF
+     - ``LEVEL/views/LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - The kit's extraction rules hold one RC model, so maximum RC at slow
+       and minimum RC at fast are the same extraction, as at sign-off
+   * - SDC
+     - ``LEVEL/views/LEVEL_MODE_CORNER.sdc``
+     - Written by the timer after the clock tree, with the port delays as
+       plain numbers from the register nearest the clocks' mean arrival. That
+       register differs by corner, so there is one file for each mode and
+       corner
    * - UPF
-     - ``vpmc``
+     - ``upf/vpmc.upf``
      - Power intent of the two domains
 
-``make`` builds every view from a clean checkout. The SRAM macros are the kit's
-and are referenced, not delivered.
+``make views-check`` loads the views as you would. The top's netlist with its
+SPEF, the partitions' Liberty and the written SDC are timed in OpenSTA in each
+mode and corner, and every worst setup and hold slack must come within 2 ps of
+the sign-off run of the same layout. Each LEF and Liberty view is then read in
+the layout tool against its netlist, and every port must be a pin. In the
+release run the slacks agreed within 0.6 ps.
+
+Note that the kit's clock-gate cells pass a rising edge only while ``ENA`` or
+``SE`` is low in their Liberty ``when`` conditions, so in the ``shift`` mode,
+where ``test_mode`` holds ``SE`` at 1, a timer that honours them leaves every
+gated register untimed. The read-back takes run-time copies of the sequential
+libraries without that condition. Do the same in your own timing of the
+``shift`` mode.
+
+Die, pins and bumps
+-------------------
+
+The die is 306.45 x 187.38 um (57,423 um\ :sup:`2`). The partitions
+(133.38 x 89.64 um each) stand 2x2 around the spine, which runs from x =
+133.38 to 173.07 um, with 8.09 um channels between the north and south rows.
+Every signal pin sits on the die edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layers
+     - Span along the edge (um)
+   * - ``clk``, ``tri_valid``, ``tri_ready``, ``tri_data`` (67)
+     - north, over the spine
+     - M5, M7
+     - 133.4 to 172.9
+   * - ``rast_valid``, ``rast_last``, ``rast_ready``, ``rast_data`` (268)
+     - south, over the spine
+     - M5, M7
+     - 138.3 to 171.3
+   * - ``pclk``, ``presetn``, ``rst_n``, ``apb_*``, ``pwr_*``, ``scan_*``,
+       ``test_mode`` (126)
+     - west, in the channel between ``u_part0`` and ``u_part2``
+     - M4, M6
+     - 89.7 to 97.6
+
+Each rail has its own bumps, 50 um apart, with 16 um pads on M9 over straps of
+its own rail. The supply pins of the abstract are thin and lie at the die
+edge, so take the bump positions from this table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Columns, x (um)
+     - Rows, y (um)
+   * - VDDP
+     - 24
+     - 8.20, 58.20, 108.20, 198.25, 248.25, 298.25
+     - 18.69, 68.69, 118.69, 168.69
+   * - VSS
+     - 24
+     - 33.20, 83.20, 133.20, 173.25, 223.25, 273.25
+     - 18.69, 68.69, 118.69, 168.69
+   * - VDD
+     - 3
+     - 153.23
+     - 43.69, 93.69, 143.69
 
 Clocks
 ------
@@ -71,6 +148,30 @@ arrival with the shader array and the rasterizers on the same root against
 that insertion.
 
 The clock pin is on the north edge. ``pclk`` is on the west edge.
+
+Measured flat at SS with the late derate, on the routed netlists and
+parasitics of both levels of the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, latest sink
+     - Skew
+     - Limit
+   * - ``clk``
+     - 352.3 ps
+     - 24.5 ps
+     - 595 ps, 100 ps
+   * - ``pclk``
+     - 142.1 ps
+     - 1.9 ps
+     - 595 ps, 100 ps
+
+The partitions' ``clk`` pins are reached at 136.6 ps, within
+2.5 ps of each other, and the top's registers and SRAMs arrive
+inside the partitions' own spread of arrivals, so that paths between the top
+and a partition see no more skew than paths inside one.
 
 Port timing
 -----------
@@ -141,19 +242,93 @@ before you lower ``pwr_off_req``. The unit then restores its partitions and
 lowers ``pwr_off_ack``. While VDDP is off, the registers and the raster ports
 work and ``tri_ready`` is low.
 
+The sequencer steps on ``clk``, after two cycles of synchronizer on
+``pwr_off_req``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - What happens
+   * - Drain
+     - as long as traffic needs, then 4
+     - ``tri_ready`` falls once no meshlet is open. The store and the
+       partitions empty, and their idle flags must hold for 4 cycles
+   * - Clamp
+     - 1
+     - Every partition output is clamped to 0
+   * - Reset
+     - 1
+     - The partition reset is asserted
+   * - Stop
+     - 1
+     - The partition clock stops
+   * - Off
+     - until ``pwr_off_req`` falls
+     - ``pwr_off_ack`` is high, and VDDP may be switched off
+   * - Wake
+     - 8
+     - The partition clock runs with the reset held
+   * - Release
+     - 1
+     - The partition reset is released
+   * - Open
+     - 1
+     - The clamps open, and ``pwr_off_ack`` falls in the next cycle
+
 No meshlet is cut short by the power-down. If a meshlet can be left without its
 last triangle, software must close it with ``CONTROL.CLOSE_MESHLET``, or
 ``pwr_off_ack`` never rises.
+
+The power intent in ``upf/vpmc.upf`` has two domains: ``PD_TOP`` on VDD and
+VSS holds the whole top, and ``PD_PART`` on VDDP and VSS holds the four
+partition instances. VDDP has the states on and off, so the unit runs in
+``RUN`` or ``PART_OFF``. Every partition output is isolated to 0 in the parent
+by a kit AND2 cell on VDD that already stands in the RTL, enabled by the
+sequencer's clamp flop (``iso_part_out``); the chain outputs open in test mode
+alone (``iso_part_scan``). No cell is to be inserted for either strategy, and
+no level shifter is needed, since both rails are at 0.70 V. ``make upf-check``
+reads the UPF with the final netlists and checks that the domains, supplies
+and clamps are those that were built: in the release run
+1,096 partition outputs reach the top only through their clamp cells,
+and every cell inside a partition sits on the partition's own supply pair.
 
 Each rail comes from its own bumps at 50 um pitch, on M8 and M9, with VDD over
 the spine and VDDP over the partitions. The unit's signals use M1 to M7, and
 its M8 and M9 carry only the two rails.
 
+Measured in the release run, on the 16-way multicast phase of the workload
+run, at 1.25 times its power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Power of the unit
+     - 246.1 mW, of which each partition 57.9 mW
+     - none
+   * - Static drop inside a partition
+     - 0.39%
+     - 0.5%, its share
+   * - Static drop at the top, VDD, VDDP, VSS
+     - 0.56%, 1.42%, 1.60%
+     - 1.9% each, its share
+   * - Both levels together, worst rail
+     - 1.97%, VSS (1.60% at the top and 0.37% in a partition)
+     - 3%
+
+Both figures rest on the SRAM estimates below.
+
 SRAM power estimates
 ~~~~~~~~~~~~~~~~~~~~
 
-The kit's SRAM models have a typical view only and carry no usable power, so
-the static IR drop uses these estimates:
+The kit's SRAM and register-file models have a typical view only, and their
+power tables do not stand for real macros. The requirement gives an estimate
+for each macro, and the power and drop analyses count each macro at its
+Liberty power at the workload's activity plus that estimate:
 
 .. list-table::
    :header-rows: 1
@@ -161,26 +336,66 @@ the static IR drop uses these estimates:
    * - Macro
      - Count
      - Estimate
-     - Total
+     - Liberty power
+     - Counted, all copies
    * - fakeregfile_128x64
      - 12, in the partitions
      - 2.5 mW
-     - 30.0 mW
+     - 5.51 mW
+     - 96.1 mW
    * - fakeregfile_64x64
      - 16, in the partitions
      - 1.8 mW
-     - 28.8 mW
+     - 5.51 mW
+     - 117.0 mW
    * - fakeram_256x64
      - 2, in the top
      - 2.0 mW
-     - 4.0 mW
+     - 2.84 mW
+     - 9.7 mW
 
-Each partition's macros draw 14.7 mW from VDDP, and the top's 4.0 mW from VDD.
-The drop is computed at 1.25 times the power of the 16-way multicast phase of
-the workload run, with the cells at their simulated activity and the macros at
-these estimates. The drop limit is 3% on each rail, of which 0.5% is the
-partition's and 1.9% the top's at the workload power. Every drop figure that
-rests on these estimates or on the typical-only models is itself an estimate.
+The estimates enter through ``[power] macro_mw`` of each level's sign-off
+configuration, and the top counts each partition at the power of the
+partition's own run. Of the unit's 246.1 mW, the macros make
+222.8 mW (91%), and the estimates alone 62.8 mW
+(26%). The Liberty power counts on top of the estimates, so the
+figures lie on the high side: with the estimates alone a partition would draw
+a third of the power that the analyses give it.
+
+The static drop of a resistive grid fed from fixed bumps is linear in the
+currents, so the effect of a real macro that differs from its estimate can be
+computed from the release run. If every macro draws half its estimate more, or
+half its estimate less, than assumed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Half less
+     - As run
+     - Half more
+   * - Power of the unit
+     - 214.7 mW
+     - 246.1 mW
+     - 277.5 mW
+   * - Drop inside a partition
+     - 0.34%
+     - 0.39%
+     - 0.44%
+   * - Drop at the top, VDDP
+     - 1.24%
+     - 1.42%
+     - 1.60%
+   * - Drop at the top, VSS
+     - 1.40%
+     - 1.60%
+     - 1.80%
+
+The drops scale with each partition's power, whose estimates make 25%, and
+the table takes the whole change at the worst node, so it bounds the real
+movement. Each limit still holds at half more. Every power and drop figure in
+these notes rests on the estimates and on typical-only models, so every one of
+them is an estimate.
 
 Test
 ----
@@ -227,25 +442,46 @@ partitions.
 
 A full load takes 1,826 shift cycles, set by the partition chains.
 
-Not yet delivered
------------------
+Sign-off
+--------
 
-The RTL, the views and every figure in these notes come with the layout
-milestones. Until then the following are to be completed:
+The release was rebuilt from an empty build folder on commit 687bb78 by
+``make signoff SIGNOFF_FLAGS=--record`` (run 013 in ``runs/``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - State
-   * - GDS, LEF, Liberty, netlists and SPEF
-     - To be completed with the layout milestones
-   * - SDC of the top (``func``, ``poff``, ``shift``)
-     - To be completed with the layout milestones
-   * - Die size, pin positions and bump map
-     - To be completed with the floorplan, from the estimates in the
-       specification
-   * - Measured insertion, skew, IR drop and power
-     - To be completed with the routed top
-   * - Sign-off result
-     - To be completed with the sign-off run
+   * - Level
+     - Verdict
+     - Setup slack, SS
+     - Hold slack, FF
+   * - ``vpmc_part``
+     - SIGNOFF PASS, 28 checks
+     - +29.1 ps
+     - +10.2 ps
+   * - ``vpmc``
+     - SIGNOFF PASS, 30 checks
+     - +15.5 ps
+     - +5.3 ps
+
+The project's own checks passed on the same layouts: the scan shift through
+all 20 chains, flat clock insertion and skew, flat timing in every mode and
+corner, the SLVT share, the four-state reset and power-down benches on the
+final netlists, the view read-back and the power-intent check.
+
+Known weaknesses
+----------------
+
+- Power and static drop rest on the SRAM estimates and on typical-only macro
+  models, and the drop analysis at the top feeds each partition's current
+  along its centre line, so these figures are estimates on the high side.
+- Hold slack at the fast corner is +5.3 ps at the top and
+  +10.2 ps in the partition, on 8 ps of uncertainty.
+- The top's worst setup path runs from ``rast_ready`` through the raster
+  FIFO's count, with 15.5 ps to spare. Flat timing across both levels
+  finds 11.2 ps of setup on that path and 2.9 ps of hold on a ``tri_data``
+  input at the fast corner.
+- No crosstalk is analysed. The router's repair against noise is off, since
+  sign-off times without it.
+- The register files and SRAMs are the kit's abstracts without a layout, so
+  the GDS holds no macro contents.

@@ -169,6 +169,26 @@ aside. A dash marks a figure that the run's last stage does not give.
      - \-
      - \-
      - \-
+   * - 013
+     - 687bb78
+     - partition
+     - clean rebuild, sign-off PASS
+     - +29
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,778
+   * - 013
+     - 687bb78
+     - top
+     - clean rebuild, sign-off PASS, release 1.0
+     - +15
+     - 0
+     - +5
+     - 0
+     - 0
+     - 2,727
 
 Records:
 
@@ -187,3 +207,4 @@ Records:
    010-top-cell-growth
    011-top-drop-margin
    012-balanced-scan-chains
+   013-release

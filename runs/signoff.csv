@@ -6,19 +6,19 @@ vpmc,bench_rate_pct,105.35
 vpmc,bench_review_b1_rate_pct,103.16
 vpmc,bench_review_strip33_rate_pct,101.1
 vpmc,bench_workload_cycles,10539
-vpmc,cell_area_um2,3294.56
+vpmc,cell_area_um2,2726.85
 vpmc,core_area_um2,57422.6
 vpmc,die_area_um2,57422.6
 vpmc,excepted_endpoints,546
 vpmc,exceptions,26
-vpmc,hold_slack_ns,0.011322
+vpmc,hold_slack_ns,0.00533
 vpmc,max_delays_ns,1
 vpmc,period_ns,1
-vpmc,power_mw,246.578
-vpmc,setup_slack_ns,0.06343
-vpmc,synth_cells,12517
-vpmc,timed_endpoints,25590
-vpmc,wire_length_um,216087
+vpmc,power_mw,246.14
+vpmc,setup_slack_ns,0.015481
+vpmc,synth_cells,12533
+vpmc,timed_endpoints,25906
+vpmc,wire_length_um,184474
 vpmc_part,bench_multicast_rate_pct,32.68
 vpmc_part,bench_power_end_ns,14681.5
 vpmc_part,bench_power_start_ns,10597.5
