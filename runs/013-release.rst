@@ -14,6 +14,12 @@ Verdicts::
   SIGNOFF PASS vpmc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS vpmc: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
+``signoff run signoff/NAME.toml --release`` then ran at both levels on the same
+build, with the recorded figures compared::
+
+  SIGNOFF PASS vpmc_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS vpmc: 31 passed; not applicable: frozen, antenna, rebuilt
+
 Both runs judged the die-area goals of the limits (57,423 um\ :sup:`2` at the
 top, 11,957 um\ :sup:`2` for the partition) and passed them. ``signoff/pending``
 is empty.
