@@ -1,5 +1,5 @@
 Interface of the viewport-array multicast unit
-=============================================
+==============================================
 
 The unit takes meshlet triangles on one valid/ready input, sends each triangle to
 every viewport that it selects, and returns per-viewport batches of at most 32

@@ -40,6 +40,10 @@ only a typical view), 30 ps of setup and 8 ps of hold uncertainty.
 | Port budgets (tri_ 450/400 ps, rast_ 400/500 ps, apb_ 2.0 ns) | met | met in every mode and corner | sign-off `sdc` and `slack` |
 | Clock insertion, flat, late derate | 595 ps or less | 352.3 ps on clk, 142.1 ps on pclk | [runs/clock_tree.txt](runs/clock_tree.txt) |
 | Clock skew, flat | 100 ps or less | 24.5 ps on clk | [runs/clock_tree.txt](runs/clock_tree.txt) |
+| Partition clk pins | 240 ps or less, within 10 ps | 136.6 ps, within 2.5 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
+| Insertion inside a partition | 300 ps or less, skew 60 ps | 198.9 ps, skew 20.6 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
+| Remap copies and loop registers | 20 ps of skew or less | 11.7 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
+| Top registers inside the partitions' clock window | none outside | none outside 312.2 to 335.5 ps | [runs/clock_tree.txt](runs/clock_tree.txt) |
 | Starting utilization, partition | 54% | 54.1% after the scan swap | [runs/floorplan.txt](runs/floorplan.txt) |
 | Starting utilization, top spine | 52% | 52.0% after the scan swap | [runs/floorplan.txt](runs/floorplan.txt) |
 | Channels between partitions | 12 um or less | 8.09 um | [runs/floorplan.txt](runs/floorplan.txt) |
