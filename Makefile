@@ -3,7 +3,13 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+# No target is intermediate, so make keeps every built file and judges each by
+# its own prerequisites. With every target secondary instead, files that only
+# pattern rules name counted as intermediate, and make remade what stood on
+# them 'for unknown reasons' (--debug=why), since the content stamps behind
+# them hang on the phony FORCE: a sub-make of the sign-off then started again
+# from synthesis whenever its goals reached such a file.
+.NOTINTERMEDIATE:
 
 include tools/tools.mk
 include flow/kit.mk
