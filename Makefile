@@ -20,10 +20,17 @@ TOP = vpmc
 BUILD = build
 HASH = $(BUILD)/flow/hash
 
+# The released top: release 1.1 is release 1.0's routed top with the logic
+# ECO of eco/ applied, in a folder of its own. Views, pictures and the
+# project's checks take the top from there.
+RELEASE_TOP = vpmc_eco
+RELEASE_TOP_DIR = $(BUILD)/$(RELEASE_TOP)
+level_dir = $(if $(filter $(TOP),$(1)),$(RELEASE_TOP_DIR),$(BUILD)/$(1))
+
 .PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
 	plan-part plan-top plan-fault ci ci-part bench-top bench-part equiv-part equiv-top early-part early-top \
 	inspect images versions route-part route-top final-part final-top gds-part gds-top views-part \
-	signoff-part signoff-top signoff FORCE
+	signoff-part signoff-top signoff-eco signoff bench-eco FORCE
 all: gds-part views-part gds-top
 
 # Content stamps
@@ -83,15 +90,16 @@ $(BUILD)/vpmc/synth/vpmc.v: $(HASH)/vpmc.rtl \
 synth-part: $(BUILD)/vpmc_part/synth/vpmc_part.v
 synth-top: $(BUILD)/vpmc/synth/vpmc.v
 
-# Script on a level's checkpoint, with its log checked
-# $(call on_checkpoint,LEVEL,CHECKPOINT,SCRIPT,LOG,MORE VARIABLES)
+# Script on a level's checkpoint, with its log checked, in the level's own
+# folder or in the one given last
+# $(call on_checkpoint,LEVEL,CHECKPOINT,SCRIPT,LOG,MORE VARIABLES[,FOLDER])
 define on_checkpoint
-	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	LEVEL=$(1) STAGE=$(basename $(notdir $(3))) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-	INPUT_DB=$(if $(2),$(BUILD)/$(1)/$(2).odb,) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	@mkdir -p $(or $(6),$(BUILD)/$(1))/logs $(or $(6),$(BUILD)/$(1))/reports
+	LEVEL=$(1) STAGE=$(basename $(notdir $(3))) LEVEL_DIR=$(or $(6),$(BUILD)/$(1)) THREADS=$(THREADS) \
+	INPUT_DB=$(if $(2),$(or $(6),$(BUILD)/$(1))/$(2).odb,) NETLIST=$(or $(6),$(BUILD)/$(1))/synth/$(1).v \
 	SDC_FILES="$($(1)_SDC)" PART_VIEW_DIR=$(BUILD)/vpmc_part/views $(5) \
-	$(PNR) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(4).log
-	$(PNR_LOG_CHECK) $(BUILD)/$(1)/logs/$(4).log
+	$(PNR) $(3) 2>&1 | tee $(or $(6),$(BUILD)/$(1))/logs/$(4).log
+	$(PNR_LOG_CHECK) $(or $(6),$(BUILD)/$(1))/logs/$(4).log
 
 endef
 
@@ -237,10 +245,17 @@ signoff-part: gds-part
 	signoff run signoff/vpmc_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top: gds-top views-part
 	signoff run signoff/vpmc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+# Release 1.1's top: the ECO on the released top, which pads hold on the
+# parasitics of the top's own sign-off run
+signoff-eco: eco views-part
+	signoff run signoff/vpmc_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+# The project's checks, benches, views and power intent then take the top of
+# release 1.1
 signoff:
 	status=0; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) tb-reset-netlist || status=1; \
 	$(MAKE) tb-power-netlist || status=1; \
@@ -254,7 +269,7 @@ signoff:
 # Continuous integration: the partition through placement with its checks,
 # plan and equivalence, and the sign-off command's early checks of each level,
 # on the partition's placed design and on the top's netlist
-ci: ci-part equiv-part plan-part plan-fault early-part early-top bench-top bench-part tb-model tb-reset tb-power
+ci: ci-part equiv-part plan-part plan-fault early-part early-top bench-top bench-part bench-eco tb-model tb-reset tb-power
 
 # Sign-off's function checks on the RTL: the bench at both levels, and coverage
 # and mutants over the whole RTL at the top
@@ -262,6 +277,9 @@ bench-top:
 	signoff run signoff/vpmc.toml --only lock,design,bench,coverage,mutants
 bench-part:
 	signoff run signoff/vpmc_part.toml --only lock,design,bench
+# The locked bench on the RTL with the ECO's patch, unchanged
+bench-eco: eco-rtl
+	signoff run signoff/vpmc_eco.toml --only lock,design,bench
 early-part: $(BUILD)/vpmc_part/reports/checks.rpt
 	signoff run signoff/vpmc_part.toml --early $(BUILD)/vpmc_part/scan_stitch.def
 early-top: $(BUILD)/vpmc/synth/vpmc.v
@@ -270,11 +288,13 @@ early-top: $(BUILD)/vpmc/synth/vpmc.v
 # Layout pictures for the documents, drawn from each level's routed DEF, or
 # from a stage's checkpoint DEF such as IMAGE_STAGE=detail_place
 IMAGE_STAGE ?= final
-image_input = $(if $(filter final,$(IMAGE_STAGE)),$(BUILD)/$(1)/final/final.log,$(BUILD)/$(1)/$(IMAGE_STAGE).odb)
+image_input = $(if $(filter final,$(IMAGE_STAGE)),$(call level_dir,$(1))/final/final.log,$(BUILD)/$(1)/$(IMAGE_STAGE).odb)
+image_def = $(if $(filter final,$(IMAGE_STAGE)),$(call level_dir,$(1))/final/$(1).def,$(BUILD)/$(1)/$(IMAGE_STAGE).def)
 images: $(BUILD)/vpmc_part/views/vpmc_part.lef $(call image_input,$(PART)) $(call image_input,$(TOP))
 	@mkdir -p $(BUILD)/images doc/images
-	for level in $(PART) $(TOP); do \
-	  LEVEL=$$level DEF=$(BUILD)/$$level/$(if $(filter final,$(IMAGE_STAGE)),final/$$level,$(IMAGE_STAGE)).def \
+	for pair in $(PART):$(call image_def,$(PART)) $(TOP):$(call image_def,$(TOP)); do \
+	  level=$${pair%%:*}; \
+	  LEVEL=$$level DEF=$${pair#*:} \
 	  PART_LEF=$(BUILD)/vpmc_part/views/vpmc_part.lef ROUTED=$(if $(filter final,$(IMAGE_STAGE)),1,0) \
 	  IMAGE=$(abspath $(BUILD))/images/$$level.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit scripts/layout_image.tcl > $(BUILD)/images/$$level.log 2>&1 || exit 1; \
@@ -291,3 +311,4 @@ versions:
 inspect:
 	$(call on_checkpoint,$(LEVEL),$(STAGE),$(SCRIPT),inspect)
 include flow/views.mk
+include flow/eco.mk

@@ -1,7 +1,7 @@
 # Hand-off views of both levels
 
 VIEW_LEVELS = $(PART) $(TOP)
-view_dir = $(BUILD)/$(1)/views
+view_dir = $(call level_dir,$(1))/views
 mode_names = $(foreach sdc,$($(1)_SDC),$(call mode_of,$(sdc)))
 
 # Parasitics of each level, from the final DEF in OpenROAD's extraction as at sign-off
@@ -10,12 +10,12 @@ vpmc_BLOCK_LEFS = $(BUILD)/vpmc_part/views/vpmc_part.lef
 view_spefs = $(foreach corner,$(CORNERS),$(call view_dir,$(1))/$(1)_$(corner).spef)
 
 define spef_rule
-$(call view_spefs,$(1)) &: $(call stamp,flow/extract.tcl) $(BUILD)/$(1)/final/final.log $($(1)_BLOCK_LEFS)
-	@mkdir -p $(call view_dir,$(1)) $(BUILD)/$(1)/logs
-	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) VIEW_DIR=$(call view_dir,$(1)) BLOCK_LEFS="$($(1)_BLOCK_LEFS)" \
-	openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $(BUILD)/$(1)/logs/views_extract.log 2>&1 \
-	    || { tail -n 5 $(BUILD)/$(1)/logs/views_extract.log; exit 1; }
-	$(PNR_LOG_CHECK) $(BUILD)/$(1)/logs/views_extract.log
+$(call view_spefs,$(1)) &: $(call stamp,flow/extract.tcl) $(call level_dir,$(1))/final/final.log $($(1)_BLOCK_LEFS)
+	@mkdir -p $(call view_dir,$(1)) $(call level_dir,$(1))/logs
+	LEVEL=$(1) LEVEL_DIR=$(call level_dir,$(1)) VIEW_DIR=$(call view_dir,$(1)) BLOCK_LEFS="$($(1)_BLOCK_LEFS)" \
+	openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $(call level_dir,$(1))/logs/views_extract.log 2>&1 \
+	    || { tail -n 5 $(call level_dir,$(1))/logs/views_extract.log; exit 1; }
+	$(PNR_LOG_CHECK) $(call level_dir,$(1))/logs/views_extract.log
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call spef_rule,$(level))))
 
@@ -28,7 +28,7 @@ view_netlists = $(call view_dir,$(1))/$(1).v $(call view_dir,$(1))/$(1)_supply.v
 define sdc_rule
 $(call view_dir,$(1))/$(1)_$(call mode_of,$(2))_$(3).sdc $(if $(4),$(call view_netlists,$(1))) &: \
 		$(call stamp,flow/views.tcl $(2)) $(call view_dir,$(1))/$(1)_$(3).spef $(PART_VIEWS)
-	$(call on_checkpoint,$(1),final/$(1),flow/views.tcl,views_$(call mode_of,$(2))_$(3),MODE_SDC=$(2) CORNER=$(3) VIEW_DIR=$(call view_dir,$(1)) NETLIST_SESSION=$(if $(4),1,0))
+	$(call on_checkpoint,$(1),final/$(1),flow/views.tcl,views_$(call mode_of,$(2))_$(3),MODE_SDC=$(2) CORNER=$(3) VIEW_DIR=$(call view_dir,$(1)) NETLIST_SESSION=$(if $(4),1,0),$(call level_dir,$(1)))
 endef
 $(foreach level,$(VIEW_LEVELS),$(foreach sdc,$($(level)_SDC),$(foreach corner,$(CORNERS),\
 	$(eval $(call sdc_rule,$(level),$(sdc),$(corner),$(and $(filter $(sdc),$(firstword $($(level)_SDC))),$(filter slow,$(corner))))))))
@@ -36,28 +36,28 @@ $(foreach level,$(VIEW_LEVELS),$(foreach sdc,$($(level)_SDC),$(foreach corner,$(
 # Top abstract and timing views
 # As for the partition, each corner is written in a session of its own from a
 # copy of the functional constraints without driving cells and derates.
-TOP_VIEWS = $(foreach corner,$(CORNERS),$(BUILD)/vpmc/views/vpmc_$(corner).lib) $(BUILD)/vpmc/views/vpmc.lef
-TOP_VIEW_SDC = $(BUILD)/vpmc/views/vpmc_view.sdc
+TOP_VIEWS = $(foreach corner,$(CORNERS),$(call view_dir,vpmc)/vpmc_$(corner).lib) $(call view_dir,vpmc)/vpmc.lef
+TOP_VIEW_SDC = $(call view_dir,vpmc)/vpmc_view.sdc
 
 $(TOP_VIEWS) &: $(call stamp,flow/abstract_top.tcl $(FLOW_COMMON) $(vpmc_SDC)) $(call view_spefs,vpmc) $(PART_VIEWS)
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(firstword $(vpmc_SDC)) > $(TOP_VIEW_SDC)
-	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(TOP),final/vpmc,flow/abstract_top.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(TOP_VIEW_SDC) CLOCK_TREE_BUILT=1 VIEW_DIR=$(BUILD)/vpmc/views))
+	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(TOP),final/vpmc,flow/abstract_top.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(TOP_VIEW_SDC) CLOCK_TREE_BUILT=1 VIEW_DIR=$(call view_dir,vpmc),$(call level_dir,vpmc)))
 
 # Every view that integration takes, in one list
-VIEWS = $(BUILD)/vpmc/final/vpmc.gds $(BUILD)/vpmc_part/final/vpmc_part.gds \
-	$(BUILD)/vpmc/views/vpmc.lef $(BUILD)/vpmc_part/views/vpmc_part.lef \
+VIEWS = $(call level_dir,vpmc)/final/vpmc.gds $(BUILD)/vpmc_part/final/vpmc_part.gds \
+	$(call view_dir,vpmc)/vpmc.lef $(BUILD)/vpmc_part/views/vpmc_part.lef \
 	$(filter %.lib,$(TOP_VIEWS) $(PART_VIEWS)) \
 	$(foreach level,$(VIEW_LEVELS),$(call view_netlists,$(level)) $(call view_spefs,$(level)) $(call view_sdcs,$(level))) \
 	upf/vpmc.upf
 
-$(BUILD)/views/views.txt: $(VIEWS) $(BUILD)/vpmc/final/gds.log $(BUILD)/vpmc_part/final/gds.log
+$(BUILD)/views/views.txt: $(VIEWS) $(call level_dir,vpmc)/final/gds.log $(BUILD)/vpmc_part/final/gds.log
 	@mkdir -p $(@D)
 	sha256sum $(VIEWS) > $@.partial
 	mv $@.partial $@
 	@echo "views: $(words $(VIEWS)) files listed in $@"
 
 .PHONY: views views-check upf-check views-damage upf-damage
-views: gds-part gds-top $(BUILD)/views/views.txt
+views: gds-part $(BUILD)/views/views.txt
 
 # Read-back of the views as integration loads them
 # Each level's netlist, parasitics and written constraints are timed at each
@@ -66,6 +66,8 @@ views: gds-part gds-top $(BUILD)/views/views.txt
 # The layout tool then reads each abstract and timing view against the netlist.
 VIEW_CHECK = $(BUILD)/views/check
 VIEW_TOLERANCE = 2
+# Each level's sign-off run and the final DEF that it judged
+VIEW_SIGNOFF = vpmc_part vpmc_part $(BUILD)/vpmc_part/final/vpmc_part.def vpmc $(RELEASE_TOP) $(call level_dir,vpmc)/final/vpmc.def
 VIEW_RUNS = $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(call mode_names,$(level)),$(foreach corner,$(CORNERS),$(level).$(mode).$(corner))))
 VIEW_RESULTS = $(patsubst %,$(VIEW_CHECK)/%.txt,$(VIEW_RUNS))
 VIEW_PORTS = $(patsubst %,$(VIEW_CHECK)/%.ports,$(VIEW_LEVELS))
@@ -87,7 +89,7 @@ $(VIEW_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
 define view_timing
 	@mkdir -p $(dir $(2))
 	LEVEL=$(call view_word,$(1),1) MODE=$(call view_word,$(1),2) CORNER=$(call view_word,$(1),3) \
-	VIEW_DIR=$(BUILD)/$(call view_word,$(1),1)/views PART_VIEW_DIR=$(BUILD)/vpmc_part/views RESULT=$(2) $(4) \
+	VIEW_DIR=$(call view_dir,$(call view_word,$(1),1)) PART_VIEW_DIR=$(BUILD)/vpmc_part/views RESULT=$(2) $(4) \
 	CELL_LIBS="$(call view_cell_libs,$(call view_word,$(1),3))" \
 	sta -no_splash -exit scripts/views_timing.tcl > $(3) 2>&1 || { grep '^views:' $(3); exit 1; }
 	@grep '^views: $(call view_word,$(1),1) ' $(3)
@@ -97,7 +99,7 @@ endef
 # $(call view_ports,LEVEL,LOG,MORE VARIABLES)
 define view_ports
 	@mkdir -p $(dir $(2))
-	LEVEL=$(1) VIEW_DIR=$(BUILD)/$(1)/views BLOCK_LEFS="$($(1)_BLOCK_LEFS)" $(3) \
+	LEVEL=$(1) VIEW_DIR=$(call view_dir,$(1)) BLOCK_LEFS="$($(1)_BLOCK_LEFS)" $(3) \
 	$(PNR) scripts/views_ports.tcl > $(2) 2>&1 || { grep '^views:' $(2); exit 1; }
 	@grep '^views:' $(2)
 	@$(PNR_LOG_CHECK) $(2) > /dev/null || { echo "views: FAIL the layout tool warned while reading, see $(2)"; exit 1; }
@@ -115,7 +117,7 @@ $(VIEW_CHECK)/%.ports: scripts/views_ports.tcl $(BUILD)/views/views.txt
 	@touch $@
 
 views-check: $(VIEW_RESULTS) $(VIEW_PORTS)
-	tclsh scripts/views_compare.tcl $(BUILD)/signoff $(VIEW_TOLERANCE) $(VIEW_RESULTS) > $(VIEW_CHECK)/compare.log 2>&1; \
+	tclsh scripts/views_compare.tcl $(BUILD)/signoff $(VIEW_TOLERANCE) "$(VIEW_SIGNOFF)" $(VIEW_RESULTS) > $(VIEW_CHECK)/compare.log 2>&1; \
 	status=$$?; cat $(VIEW_CHECK)/compare.log; \
 	cat $(patsubst %,$(VIEW_CHECK)/%.log,$(VIEW_LEVELS) $(VIEW_RUNS)) $(VIEW_CHECK)/compare.log | grep '^views:' > $(VIEW_CHECK)/views_check.log; \
 	echo "views: log in $(VIEW_CHECK)/views_check.log"; exit $$status
@@ -144,17 +146,17 @@ views-damage: $(VIEW_DAMAGE)/vpmc_part.v $(VIEW_DAMAGE)/vpmc_part_func_slow.sdc
 
 # Power intent against the final netlists
 UPF_CHECK = $(BUILD)/views/upf
-UPF_TOP_NETLIST ?= $(BUILD)/vpmc/views/vpmc.v
+UPF_TOP_NETLIST ?= $(call view_dir,vpmc)/vpmc.v
 
 upf-check: scripts/upf_check.tcl $(BUILD)/views/views.txt
 	@mkdir -p $(UPF_CHECK)
-	TOP_NETLIST=$(UPF_TOP_NETLIST) TOP_SUPPLY_NETLIST=$(BUILD)/vpmc/views/vpmc_supply.v \
+	TOP_NETLIST=$(UPF_TOP_NETLIST) TOP_SUPPLY_NETLIST=$(call view_dir,vpmc)/vpmc_supply.v \
 	PART_SUPPLY_NETLIST=$(BUILD)/vpmc_part/views/vpmc_part_supply.v UPF=upf/vpmc.upf \
 	PART_LEF=$(BUILD)/vpmc_part/views/vpmc_part.lef $(PNR) scripts/upf_check.tcl > $(UPF_CHECK)/upf.log 2>&1; \
 	status=$$?; grep '^upf:' $(UPF_CHECK)/upf.log; exit $$status
 
 # The check must name a clamp whose enable is tied
-upf-damage: $(BUILD)/vpmc/views/vpmc.v tests/faults/clamp_damage.tcl
+upf-damage: $(call view_dir,vpmc)/vpmc.v tests/faults/clamp_damage.tcl
 	@mkdir -p $(UPF_CHECK)/damage
 	INPUT_NETLIST=$< OUTPUT_NETLIST=$(UPF_CHECK)/damage/vpmc.v CLAMP='$(TB_DAMAGE_CLAMP)' tclsh tests/faults/clamp_damage.tcl
 	! $(CHECK_MAKE) upf-check UPF_TOP_NETLIST=$(UPF_CHECK)/damage/vpmc.v UPF_CHECK=$(UPF_CHECK)/damage > $(UPF_CHECK)/damage/make.log 2>&1

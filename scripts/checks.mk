@@ -7,11 +7,11 @@ CHECK_THREADS ?= 3
 
 # Final netlists and parasitics, as the sign-off command writes them for each level
 PART_NETLIST ?= $(BUILD)/signoff/vpmc_part/layout/final.v
-TOP_NETLIST ?= $(BUILD)/signoff/vpmc/layout/final.v
+TOP_NETLIST ?= $(BUILD)/signoff/$(RELEASE_TOP)/layout/final.v
 PART_SPEF_slow ?= $(BUILD)/signoff/vpmc_part/parasitics/SS.spef
 PART_SPEF_fast ?= $(BUILD)/signoff/vpmc_part/parasitics/FF.spef
-TOP_SPEF_slow ?= $(BUILD)/signoff/vpmc/parasitics/SS.spef
-TOP_SPEF_fast ?= $(BUILD)/signoff/vpmc/parasitics/FF.spef
+TOP_SPEF_slow ?= $(BUILD)/signoff/$(RELEASE_TOP)/parasitics/SS.spef
+TOP_SPEF_fast ?= $(BUILD)/signoff/$(RELEASE_TOP)/parasitics/FF.spef
 
 # Estimates from databases before routing, in place of the final views,
 # such as make clock-check CHECK_DATA=estimate ESTIMATE_STAGE=post_cts

@@ -8,8 +8,16 @@ proc fail {text} {
     exit 1
 }
 
-lassign $argv signoff_dir tolerance
-set result_files [lrange $argv 2 end]
+# Arguments: the sign-off folder, the tolerance in ps, a list of each level
+# with its sign-off run and the final DEF that it judged, and the results
+lassign $argv signoff_dir tolerance level_runs
+set result_files [lrange $argv 3 end]
+set run_of {}
+set def_of {}
+foreach {level run def} $level_runs {
+    dict set run_of $level $run
+    dict set def_of $level $def
+}
 if {![llength $result_files]} {
     fail "no read-back results named"
 }
@@ -22,14 +30,17 @@ proc report_of {level} {
     if {[dict exists $reports $level]} {
         return [dict get $reports $level]
     }
-    set file $signoff_dir/$level/report.json
+    if {![dict exists $run_of $level]} {
+        fail "no sign-off run is named for $level"
+    }
+    set file $signoff_dir/[dict get $run_of $level]/report.json
     if {![file readable $file]} {
         fail "no sign-off report at $file"
     }
     set in [open $file]
     set report [json::json2dict [read $in]]
     close $in
-    set def build/$level/final/$level.def
+    set def [dict get $def_of $level]
     set hash [sha2::sha256 -hex -filename $def]
     if {![dict exists $report inputs $def] || [dict get $report inputs $def] ne $hash} {
         fail "the sign-off report $file is not of $def as it stands"
