@@ -256,6 +256,7 @@ signoff:
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) eco-except-damage || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) tb-reset-netlist || status=1; \
 	$(MAKE) tb-power-netlist || status=1; \
