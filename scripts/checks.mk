@@ -123,6 +123,41 @@ flat-timing: $(FLAT_RUNS)
 	@mkdir -p $(dir $(TIMING_REPORT))
 	tclsh scripts/timing_table.tcl $(TIMING_REPORT) $(patsubst flat-%,$(FLAT_FOLDER)/%.txt,$(FLAT_RUNS))
 
+# Slack of the two paths that the ECO of release 1.1 aimed at, in release
+# 1.0's top and in the ECO's, at the top alone (partitions as timing views)
+# in the modes that time them, and flat in the functional mode. The top alone
+# is timed in OpenROAD on the sign-off's database, with the read-back's copies
+# of the flop libraries, as sign-off times it; flat timing runs in the layout
+# tool with the kit's libraries, as the flat check does.
+ECO_PATH_PAIRS = rast_ready[1] u_xbar.g_port[1].u_fifo.stored[2]$$_SDFF_PP0_/D tri_data[44] u_tri_in.word[44]$$_DFFE_PP_/D
+ECO_PATHS_REPORT ?= $(RUNS)/eco_paths.txt
+ECO_PATH_FOLDER = $(CHECKS)/eco_paths
+ECO_PATH_RUNS = $(foreach release,vpmc $(RELEASE_TOP),$(foreach corner,slow fast,\
+	$(foreach mode,func poff,eco-path-$(release)-top-$(mode)-$(corner)) eco-path-$(release)-flat-func-$(corner)))
+spef_corner = $(if $(filter slow,$(1)),SS,FF)
+
+$(ECO_PATH_RUNS): eco-path-%: scripts/eco_paths.tcl $(foreach corner,slow fast,$(call view_cell_libs,$(corner)))
+	@mkdir -p $(ECO_PATH_FOLDER)
+	$(eval eco_words := $(subst -, ,$*))
+	CORNER=$(word 4,$(eco_words)) MODE_SDC=constraints/vpmc/$(word 3,$(eco_words)).sdc VIEW=$(word 2,$(eco_words)) \
+	CELL_LIBS="$(if $(filter flat,$(word 2,$(eco_words))),$(LIBS_$(call upper,$(word 4,$(eco_words)))),$(call view_cell_libs,$(word 4,$(eco_words))))" \
+	MACROS="$(MACROS)" PART_VIEW_DIR=$(BUILD)/vpmc_part/views \
+	TOP_NETLIST=$(BUILD)/signoff/$(word 1,$(eco_words))/layout/final.v TOP_DB=$(BUILD)/signoff/$(word 1,$(eco_words))/layout/final.odb \
+	TOP_SPEF=$(BUILD)/signoff/$(word 1,$(eco_words))/parasitics/$(call spef_corner,$(word 4,$(eco_words))).spef \
+	PART_NETLIST=$(PART_NETLIST) PART_SPEF=$(PART_SPEF_$(word 4,$(eco_words))) \
+	PATHS='$(ECO_PATH_PAIRS)' RESULT=$(ECO_PATH_FOLDER)/$*.txt \
+	$(if $(filter flat,$(word 2,$(eco_words))),$(PNR),openroad -no_init -no_splash -threads 1 -exit) scripts/eco_paths.tcl > $(ECO_PATH_FOLDER)/$*.log 2>&1; status=$$?; grep '^eco paths:\|rror' $(ECO_PATH_FOLDER)/$*.log; exit $$status
+
+eco-paths: $(ECO_PATH_RUNS)
+	@mkdir -p $(dir $(ECO_PATHS_REPORT))
+	{ echo "Written by make eco-paths (scripts/eco_paths.tcl): slack in ps of the paths that the ECO aimed at"; \
+	  echo "release mode corner view kind start end slack"; \
+	  for run in $(ECO_PATH_RUNS); do \
+	    release=$$(echo $$run | cut -d- -f3); \
+	    sed "s/^/$$release /" $(ECO_PATH_FOLDER)/$${run#eco-path-}.txt; \
+	  done; } > $(ECO_PATHS_REPORT)
+	@cat $(ECO_PATHS_REPORT)
+
 # SLVT share on the final netlists
 SLVT_REPORT ?= $(RUNS)/slvt.txt
 
@@ -188,7 +223,7 @@ plan-table-damage: $(DAMAGE)/plan_floorplan.rpt
 	grep -E '^vpmc_part +utilization +61.0% +FAIL' $(DAMAGE)/floorplan.txt
 	@echo "plan-table-damage: the table fails on a utilization that the plan check failed"
 
-.PHONY: scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks \
+.PHONY: scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks eco-paths $(ECO_PATH_RUNS) \
 	scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage checks-damage
-checks: scan-sim-part scan-sim-top clock-check flat-timing slvt-check plan-table
+checks: scan-sim-part scan-sim-top clock-check flat-timing slvt-check plan-table eco-paths
 checks-damage: scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage
