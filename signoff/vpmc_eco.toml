@@ -327,9 +327,11 @@ name = "pwr_off_ack"
 modes = ["func", "poff"]
 output_ns = [0.0, 0.5]
 
-# Faults special to this design, each planted in a copy of the project
+# Faults special to this design, each planted in a copy of the project; the
+# copy's patched RTL is made again from the damaged RTL before the bench
 [[fault]]
 patch = "tests/faults/remap_write_mask.patch"
+build = "make eco-rtl"
 fails = "bench"
 
 [[fault]]
@@ -340,8 +342,10 @@ says = "POWER FAIL"
 
 [[fault]]
 patch = "tests/faults/remap_mask_other_viewport.patch"
+build = "make eco-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/valid_close_keeps_corner.patch"
+build = "make eco-rtl"
 fails = "bench"
