@@ -44,7 +44,7 @@ define eco_step
 	$(PNR_LOG_CHECK) $(ECO_DIR)/logs/$(3).log
 endef
 
-ECO_COMMON = flow/vpmc_eco.tcl $(FLOW_COMMON) flow/vpmc.tcl $(vpmc_SDC)
+ECO_COMMON = flow/vpmc_eco.tcl flow/eco_common.tcl $(FLOW_COMMON) flow/vpmc.tcl $(vpmc_SDC)
 
 # Cones of the registers that the patch rewrites, from the new netlist
 $(ECO_DIR)/cones.tcl: $(call stamp,flow/eco_cones.tcl $(ECO_COMMON) $(ECO_DIR)/synth/vpmc.v $(PART_VIEWS))
@@ -74,9 +74,16 @@ eco-place: $(ECO_DIR)/eco.odb
 $(ECO_DIR)/eco_route.odb: $(call stamp,flow/eco_route.tcl $(ECO_COMMON) $(ECO_DIR)/eco.odb)
 	$(call eco_step,$(ECO_DIR)/eco.odb,flow/eco_route.tcl,eco_route,OUTPUT_DB=$@ ANALYSIS_CORNERS="slow fast" CLOCK_TREE_BUILT=1)
 
+# Second hold pass on the routed ECO's own extraction, and its routing
+$(ECO_DIR)/eco_hold.odb: $(call stamp,flow/eco_hold.tcl $(ECO_COMMON) $(ECO_DIR)/eco_route.odb)
+	$(call eco_step,$(ECO_DIR)/eco_route.odb,flow/eco_hold.tcl,eco_hold,OUTPUT_DB=$@ ANALYSIS_CORNERS="slow fast" CLOCK_TREE_BUILT=1)
+
+$(ECO_DIR)/eco_hold_route.odb: $(call stamp,flow/eco_route.tcl $(ECO_COMMON) $(ECO_DIR)/eco_hold.odb)
+	$(call eco_step,$(ECO_DIR)/eco_hold.odb,flow/eco_route.tcl,eco_hold_route,OUTPUT_DB=$@ ANALYSIS_CORNERS="slow fast" CLOCK_TREE_BUILT=1)
+
 # Final database, DEF, netlist and parasitics of the ECO, as for the release
-$(ECO_DIR)/final/final.log: $(call stamp,flow/final.tcl flow/measure.tcl flow/bumps.tcl $(ECO_COMMON) $(ECO_DIR)/eco_route.odb)
-	$(call eco_step,$(ECO_DIR)/eco_route.odb,flow/final.tcl,final,$(FINAL_ENV))
+$(ECO_DIR)/final/final.log: $(call stamp,flow/final.tcl flow/measure.tcl flow/bumps.tcl $(ECO_COMMON) $(ECO_DIR)/eco_hold_route.odb)
+	$(call eco_step,$(ECO_DIR)/eco_hold_route.odb,flow/final.tcl,final,$(FINAL_ENV))
 	cp $(ECO_DIR)/logs/final.log $@
 
 # GDS of the ECO's top, merged with the partitions' layouts as released
@@ -87,14 +94,14 @@ $(ECO_DIR)/final/gds.log: $(call stamp,flow/stream.py) $(ECO_DIR)/final/final.lo
 	mv $@.partial $@
 
 # The sign-off configuration excepts exactly the cells that the ECO removed
-ECO_EXCEPT = python3 scripts/eco_except.py $(ECO_DIR)/reports/eco_changes.txt
-$(ECO_DIR)/reports/except.log: $(ECO_DIR)/eco.odb signoff/vpmc_eco.toml scripts/eco_except.py
+ECO_EXCEPT = python3 scripts/eco_except.py $(ECO_DIR)/reports/eco_changes.txt $(ECO_DIR)/reports/eco_hold_changes.txt
+$(ECO_DIR)/reports/except.log: $(ECO_DIR)/eco_hold.odb signoff/vpmc_eco.toml scripts/eco_except.py
 	$(ECO_EXCEPT) signoff/vpmc_eco.toml | tee $@.partial
 	mv $@.partial $@
 
 # The check must fail on a list that lacks a removed cell
 ECO_EXCEPT_DAMAGE = $(ECO_DIR)/damage
-eco-except-damage: $(ECO_DIR)/eco.odb
+eco-except-damage: $(ECO_DIR)/eco_hold.odb
 	@mkdir -p $(ECO_EXCEPT_DAMAGE)
 	awk '/^except = \[/ {print; getline; next} {print}' signoff/vpmc_eco.toml > $(ECO_EXCEPT_DAMAGE)/vpmc_eco.toml
 	! $(ECO_EXCEPT) $(ECO_EXCEPT_DAMAGE)/vpmc_eco.toml > $(ECO_EXCEPT_DAMAGE)/except.log 2>&1

@@ -1,20 +1,20 @@
 # Logic ECO on the released top's routed database
 #
 # Copies the new cones of the registers that the patch rewrites into the
-# database, sweeps the gates that no longer drive anything, pads the paths
-# under the ECO's hold target with delay cells, places the new cells legally
-# with every other cell locked, and routes the touched nets globally. The
-# timing that the hold padding follows comes from the sign-off's extracted
-# parasitics of the released layout; only the ECO's own nets go without.
+# database, sweeps the gates that no longer drive anything, repairs the new
+# cones for setup, pads the paths under the ECO's hold target with delay
+# cells, places the new cells legally with every other cell locked, and routes
+# the touched nets globally. The timing that the padding follows comes from
+# the sign-off's extracted parasitics of the released layout; only the ECO's
+# own nets are estimated, and a second pass after routing (eco_hold.tcl) pads
+# again on the ECO's own extraction.
 
 source flow/load.tcl
 source flow/measure.tcl
 source flow/vpmc_eco.tcl
+source flow/eco_common.tcl
 
-set dbu [$block getDbUnitsPerMicron]
-set report_file $level_dir/reports/eco_changes.txt
-set changes [open $report_file w]
-puts $changes "# ECO changes to the released top, one line each: kind, instance, cell, details"
+open_changes $level_dir/reports/eco_changes.txt
 
 # Timing on the sign-off's parasitics of the released layout
 foreach each $corners {
@@ -27,19 +27,7 @@ global_route -start_incremental
 
 # Every cell of the release stays where it is: locked until the new cells are
 # legal, then back at its own placement status
-set released_status [dict create]
-foreach inst [$block getInsts] {
-    dict set released_status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-}
-
-set touched_nets [dict create]
-proc touch {net} {
-    global touched_nets
-    if {$net ne "NULL" && $net ne ""} {
-        dict set touched_nets [$net getName] 1
-    }
-}
+lock_released
 
 # Registers by their RTL name
 proc register_name {inst} {
@@ -207,14 +195,6 @@ proc sweepable {inst} {
     set master [$inst getMaster]
     expr {[$master getType] eq "CORE" && ![is_leaf_master $master] && ![$inst isDoNotTouch]}
 }
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
 set swept 0
 set queue {}
 foreach net $sweep_nets {
@@ -342,123 +322,12 @@ foreach inst $new_gates {
 }
 puts "eco: setup repair added [llength $repair_cells] cells"
 
-# Hold padding on the extracted timing, up to the ECO's target
-# Each endpoint under the target gets a delay cell in front of it; one that
-# still falls short has its cell swapped for a slower flavour, then another
-# cell in series.
-set hold_cells {}
-proc hold_ends {} {
-    global eco_hold_target
-    set ends {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_hold_target] {
-        lappend ends [list [get_property $path endpoint] [get_property $path slack]]
-    }
-    return $ends
-}
-for {set round 1} {$round <= 2 * [llength $eco_hold_cells] * $eco_hold_depth} {incr round} {
-    set ends [hold_ends]
-    puts "eco: hold round $round, [llength $ends] endpoints under $eco_hold_target ps"
-    if {![llength $ends]} {
-        break
-    }
-    foreach end $ends {
-        lassign $end pin slack
-        set load [lindex [sta::sta_to_db_pin $pin] 0]
-        if {$load in {NULL {}}} {
-            error "eco: hold endpoint [get_full_name $pin] under the target is not a cell pin"
-        }
-        set net [$load getNet]
-        set driver [driver_of $net]
-        set depth 0
-        set chain $driver
-        while {$chain ne "" && [string match eco_hold_* [$chain getName]]} {
-            incr depth
-            set chain [driver_of [[$chain findITerm A] getNet]]
-        }
-        if {$driver ne "" && [string match eco_hold_* [$driver getName]]} {
-            set at [lsearch -exact $eco_hold_cells [[$driver getMaster] getName]]
-            if {$at >= 0 && $at < [llength $eco_hold_cells] - 1} {
-                set slower [lindex $eco_hold_cells [expr {$at + 1}]]
-                $driver swapMaster [[ord::get_db] findMaster $slower]
-                puts $changes [list resized [$driver getName] $slower "hold [format %.2f $slack] ps at [get_full_name $pin]"]
-                continue
-            }
-            if {$depth >= $eco_hold_depth} {
-                continue
-            }
-        }
-        lassign [[$load getInst] getLocation] x y
-        set cell [insert_buffer -buffer_cell [lindex $eco_hold_cells 0] -load_pins [list $pin] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_hold -net_name eco_hold_net]
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL"} {
-            set inst [sta::sta_to_db_inst $cell]
-        }
-        lappend hold_cells $inst
-        touch $net
-        foreach iterm [$inst getITerms] {
-            touch [$iterm getNet]
-        }
-        puts $changes [list added [$inst getName] [[$inst getMaster] getName] "hold [format %.2f $slack] ps at [get_full_name $pin]"]
-    }
-}
-set left [hold_ends]
-if {[llength $left]} {
-    foreach end $left {
-        puts "eco: hold still [format %.2f [lindex $end 1]] ps at [get_full_name [lindex $end 0]]"
-    }
-    error "eco: [llength $left] endpoints stay under the hold target of $eco_hold_target ps"
-}
-puts "eco: [llength $hold_cells] hold cells put in"
+# Hold padding, up to the ECO's target, with the setup floor kept
+set hold_cells [pad_hold]
 
-# Setup must keep its floor at every changed or padded endpoint
-set floor_misses 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_setup_floor] {
-    puts "eco: setup [format %.2f [get_property $path slack]] ps at [get_full_name [get_property $path endpoint]]"
-    incr floor_misses
-}
-if {$floor_misses} {
-    report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
-    error "eco: $floor_misses endpoints under the setup floor of $eco_setup_floor ps"
-}
-
-# Legalize the new cells around the locked released ones, then give these
-# their own status back
-set new_cells [concat $new_gates $repair_cells $hold_cells]
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $released_status $name]} {
-        $inst setPlacementStatus [dict get $released_status $name]
-    }
-}
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-        touch [$iterm getNet]
-    }
-}
-
-# Route the touched nets again from scratch
-set rerouted 0
-foreach name [lsort [dict keys $touched_nets]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts $changes [list rerouted $name]
-    incr rerouted
-}
-global_route -end_incremental -congestion_report_file $level_dir/reports/eco_congestion.rpt
-puts "eco: $rerouted nets to route again"
-
-# Fill the rows again and join the new cells to the supplies
-filler_placement $fill_cells
-global_connect
-check_placement
+# Legalize the new cells around the locked released ones, route the touched
+# nets globally, fill the rows again and join the new cells to the supplies
+place_and_route_changes [concat $new_gates $repair_cells $hold_cells] $level_dir/reports/eco_congestion.rpt
 
 report_corner_slack $corners
 close $changes

@@ -18,6 +18,10 @@ set eco_hold_target 14.0
 # and that hold padding must leave
 set eco_setup_floor 35.0
 
+# Setup slack, in ps at the slow corner, beyond the floor that a pin needs to
+# take a hold cell: about what the slowest hold cell adds there
+set eco_hold_setup_room 30.0
+
 # Delay cells for hold padding, the shortest first; flavours of one size
 # share a footprint, so a cell that falls short is swapped in place
 set eco_hold_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Cells that the ECO removed, against the sign-off configuration's exceptions.
 
-The ECO stage lists every change in its report, one line each: kind,
+Each pass of the ECO lists every change in its report, one line each: kind,
 instance, cell and details. The cells that it swept are the only start cells
 that the ECO layout may lack, so the [frozen] table of the ECO's sign-off
 configuration must except exactly those.
 
-    eco_except.py REPORT CONFIG           check: exit 1 on any difference
-    eco_except.py REPORT CONFIG --write   write the list into CONFIG
+    eco_except.py REPORT... CONFIG           check: exit 1 on any difference
+    eco_except.py REPORT... CONFIG --write   write the list into CONFIG
 
 The list in CONFIG stands between the two marker lines below, and --write
 rewrites only those lines.
@@ -58,11 +58,15 @@ def write(config, cells):
 
 
 def main():
-    if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] != "--write"):
+    arguments = sys.argv[1:]
+    writing = arguments[-1:] == ["--write"]
+    if writing:
+        arguments = arguments[:-1]
+    if len(arguments) < 2 or any(argument.startswith("--") for argument in arguments):
         sys.exit(__doc__)
-    report, config = sys.argv[1:3]
-    removed = removed_cells(report)
-    if len(sys.argv) == 4:
+    reports, config = arguments[:-1], arguments[-1]
+    removed = sorted(set(cell for report in reports for cell in removed_cells(report)))
+    if writing:
         write(config, removed)
         print(f"eco-except: wrote {len(removed)} removed cells into {config}")
         return
@@ -74,7 +78,7 @@ def main():
     for cell in extra:
         print(f"eco-except: {cell} is excepted in {config} but the ECO did not remove it")
     if missing or extra:
-        print(f"eco-except: FAIL, write the list again with {sys.argv[0]} {report} {config} --write")
+        print(f"eco-except: FAIL, write the list again with {sys.argv[0]} {' '.join(reports)} {config} --write")
         sys.exit(1)
     print(f"eco-except: the {len(removed)} removed cells are the ones that {config} excepts")
 
