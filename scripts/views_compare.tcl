@@ -26,7 +26,7 @@ set corner_names {slow SS typical TT fast FF}
 # Read each level's sign-off report, which must be of the final layout read back
 set reports {}
 proc report_of {level} {
-    global reports signoff_dir
+    global reports signoff_dir run_of def_of
     if {[dict exists $reports $level]} {
         return [dict get $reports $level]
     }
