@@ -139,7 +139,7 @@ spef_corner = $(if $(filter slow,$(1)),SS,FF)
 $(ECO_PATH_RUNS): eco-path-%: scripts/eco_paths.tcl $(foreach corner,slow fast,$(call view_cell_libs,$(corner)))
 	@mkdir -p $(ECO_PATH_FOLDER)
 	$(eval eco_words := $(subst -, ,$*))
-	CORNER=$(word 4,$(eco_words)) MODE_SDC=constraints/vpmc/$(word 3,$(eco_words)).sdc VIEW=$(word 2,$(eco_words)) \
+	@CORNER=$(word 4,$(eco_words)) MODE_SDC=constraints/vpmc/$(word 3,$(eco_words)).sdc VIEW=$(word 2,$(eco_words)) \
 	CELL_LIBS="$(if $(filter flat,$(word 2,$(eco_words))),$(LIBS_$(call upper,$(word 4,$(eco_words)))),$(call view_cell_libs,$(word 4,$(eco_words))))" \
 	MACROS="$(MACROS)" PART_VIEW_DIR=$(BUILD)/vpmc_part/views \
 	TOP_NETLIST=$(BUILD)/signoff/$(word 1,$(eco_words))/layout/final.v TOP_DB=$(BUILD)/signoff/$(word 1,$(eco_words))/layout/final.odb \
