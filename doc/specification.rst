@@ -28,6 +28,15 @@ RTL freeze
   flops need. The top's ``clk`` flops were split into three chains, and
   ``scan_in`` and ``scan_out`` grew from 18 to 20 bits. No other port and no
   function changed.
+  Release 1.1 changes the top's logic once more, by an ECO on release 1.0's
+  routed top rather than in ``rtl/``, which stays as frozen. In release 1.0
+  the late ``rast_ready`` ran through the raster FIFO's fill count and the
+  crossbar's credit count, three full adders in series, and left the top's
+  thinnest setup margin (+15.5 ps). The patch in ``eco/`` computes each
+  count's next value for both levels of the ready and lets the ready choose
+  between them. Every port and register keeps its function cycle by cycle,
+  and the RTL bench passes on the patched RTL unchanged. *Integration notes*,
+  section ECO of release 1.1, says how it is built.
   The outline at freeze is a die of 306.45 x 187.38 um (57,423 um\ :sup:`2`),
   partitions of 133.38 x 89.64 um, a spine of 39.69 um and channels of
   8.09 um, derived as `Outline`_ shows from 54% in the partitions and 52% in
