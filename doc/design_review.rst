@@ -111,7 +111,8 @@ has not run yet.
      - A single flat window, with the partition pins at 240 ps or less matched
        within 10 ps, 300 ps and 60 ps of skew inside a partition, the top flops
        inside the partitions' window, and 595 ps or less flat with the derate
-     - The flat insertion and skew script on every routed run (planned)
+     - ``make clock-check`` (flat insertion, skew, partition pins and the
+       top's window) in every ``make signoff``: passes in runs 013 and 015
    * - B3
      - Seven upright macros need 212.8 um along a 79 um partition edge, and a
        spine of 24 um left 7.28 um beside the SRAMs for about 550 clamps.
@@ -137,8 +138,9 @@ has not run yet.
      - medium
      - The loop gets about 620 ps before derate, with the remap copies and the
        loop flops on one clock branch within 20 ps of skew
-     - Routed timing of the loop at SS with OCV, and the skew script over its
-       registers and macros (planned)
+     - The partition's sign-off timing at SS with OCV, which holds the loop,
+       and the loop's skew over its registers and remap copies in
+       ``make clock-check``: passes in runs 013 and 015 (11.7 ps of 20)
    * - S1
      - A viewport closes a full batch and, a few triangles later, a short batch
        at the meshlet end. Both slots then wait to drain, and the next
