@@ -85,6 +85,12 @@ $(VIEW_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	grep -v 'when : "(ENA) + (!ENA \* SE)";' $< > $@
 
+# Every corner's copies, for the checks in scripts/checks.mk that time with
+# them: that file is read before this one, where the copies' names are not
+# known yet
+view-liberty: $(foreach corner,$(CORNERS),$(call view_cell_libs,$(corner)))
+.PHONY: view-liberty
+
 # $(call view_timing,LEVEL.MODE.CORNER,RESULT,LOG,MORE VARIABLES)
 define view_timing
 	@mkdir -p $(dir $(2))

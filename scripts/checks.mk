@@ -136,7 +136,9 @@ ECO_PATH_RUNS = $(foreach release,vpmc $(RELEASE_TOP),$(foreach corner,slow fast
 	$(foreach mode,func poff,eco-path-$(release)-top-$(mode)-$(corner)) eco-path-$(release)-flat-func-$(corner)))
 spef_corner = $(if $(filter slow,$(1)),SS,FF)
 
-$(ECO_PATH_RUNS): eco-path-%: scripts/eco_paths.tcl $(foreach corner,slow fast,$(call view_cell_libs,$(corner)))
+# The flop library copies are named in flow/views.mk, which the Makefile reads
+# after this file, so they come through its target view-liberty.
+$(ECO_PATH_RUNS): eco-path-%: scripts/eco_paths.tcl view-liberty
 	@mkdir -p $(ECO_PATH_FOLDER)
 	$(eval eco_words := $(subst -, ,$*))
 	@CORNER=$(word 4,$(eco_words)) MODE_SDC=constraints/vpmc/$(word 3,$(eco_words)).sdc VIEW=$(word 2,$(eco_words)) \
