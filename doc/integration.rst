@@ -11,10 +11,13 @@ viewport-array multicast unit*.
 Hand-off views
 --------------
 
-``make views`` builds every view below from the final layout of each level,
-in ``build/vpmc/`` and ``build/vpmc_part/``, and lists them with their
-checksums in ``build/views/views.txt``. It takes about a minute once
-``make gds-top`` has run, and ``make`` alone builds the layouts first.
+``make views`` builds every view below from the final layout of each level of
+release 1.1: the top from the ECO's layout in ``build/vpmc_eco/`` (section
+`ECO of release 1.1`_), the partition, unchanged since release 1.0, in
+``build/vpmc_part/``. It lists them with their checksums in
+``build/views/views.txt``, and builds the layouts first where they are
+missing. In the table, ``LEVEL/`` stands for ``vpmc_eco/`` with the files
+named ``vpmc*`` and for ``vpmc_part/`` with the files named ``vpmc_part*``.
 
 .. list-table::
    :header-rows: 1
@@ -23,11 +26,11 @@ checksums in ``build/views/views.txt``. It takes about a minute once
      - Files
      - Notes
    * - GDS
-     - ``vpmc/final/vpmc.gds``, ``vpmc_part/final/vpmc_part.gds``
+     - ``vpmc_eco/final/vpmc.gds``, ``vpmc_part/final/vpmc_part.gds``
      - The top's GDS holds the four partitions. The SRAM macros are the
        kit's abstracts and have no layout
    * - LEF abstract
-     - ``vpmc/views/vpmc.lef``, ``vpmc_part/views/vpmc_part.lef``
+     - ``vpmc_eco/views/vpmc.lef``, ``vpmc_part/views/vpmc_part.lef``
      - Pins on their edges and layers, blockages over the whole block up to
        M9 for the top (its M8 and M9 carry the rails) and up to M6 for the
        partition
@@ -57,8 +60,10 @@ checksums in ``build/views/views.txt``. It takes about a minute once
 SPEF, the partitions' Liberty and the written SDC are timed in OpenSTA in each
 mode and corner, and every worst setup and hold slack must come within 2 ps of
 the sign-off run of the same layout. Each LEF and Liberty view is then read in
-the layout tool against its netlist, and every port must be a pin. In the
-release run the slacks agreed within 0.6 ps.
+the layout tool against its netlist, and every port must be a pin. In release
+1.1's run (run 015) the slacks agreed within 1.3 ps, the largest differences
+being the top's setup and hold at FF in ``func`` and its hold at FF in
+``shift``.
 
 Note that the kit's clock-gate cells pass a rising edge only while ``ENA`` or
 ``SE`` is low in their Liberty ``when`` conditions, so in the ``shift`` mode,
@@ -150,7 +155,7 @@ that insertion.
 The clock pin is on the north edge. ``pclk`` is on the west edge.
 
 Measured flat at SS with the late derate, on the routed netlists and
-parasitics of both levels of the release run:
+parasitics of both levels of release 1.1 (run 015 in ``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -160,15 +165,15 @@ parasitics of both levels of the release run:
      - Skew
      - Limit
    * - ``clk``
-     - 352.3 ps
+     - 352.7 ps
      - 24.5 ps
      - 595 ps, 100 ps
    * - ``pclk``
-     - 142.1 ps
-     - 1.9 ps
+     - 142.2 ps
+     - 2.0 ps
      - 595 ps, 100 ps
 
-The partitions' ``clk`` pins are reached at 136.6 ps, within
+The partitions' ``clk`` pins are reached at 137.0 ps, within
 2.5 ps of each other, and the top's registers and SRAMs arrive
 inside the partitions' own spread of arrivals, so that paths between the top
 and a partition see no more skew than paths inside one.
@@ -298,8 +303,8 @@ Each rail comes from its own bumps at 50 um pitch, on M8 and M9, with VDD over
 the spine and VDDP over the partitions. The unit's signals use M1 to M7, and
 its M8 and M9 carry only the two rails.
 
-Measured in the release run, on the 16-way multicast phase of the workload
-run, at 1.25 times its power:
+Measured in release 1.1's run (run 015), on the 16-way multicast phase of
+the workload run, at 1.25 times its power:
 
 .. list-table::
    :header-rows: 1
@@ -308,13 +313,13 @@ run, at 1.25 times its power:
      - Measured
      - Limit
    * - Power of the unit
-     - 246.1 mW, of which each partition 57.9 mW
+     - 246.2 mW, of which each partition 57.9 mW
      - none
    * - Static drop inside a partition
      - 0.39%
      - 0.5%, its share
    * - Static drop at the top, VDD, VDDP, VSS
-     - 0.56%, 1.42%, 1.60%
+     - 0.57%, 1.42%, 1.60%
      - 1.9% each, its share
    * - Both levels together, worst rail
      - 1.97%, VSS (1.60% at the top and 0.37% in a partition)
@@ -356,16 +361,17 @@ Liberty power at the workload's activity plus that estimate:
 
 The estimates enter through ``[power] macro_mw`` of each level's sign-off
 configuration, and the top counts each partition at the power of the
-partition's own run. Of the unit's 246.1 mW, the macros make
-222.8 mW (91%), and the estimates alone 62.8 mW
-(26%). The Liberty power counts on top of the estimates, so the
+partition's own run. In release 1.0's run (run 013), of the unit's 246.1 mW,
+the macros made 222.8 mW (91%), and the estimates alone 62.8 mW (26%);
+release 1.1's ECO added 0.1 mW of the top's logic and no macro. The Liberty power counts on top of the estimates, so the
 figures lie on the high side: with the estimates alone a partition would draw
 a third of the power that the analyses give it.
 
 The static drop of a resistive grid fed from fixed bumps is linear in the
 currents, so the effect of a real macro that differs from its estimate can be
-computed from the release run. If every macro draws half its estimate more, or
-half its estimate less, than assumed:
+computed from a run. From release 1.0's run (run 013), whose drops release
+1.1 repeats within 0.01 points, if every macro draws half its estimate more,
+or half its estimate less, than assumed:
 
 .. list-table::
    :header-rows: 1
@@ -442,11 +448,56 @@ partitions.
 
 A full load takes 1,826 shift cycles, set by the partition chains.
 
+ECO of release 1.1
+------------------
+
+Release 1.1 is release 1.0's routed top with one logic ECO; the partition is
+release 1.0's. ``rtl/``, the testbench, the constraints and release 1.0's flow
+are unchanged, and ``make`` still rebuilds release 1.0's databases exactly.
+The ECO took the late ``rast_ready`` off the adder chains of the raster FIFOs'
+fill counts and the crossbar's credit counts, and padded the top's hold paths
+to the release's 10 ps target. Its record is run 014 in ``runs/``.
+
+The patch
+  ``eco/raster_ready.patch`` changes ``vpmc_rast_fifo`` and ``vpmc_xbar``: each
+  count's next value is computed for both levels of the ready, and the ready
+  chooses. Ports, registers and their behaviour in every cycle are unchanged.
+  ``make eco-rtl`` applies the patch to a copy of ``rtl/`` in
+  ``build/eco/rtl/``; ``make bench-eco`` runs the bench on that copy.
+
+The stage
+  ``make eco`` synthesizes the patched copy with release 1.0's script, writes
+  the new cones of the registers that the patch rewrites (``eco_registers`` in
+  ``flow/vpmc_eco.tcl``) and copies them into the released top's routed
+  database by register and port name. It sweeps the gates that then drive
+  nothing, repairs the new gates for setup with every released cell held,
+  pads the paths under 14 ps of hold on release 1.0's sign-off parasitics,
+  places the new cells around the locked released ones and routes the touched
+  nets. A second pass pads again on the routed ECO's own extraction. The final
+  stage and the GDS, with the partitions' layouts, follow as in release 1.0,
+  in ``build/vpmc_eco/``. The hold padding needs the top's sign-off parasitics,
+  so ``make signoff-top`` runs first; ``make signoff`` runs both in order.
+
+Its configuration
+  ``signoff/vpmc_eco.toml`` includes the locked top limits, reads the patched
+  RTL (``eco/design.json``) and the new netlist, and holds the result to
+  release 1.0's final DEF: ports, pin shapes, pin order, outline, clock tree
+  and the place of every cell, except the 131 swept gates, whose list
+  ``make eco`` checks against the ECO's reports. Its goals are setup +30 ps
+  and hold +10 ps at the top in every mode.
+
+To carry the ECO onto another build of the same top, give ``make eco`` that
+build's ``build/vpmc/final/vpmc.odb`` and its sign-off parasitics. A build
+whose registers lack one of the names in ``eco_registers`` stops the stage
+with an error, and a change of function anywhere fails the sign-off's
+equivalence check.
+
 Sign-off
 --------
 
-The release was rebuilt from an empty build folder on commit 687bb78 by
-``make signoff SIGNOFF_FLAGS=--record`` (run 013 in ``runs/``):
+Release 1.1 was rebuilt from an empty build folder on commit 466f736 by
+``make signoff SIGNOFF_FLAGS=--record`` (run 015 in ``runs/``), which
+signs off the partition, release 1.0's top and the ECO's top in turn:
 
 .. list-table::
    :header-rows: 1
@@ -459,15 +510,21 @@ The release was rebuilt from an empty build folder on commit 687bb78 by
      - SIGNOFF PASS, 28 checks
      - +29.1 ps
      - +10.2 ps
-   * - ``vpmc``
+   * - ``vpmc``, release 1.0
      - SIGNOFF PASS, 30 checks
      - +15.5 ps
      - +5.3 ps
+   * - ``vpmc_eco``, release 1.1
+     - SIGNOFF PASS, 31 checks, goals included
+     - +62.6 ps
+     - +13.2 ps
 
-The project's own checks passed on the same layouts: the scan shift through
-all 20 chains, flat clock insertion and skew, flat timing in every mode and
-corner, the SLVT share, the four-state reset and power-down benches on the
-final netlists, the view read-back and the power-intent check.
+``signoff run --release`` passed for ``vpmc_part`` and ``vpmc_eco`` on the
+same build. The project's own checks passed on the ECO's layout: the scan
+shift through all 20 chains, flat clock insertion and skew, flat timing in
+every mode and corner (setup +26.2 ps, hold +10.2 ps), the SLVT share, the
+four-state reset and power-down benches on the final netlists, the view
+read-back and the power-intent check.
 
 Known weaknesses
 ----------------
@@ -475,12 +532,16 @@ Known weaknesses
 - Power and static drop rest on the SRAM estimates and on typical-only macro
   models, and the drop analysis at the top feeds each partition's current
   along its centre line, so these figures are estimates on the high side.
-- Hold slack at the fast corner is +5.3 ps at the top and
-  +10.2 ps in the partition, on 8 ps of uncertainty.
-- The top's worst setup path runs from ``rast_ready`` through the raster
-  FIFO's count, with 15.5 ps to spare. Flat timing across both levels
-  finds 11.2 ps of setup on that path and 2.9 ps of hold on a ``tri_data``
-  input at the fast corner.
+- Hold slack at the fast corner is +13.2 ps at the top and +10.2 ps in the
+  partition, on 8 ps of uncertainty. Flat timing finds +10.2 ps, on a scan
+  link inside a partition.
+- Flat setup is +26.2 ps in ``poff`` at SS, through the ECO's fill-count
+  logic of a raster port, where OpenSTA at the top alone reads +89.2 ps on
+  the same path: the two timers differ on the gates behind a slow register
+  output, and the flat figure is the layout tool's. They also differ by up to
+  4.6 ps on the hold of a ``tri_data`` input (run 014).
+- The ECO's hold padding put 584 SLVT buffers into the top, and its SLVT
+  share rose from 5.0% to 8.5%, within the limit of 35%.
 - No crosstalk is analysed. The router's repair against noise is off, since
   sign-off times without it.
 - The register files and SRAMs are the kit's abstracts without a layout, so

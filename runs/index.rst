@@ -189,6 +189,26 @@ aside. A dash marks a figure that the run's last stage does not give.
      - 0
      - 0
      - 2,727
+   * - 014
+     - 7b9f71c
+     - top
+     - logic ECO on release 1.0's routed top, to GDS
+     - +63
+     - 0
+     - +13
+     - 0
+     - \-
+     - 2,794
+   * - 015
+     - 466f736
+     - top
+     - clean rebuild with the ECO, sign-off PASS, release 1.1
+     - +63
+     - 0
+     - +13
+     - 0
+     - 0
+     - 2,794
 
 Records:
 
@@ -208,3 +228,5 @@ Records:
    011-top-drop-margin
    012-balanced-scan-chains
    013-release
+   014-eco
+   015-release

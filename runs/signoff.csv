@@ -19,6 +19,26 @@ vpmc,setup_slack_ns,0.015481
 vpmc,synth_cells,12533
 vpmc,timed_endpoints,25906
 vpmc,wire_length_um,184474
+vpmc_eco,bench_multicast_rate_pct,32.68
+vpmc_eco,bench_power_end_ns,14681.5
+vpmc_eco,bench_power_start_ns,10597.5
+vpmc_eco,bench_rate_pct,105.35
+vpmc_eco,bench_review_b1_rate_pct,103.16
+vpmc_eco,bench_review_strip33_rate_pct,101.1
+vpmc_eco,bench_workload_cycles,10539
+vpmc_eco,cell_area_um2,2793.56
+vpmc_eco,core_area_um2,57422.6
+vpmc_eco,die_area_um2,57422.6
+vpmc_eco,excepted_endpoints,546
+vpmc_eco,exceptions,26
+vpmc_eco,hold_slack_ns,0.013216
+vpmc_eco,max_delays_ns,1
+vpmc_eco,period_ns,1
+vpmc_eco,power_mw,246.203
+vpmc_eco,setup_slack_ns,0.062565
+vpmc_eco,synth_cells,12593
+vpmc_eco,timed_endpoints,25906
+vpmc_eco,wire_length_um,188293
 vpmc_part,bench_multicast_rate_pct,32.68
 vpmc_part,bench_power_end_ns,14681.5
 vpmc_part,bench_power_start_ns,10597.5
