@@ -17,15 +17,40 @@ include tb/sim.mk
 
 PART = vpmc_part
 TOP = vpmc
-BUILD = build
-HASH = $(BUILD)/flow/hash
 
-# The released top: release 1.1 is release 1.0's routed top with the logic
-# ECO of eco/ applied, in a folder of its own. Views, pictures and the
-# project's checks take the top from there.
-RELEASE_TOP = vpmc_eco
+# Speed grade
+# Empty for the 1.0 GHz grade of releases 1.0 and 1.1. Another grade, such as
+# GRADE=1100mhz, builds the same RTL in a folder of its own, with the
+# constraints that constraints/grades.py derives from its core period, the
+# layout settings of flow/LEVEL_GRADE.tcl over the level's own, and the
+# sign-off configurations signoff/LEVEL_GRADE.toml.
+GRADES = 1100mhz
+GRADE ?=
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be empty or one of: $(GRADES))
+endif
+endif
+grade_suffix = $(if $(GRADE),_$(GRADE))
+BUILD = build$(if $(GRADE),/$(GRADE))
+HASH = $(BUILD)/flow/hash
+# The sign-off command writes each run to build/signoff/NAME, NAME being the
+# configuration's
+SIGNOFF_OUT = build/signoff
+PART_RUN = $(PART)$(grade_suffix)
+TOP_RUN = $(TOP)$(grade_suffix)
+
+# The released top. Release 1.1 is release 1.0's routed top with the logic
+# ECO of eco/ applied, in a folder of its own; another grade lays out the RTL
+# with that patch from the start. Views, pictures and the project's checks
+# take the top from the released top's folder and sign-off run.
+RELEASE_TOP = $(if $(GRADE),$(TOP),vpmc_eco)
+RELEASE_RUN = $(if $(GRADE),$(TOP_RUN),vpmc_eco)
 RELEASE_TOP_DIR = $(BUILD)/$(RELEASE_TOP)
 level_dir = $(if $(filter $(TOP),$(1)),$(RELEASE_TOP_DIR),$(BUILD)/$(1))
+
+# Patched copy of the RTL that the released top's netlist comes from
+ECO_RTL_DIR = $(BUILD)/eco
 
 .PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
 	plan-part plan-top plan-fault ci ci-part bench-top bench-part equiv-part equiv-top early-part early-top \
@@ -56,8 +81,8 @@ TOP_RTL = $(PART_RTL) $(sort $(wildcard rtl/top/*.sv))
 PART_PARAMETERS ?=
 
 # Constraints by level and mode, the functional mode first
-vpmc_part_SDC = constraints/vpmc_part/func.sdc constraints/vpmc_part/shift.sdc
-vpmc_SDC = constraints/vpmc/func.sdc constraints/vpmc/poff.sdc constraints/vpmc/shift.sdc
+vpmc_part_SDC = $(addprefix constraints/vpmc_part$(grade_suffix)/,func.sdc shift.sdc)
+vpmc_SDC = $(addprefix constraints/vpmc$(grade_suffix)/,func.sdc poff.sdc shift.sdc)
 
 # Project checks beyond the sign-off command: scan shift, flat clock and timing, SLVT
 include scripts/checks.mk
@@ -78,11 +103,13 @@ $(BUILD)/vpmc_part/synth/vpmc_part.v: $(HASH)/vpmc_part.rtl \
 	$(SYNTH) 2>&1 | tee $(@D)/synth.log
 	$(SYNTH_LOG_CHECK) $(@D)/synth.log
 
-# The partition stays a black box in the top, which reads it as a hardened block
-$(BUILD)/vpmc/synth/vpmc.v: $(HASH)/vpmc.rtl \
+# The partition stays a black box in the top, which reads it as a hardened block.
+# Another grade's top starts from the RTL with the ECO's patch.
+TOP_SYNTH_RTL = $(if $(GRADE),$(addprefix $(ECO_RTL_DIR)/,$(TOP_RTL)),$(TOP_RTL))
+$(BUILD)/vpmc/synth/vpmc.v: $(HASH)/vpmc.rtl $(if $(GRADE),$(ECO_RTL_DIR)/rtl.sha256) \
 		$(call stamp,$(TOP_RTL) $(SYNTH_INPUTS) $(firstword $(vpmc_SDC)))
 	@mkdir -p $(@D)
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOX=$(PART) \
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_RTL="$(TOP_SYNTH_RTL)" SYNTH_BLACKBOX=$(PART) \
 	SYNTH_PARAMETERS= SYNTH_SDC=$(firstword $(vpmc_SDC)) THREADS=$(THREADS) \
 	$(SYNTH) 2>&1 | tee $(@D)/synth.log
 	$(SYNTH_LOG_CHECK) $(@D)/synth.log
@@ -97,11 +124,14 @@ define on_checkpoint
 	@mkdir -p $(or $(6),$(BUILD)/$(1))/logs $(or $(6),$(BUILD)/$(1))/reports
 	LEVEL=$(1) STAGE=$(basename $(notdir $(3))) LEVEL_DIR=$(or $(6),$(BUILD)/$(1)) THREADS=$(THREADS) \
 	INPUT_DB=$(if $(2),$(or $(6),$(BUILD)/$(1))/$(2).odb,) NETLIST=$(or $(6),$(BUILD)/$(1))/synth/$(1).v \
-	SDC_FILES="$($(1)_SDC)" PART_VIEW_DIR=$(BUILD)/vpmc_part/views $(5) \
+	SDC_FILES="$($(1)_SDC)" PART_VIEW_DIR=$(BUILD)/vpmc_part/views GRADE_SETTINGS=$(call grade_settings,$(1)) $(5) \
 	$(PNR) $(3) 2>&1 | tee $(or $(6),$(BUILD)/$(1))/logs/$(4).log
 	$(PNR_LOG_CHECK) $(or $(6),$(BUILD)/$(1))/logs/$(4).log
 
 endef
+
+# A grade's layout settings of a level, read after the level's own
+grade_settings = $(if $(GRADE),flow/$(1)_$(GRADE).tcl)
 
 # Layout stages, each reading the checkpoint of the one before
 STAGES = floorplan tapcell pdn scan_swap global_place scan_stitch resize detail_place \
@@ -132,7 +162,7 @@ vpmc_FLOORPLAN_INPUTS = $(call stamp,$(BUILD)/vpmc_part/views/vpmc_part.lef $(BU
 
 # One stage of one level: $(call stage_rule,LEVEL,STAGE,PREVIOUS)
 define stage_rule
-$(BUILD)/$(1)/$(2).odb: $(call stamp,flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $($(1)_SDC) $($(2)_INPUTS) $($(1)_$(2)_INPUTS)) \
+$(BUILD)/$(1)/$(2).odb: $(call stamp,flow/$(2).tcl flow/$(1).tcl $(call grade_settings,$(1)) $(FLOW_COMMON) $($(1)_SDC) $($(2)_INPUTS) $($(1)_$(2)_INPUTS)) \
 		$(if $(3),$(call stamp,$(BUILD)/$(1)/$(3).odb),$(call stamp,$(BUILD)/$(1)/synth/$(1).v) $($(1)_FLOORPLAN_INPUTS))
 	@echo "flow: $(1) $(2)"
 	$(call on_checkpoint,$(1),$(3),flow/$(2).tcl,$(2),OUTPUT_DB=$$@ $($(2)_ENV))
@@ -216,7 +246,7 @@ $(BUILD)/vpmc_part/equiv/passed: $(BUILD)/vpmc_part/scan_stitch.v
 	THREADS=$(THREADS) $(EQUIV_RUN) $(PART) $< $(@D) "$(PART_RTL)" "" "clk"
 	touch $@
 $(BUILD)/vpmc/equiv/passed: $(BUILD)/vpmc/scan_stitch.v
-	THREADS=$(THREADS) $(EQUIV_RUN) $(TOP) $< $(@D) "$(TOP_RTL)" "$(PART)" "clk pclk"
+	THREADS=$(THREADS) $(EQUIV_RUN) $(TOP) $< $(@D) "$(TOP_SYNTH_RTL)" "$(PART)" "clk pclk"
 	touch $@
 
 # Level targets
@@ -242,35 +272,64 @@ views-part: $(PART_VIEWS)
 # Whole sign-off of each level, one at a time, the partition first since the
 # top's run needs its verdict; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-part: gds-part
-	signoff run signoff/vpmc_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-signoff-top: gds-top views-part
-	signoff run signoff/vpmc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(PART_RUN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff-top: gds-top views-part $(if $(GRADE),$(RELEASE_1_1_DEF))
+	signoff run signoff/$(TOP_RUN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 # Release 1.1's top: the ECO on the released top, which pads hold on the
 # parasitics of the top's own sign-off run
 signoff-eco: eco views-part
 	signoff run signoff/vpmc_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-# The project's checks, benches, views and power intent then take the top of
-# release 1.1
+
+# Another grade's top keeps the ports, pins, pin order and outline of release
+# 1.1's top, which its sign-off configuration compares with this DEF
+RELEASE_1_1_DEF = build/vpmc_eco/final/vpmc.def
+ifneq ($(GRADE),)
+$(RELEASE_1_1_DEF):
+	@echo "signoff: $@ is missing; the $(GRADE) grade's top is held to release 1.1's pins, from make eco"; exit 1
+endif
+
+# Both levels of the grade, then the project's checks, benches, views and
+# power intent on the released top: release 1.1's for the 1.0 GHz grade. The
+# 1.0 GHz grade runs every other grade's sign-off after its own, and only it
+# runs the damage tests, which fail each check once on a bad input.
 signoff:
 	status=0; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) eco-except-damage || status=1; \
+	$(if $(GRADE),,$(MAKE) signoff-eco || status=1; \
+	$(MAKE) eco-except-damage || status=1;) \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) tb-reset-netlist || status=1; \
 	$(MAKE) tb-power-netlist || status=1; \
-	$(MAKE) tb-power-netlist-damage || status=1; \
-	$(MAKE) -j 4 views-check || status=1; \
-	$(MAKE) views-damage || status=1; \
+	$(if $(GRADE),,$(MAKE) tb-power-netlist-damage || status=1;) \
+	$(MAKE) -j 4 views-check-grade || status=1; \
+	$(if $(GRADE),,$(MAKE) views-damage || status=1;) \
 	$(MAKE) upf-check || status=1; \
-	$(MAKE) upf-damage || status=1; \
+	$(if $(GRADE),,$(MAKE) upf-damage || status=1;) \
+	$(if $(GRADE),,$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) signoff || status=1;)) \
 	exit $$status
+
+# One grade alone, such as make signoff-1100mhz or make layout-1100mhz
+$(addprefix signoff-,$(GRADES)): signoff-%:
+	$(MAKE) GRADE=$* signoff
+$(addprefix layout-,$(GRADES)): layout-%:
+	$(MAKE) GRADE=$* gds-part views-part gds-top
+.PHONY: $(addprefix signoff-,$(GRADES)) $(addprefix layout-,$(GRADES))
 
 # Continuous integration: the partition through placement with its checks,
 # plan and equivalence, and the sign-off command's early checks of each level,
 # on the partition's placed design and on the top's netlist
-ci: ci-part equiv-part plan-part plan-fault early-part early-top bench-top bench-part bench-eco tb-model tb-reset tb-power
+ci: ci-part equiv-part plan-part plan-fault early-part early-top bench-top bench-part bench-eco tb-model tb-reset tb-power ci-grades
+
+# Every grade's constraints are current, and each grade's configurations pass
+# sign-off's lock and design checks at both levels
+.PHONY: grades-check ci-grades
+grades-check:
+	python3 constraints/grades.py --check
+ci-grades: grades-check
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) eco-rtl && \
+	signoff run signoff/$(PART)_$(grade).toml --only lock,design && \
+	signoff run signoff/$(TOP)_$(grade).toml --only lock,design && ) true
 
 # Sign-off's function checks on the RTL: the bench at both levels, and coverage
 # and mutants over the whole RTL at the top

@@ -5,7 +5,6 @@
 # into the released top's routed database; the partition is not touched.
 
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_RTL_DIR = $(BUILD)/eco
 ECO_DIR = $(BUILD)/vpmc_eco
 ECO_TOP_RTL = $(addprefix $(ECO_RTL_DIR)/,$(TOP_RTL))
 ECO_RELEASED = $(BUILD)/vpmc/final/vpmc.odb

@@ -27,7 +27,13 @@ set own_macro_area [expr {$macro_area - 4 * $part_width * $part_height}]
 # next whole row above it.
 set north_y [snap [expr {$part_height + $channel_height}] $pin_track_step]
 set die_height [expr {ceil(($north_y + $part_height) / $row_height - 1e-6) * $row_height}]
-set spine_width [snap [expr {($cell_area + $own_macro_area) / $spine_utilization / $die_height}] $site_width]
+# The spine holds the top's cells at the starting utilization, unless the
+# settings fix its width, as a speed grade's do to keep the outline
+if {[info exists fixed_spine_width]} {
+    set spine_width $fixed_spine_width
+} else {
+    set spine_width [snap [expr {($cell_area + $own_macro_area) / $spine_utilization / $die_height}] $site_width]
+}
 set die_width [expr {2 * $part_width + $spine_width}]
 set spine_left $part_width
 set spine_right [expr {$part_width + $spine_width}]

@@ -1,9 +1,14 @@
 # Partition outline, macros and pins
 
-# Size the core at the starting utilization, 1.5 times wider than tall
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width [snap [expr {$core_height * $aspect_ratio}] $site_width]
+# Size the core at the starting utilization, 1.5 times wider than tall,
+# unless the settings fix it, as a speed grade's do to keep the outline
+if {[info exists fixed_core_size]} {
+    lassign $fixed_core_size core_width core_height
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
+    set core_width [snap [expr {$core_height * $aspect_ratio}] $site_width]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]

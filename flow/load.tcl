@@ -4,6 +4,10 @@ set level $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
 set_thread_count $::env(THREADS)
 source flow/$level.tcl
+# A speed grade's settings, over the level's own
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
 puts "flow: $level $::env(STAGE)"
 
 # Read the views of one corner, the slow one unless named

@@ -56,8 +56,23 @@ $(BUILD)/views/views.txt: $(VIEWS) $(call level_dir,vpmc)/final/gds.log $(BUILD)
 	mv $@.partial $@
 	@echo "views: $(words $(VIEWS)) files listed in $@"
 
-.PHONY: views views-check upf-check views-damage upf-damage
-views: gds-part $(BUILD)/views/views.txt
+# Hand-off folder of each grade, with a copy of every view and their checksums
+GRADE_NAME = $(or $(GRADE),1000mhz)
+HANDOFF = build/handoff/$(GRADE_NAME)
+
+$(HANDOFF)/SHA256SUMS: $(BUILD)/views/views.txt
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(VIEWS) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum $(notdir $(VIEWS)) > SHA256SUMS.partial && mv SHA256SUMS.partial SHA256SUMS
+	@echo "views: $(words $(VIEWS)) files of the $(GRADE_NAME) grade in $(HANDOFF)"
+
+# The 1.0 GHz grade's targets take every other grade too
+.PHONY: views views-grade views-check views-check-grade upf-check views-damage upf-damage
+views-grade: gds-part $(HANDOFF)/SHA256SUMS
+views: views-grade
+	$(if $(GRADE),,$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) views-grade && ) true)
+views-check: views-check-grade
+	$(if $(GRADE),,$(foreach grade,$(GRADES),$(MAKE) -j 4 GRADE=$(grade) views-check-grade && ) true)
 
 # Read-back of the views as integration loads them
 # Each level's netlist, parasitics and written constraints are timed at each
@@ -67,7 +82,7 @@ views: gds-part $(BUILD)/views/views.txt
 VIEW_CHECK = $(BUILD)/views/check
 VIEW_TOLERANCE = 2
 # Each level's sign-off run and the final DEF that it judged
-VIEW_SIGNOFF = vpmc_part vpmc_part $(BUILD)/vpmc_part/final/vpmc_part.def vpmc $(RELEASE_TOP) $(call level_dir,vpmc)/final/vpmc.def
+VIEW_SIGNOFF = vpmc_part $(PART_RUN) $(BUILD)/vpmc_part/final/vpmc_part.def vpmc $(RELEASE_RUN) $(call level_dir,vpmc)/final/vpmc.def
 VIEW_RUNS = $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(call mode_names,$(level)),$(foreach corner,$(CORNERS),$(level).$(mode).$(corner))))
 VIEW_RESULTS = $(patsubst %,$(VIEW_CHECK)/%.txt,$(VIEW_RUNS))
 VIEW_PORTS = $(patsubst %,$(VIEW_CHECK)/%.ports,$(VIEW_LEVELS))
@@ -122,8 +137,8 @@ $(VIEW_CHECK)/%.ports: scripts/views_ports.tcl $(BUILD)/views/views.txt
 	$(call view_ports,$*,$(VIEW_CHECK)/$*.log,NETLIST=$(VIEW_NETLIST))
 	@touch $@
 
-views-check: $(VIEW_RESULTS) $(VIEW_PORTS)
-	tclsh scripts/views_compare.tcl $(BUILD)/signoff $(VIEW_TOLERANCE) "$(VIEW_SIGNOFF)" $(VIEW_RESULTS) > $(VIEW_CHECK)/compare.log 2>&1; \
+views-check-grade: $(VIEW_RESULTS) $(VIEW_PORTS)
+	tclsh scripts/views_compare.tcl $(SIGNOFF_OUT) $(VIEW_TOLERANCE) "$(VIEW_SIGNOFF)" $(VIEW_RESULTS) > $(VIEW_CHECK)/compare.log 2>&1; \
 	status=$$?; cat $(VIEW_CHECK)/compare.log; \
 	cat $(patsubst %,$(VIEW_CHECK)/%.log,$(VIEW_LEVELS) $(VIEW_RUNS)) $(VIEW_CHECK)/compare.log | grep '^views:' > $(VIEW_CHECK)/views_check.log; \
 	echo "views: log in $(VIEW_CHECK)/views_check.log"; exit $$status

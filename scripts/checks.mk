@@ -2,16 +2,17 @@
 
 BUILD ?= build
 CHECKS = $(BUILD)/checks
-RUNS ?= runs
+# Another grade's tables go to a folder of its own
+RUNS ?= runs$(if $(GRADE),/$(GRADE))
 CHECK_THREADS ?= 3
 
 # Final netlists and parasitics, as the sign-off command writes them for each level
-PART_NETLIST ?= $(BUILD)/signoff/vpmc_part/layout/final.v
-TOP_NETLIST ?= $(BUILD)/signoff/$(RELEASE_TOP)/layout/final.v
-PART_SPEF_slow ?= $(BUILD)/signoff/vpmc_part/parasitics/SS.spef
-PART_SPEF_fast ?= $(BUILD)/signoff/vpmc_part/parasitics/FF.spef
-TOP_SPEF_slow ?= $(BUILD)/signoff/$(RELEASE_TOP)/parasitics/SS.spef
-TOP_SPEF_fast ?= $(BUILD)/signoff/$(RELEASE_TOP)/parasitics/FF.spef
+PART_NETLIST ?= $(SIGNOFF_OUT)/$(PART_RUN)/layout/final.v
+TOP_NETLIST ?= $(SIGNOFF_OUT)/$(RELEASE_RUN)/layout/final.v
+PART_SPEF_slow ?= $(SIGNOFF_OUT)/$(PART_RUN)/parasitics/SS.spef
+PART_SPEF_fast ?= $(SIGNOFF_OUT)/$(PART_RUN)/parasitics/FF.spef
+TOP_SPEF_slow ?= $(SIGNOFF_OUT)/$(RELEASE_RUN)/parasitics/SS.spef
+TOP_SPEF_fast ?= $(SIGNOFF_OUT)/$(RELEASE_RUN)/parasitics/FF.spef
 
 # Estimates from databases before routing, in place of the final views,
 # such as make clock-check CHECK_DATA=estimate ESTIMATE_STAGE=post_cts
@@ -132,8 +133,8 @@ flat-timing: $(FLAT_RUNS)
 ECO_PATH_PAIRS = rast_ready[1] u_xbar.g_port[1].u_fifo.stored[2]$$_SDFF_PP0_/D tri_data[44] u_tri_in.word[44]$$_DFFE_PP_/D
 ECO_PATHS_REPORT ?= $(RUNS)/eco_paths.txt
 ECO_PATH_FOLDER = $(CHECKS)/eco_paths
-ECO_PATH_RUNS = $(foreach release,vpmc $(RELEASE_TOP),$(foreach corner,slow fast,\
-	$(foreach mode,func poff,eco-path-$(release)-top-$(mode)-$(corner)) eco-path-$(release)-flat-func-$(corner)))
+ECO_PATH_RUNS = $(if $(GRADE),,$(foreach release,vpmc $(RELEASE_TOP),$(foreach corner,slow fast,\
+	$(foreach mode,func poff,eco-path-$(release)-top-$(mode)-$(corner)) eco-path-$(release)-flat-func-$(corner))))
 spef_corner = $(if $(filter slow,$(1)),SS,FF)
 
 # The flop library copies are named in flow/views.mk, which the Makefile reads
@@ -144,8 +145,8 @@ $(ECO_PATH_RUNS): eco-path-%: scripts/eco_paths.tcl view-liberty
 	@CORNER=$(word 4,$(eco_words)) MODE_SDC=constraints/vpmc/$(word 3,$(eco_words)).sdc VIEW=$(word 2,$(eco_words)) \
 	CELL_LIBS="$(if $(filter flat,$(word 2,$(eco_words))),$(LIBS_$(call upper,$(word 4,$(eco_words)))),$(call view_cell_libs,$(word 4,$(eco_words))))" \
 	MACROS="$(MACROS)" PART_VIEW_DIR=$(BUILD)/vpmc_part/views \
-	TOP_NETLIST=$(BUILD)/signoff/$(word 1,$(eco_words))/layout/final.v TOP_DB=$(BUILD)/signoff/$(word 1,$(eco_words))/layout/final.odb \
-	TOP_SPEF=$(BUILD)/signoff/$(word 1,$(eco_words))/parasitics/$(call spef_corner,$(word 4,$(eco_words))).spef \
+	TOP_NETLIST=$(SIGNOFF_OUT)/$(word 1,$(eco_words))/layout/final.v TOP_DB=$(SIGNOFF_OUT)/$(word 1,$(eco_words))/layout/final.odb \
+	TOP_SPEF=$(SIGNOFF_OUT)/$(word 1,$(eco_words))/parasitics/$(call spef_corner,$(word 4,$(eco_words))).spef \
 	PART_NETLIST=$(PART_NETLIST) PART_SPEF=$(PART_SPEF_$(word 4,$(eco_words))) \
 	PATHS='$(ECO_PATH_PAIRS)' RESULT=$(ECO_PATH_FOLDER)/$*.txt \
 	$(if $(filter flat,$(word 2,$(eco_words))),$(PNR),openroad -no_init -no_splash -threads 1 -exit) scripts/eco_paths.tcl > $(ECO_PATH_FOLDER)/$*.log 2>&1; status=$$?; grep '^eco paths:\|rror' $(ECO_PATH_FOLDER)/$*.log; exit $$status
@@ -177,6 +178,20 @@ PLAN_TABLE ?= $(RUNS)/floorplan.txt
 plan-table: $(PLAN_REPORTS)
 	@mkdir -p $(dir $(PLAN_TABLE))
 	tclsh scripts/plan_table.tcl $(PLAN_TABLE) $(PLAN_REPORTS)
+
+# Setup slack by path class on a checkpoint of each level at the slow corner in
+# the functional mode, such as make path-classes CLASS_STAGE=scan_stitch: the
+# placed netlist before any timing repair. The checkpoints are not
+# prerequisites, so that a table of an older build can be read without
+# rebuilding it: make place-part place-top builds them.
+CLASS_STAGE ?= scan_stitch
+CLASS_LEVELS = vpmc_part vpmc
+path-classes:
+	@mkdir -p $(RUNS)
+	@for level in $(CLASS_LEVELS); do test -f $(BUILD)/$$level/$(CLASS_STAGE).odb \
+	    || { echo "classes: FAIL no checkpoint $(BUILD)/$$level/$(CLASS_STAGE).odb"; exit 1; }; done
+	$(foreach level,$(CLASS_LEVELS),$(call on_checkpoint,$(level),$(CLASS_STAGE),scripts/path_classes.tcl,classes_$(CLASS_STAGE),\
+	    REPORT=$(RUNS)/classes_$(level)_$(CLASS_STAGE).txt THREADS=$(CHECK_THREADS)))
 
 # Damaged inputs, on each of which a check must fail for the reason named
 DAMAGE = $(CHECKS)/damage
@@ -225,7 +240,8 @@ plan-table-damage: $(DAMAGE)/plan_floorplan.rpt
 	grep -E '^vpmc_part +utilization +61.0% +FAIL' $(DAMAGE)/floorplan.txt
 	@echo "plan-table-damage: the table fails on a utilization that the plan check failed"
 
-.PHONY: scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks eco-paths $(ECO_PATH_RUNS) \
+.PHONY: path-classes scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks eco-paths $(ECO_PATH_RUNS) \
 	scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage checks-damage
-checks: scan-sim-part scan-sim-top clock-check flat-timing slvt-check plan-table eco-paths
+# The paths of release 1.1's ECO are timed in the 1.0 GHz grade only
+checks: scan-sim-part scan-sim-top clock-check flat-timing slvt-check plan-table $(if $(GRADE),,eco-paths)
 checks-damage: scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage

@@ -67,7 +67,7 @@ tb-four-state: tb-reset tb-power
 # PART_NETLIST, or the estimates with CHECK_DATA=estimate), with the same cell
 # models. Those are defined after this file is read, so the recipes name them
 # and a second make brings the models and estimates up to date.
-TB_NETLIST_BUILD ?= build/tb_netlist
+TB_NETLIST_BUILD ?= $(BUILD)/tb_netlist
 TB_NETLIST_FILES = $(CELL_MODELS) $(PART_NETLIST) $(TOP_NETLIST)
 TB_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
