@@ -27,6 +27,9 @@ foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
 # its figures are the sign-off's; flat timing links the netlists, as the flat
 # check does
 if {$view eq "flat"} {
+    if {[info exists ::env(FLAT_TIMER_SETTINGS)] && $::env(FLAT_TIMER_SETTINGS) ne ""} {
+        source $::env(FLAT_TIMER_SETTINGS)
+    }
     read_verilog $::env(PART_NETLIST)
     read_verilog $::env(TOP_NETLIST)
     link_design vpmc

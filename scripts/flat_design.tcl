@@ -4,6 +4,11 @@ set corner $::env(CORNER)
 set mode_sdc $::env(MODE_SDC)
 set_thread_count $::env(THREADS)
 
+# Take the timer's own settings, where the tool has any
+if {[info exists ::env(FLAT_TIMER_SETTINGS)] && $::env(FLAT_TIMER_SETTINGS) ne ""} {
+    source $::env(FLAT_TIMER_SETTINGS)
+}
+
 # Check that each input is there
 set inputs [dict create \
     "top netlist" $::env(TOP_NETLIST) \
