@@ -49,6 +49,10 @@ RELEASE_RUN = $(if $(GRADE),$(TOP_RUN),vpmc_eco)
 RELEASE_TOP_DIR = $(BUILD)/$(RELEASE_TOP)
 level_dir = $(if $(filter $(TOP),$(1)),$(RELEASE_TOP_DIR),$(BUILD)/$(1))
 
+# Another grade's top takes the ports, pins and pin order of release 1.1's top
+# from this DEF, and its sign-off configuration compares them with it
+RELEASE_1_1_DEF = build/vpmc_eco/final/vpmc.def
+
 # Patched copy of the RTL that the released top's netlist comes from
 ECO_RTL_DIR = $(BUILD)/eco
 
@@ -148,8 +152,10 @@ $(foreach stage,cts $(TREE_STAGES),$(eval $(stage)_INPUTS = flow/measure.tcl flo
 # Scan shift gets its own hold repair after the tree
 shift_hold_ENV += MODE_SDC=$(filter %/shift.sdc,$($(1)_SDC))
 
-# The top places its pins after its power grid
-vpmc_pdn_INPUTS = flow/pins_vpmc.tcl
+# The top places its pins after its power grid, or copies release 1.1's in
+# another grade
+vpmc_pdn_INPUTS = flow/pins_vpmc.tcl $(if $(GRADE),$(RELEASE_1_1_DEF))
+pdn_ENV = $(if $(GRADE),PIN_REFERENCE_DEF=$(RELEASE_1_1_DEF))
 
 # Each level's own outline and macros
 vpmc_part_floorplan_INPUTS = flow/floorplan_vpmc_part.tcl
@@ -280,9 +286,6 @@ signoff-top: gds-top views-part $(if $(GRADE),$(RELEASE_1_1_DEF))
 signoff-eco: eco views-part
 	signoff run signoff/vpmc_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# Another grade's top keeps the ports, pins, pin order and outline of release
-# 1.1's top, which its sign-off configuration compares with this DEF
-RELEASE_1_1_DEF = build/vpmc_eco/final/vpmc.def
 ifneq ($(GRADE),)
 $(RELEASE_1_1_DEF):
 	@echo "signoff: $@ is missing; the $(GRADE) grade's top is held to release 1.1's pins, from make eco"; exit 1
@@ -328,22 +331,26 @@ grades-check:
 	python3 constraints/grades.py --check
 ci-grades: grades-check
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) eco-rtl && \
-	signoff run signoff/$(PART)_$(grade).toml --only lock,design && \
-	signoff run signoff/$(TOP)_$(grade).toml --only lock,design && ) true
+	signoff run signoff/$(PART)_$(grade).toml --only lock,design --out $(PARTIAL)/$(PART)_$(grade)-design && \
+	signoff run signoff/$(TOP)_$(grade).toml --only lock,design --out $(PARTIAL)/$(TOP)_$(grade)-design && ) true
+
+# Runs of some of sign-off's checks go to folders of their own, so that they
+# never empty a whole sign-off run's folder
+PARTIAL = build/signoff-partial
 
 # Sign-off's function checks on the RTL: the bench at both levels, and coverage
 # and mutants over the whole RTL at the top
 bench-top:
-	signoff run signoff/vpmc.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/vpmc.toml --only lock,design,bench,coverage,mutants --out $(PARTIAL)/vpmc-bench
 bench-part:
-	signoff run signoff/vpmc_part.toml --only lock,design,bench
+	signoff run signoff/vpmc_part.toml --only lock,design,bench --out $(PARTIAL)/vpmc_part-bench
 # The locked bench on the RTL with the ECO's patch, unchanged
 bench-eco: eco-rtl
-	signoff run signoff/vpmc_eco.toml --only lock,design,bench
+	signoff run signoff/vpmc_eco.toml --only lock,design,bench --out $(PARTIAL)/vpmc_eco-bench
 early-part: $(BUILD)/vpmc_part/reports/checks.rpt
-	signoff run signoff/vpmc_part.toml --early $(BUILD)/vpmc_part/scan_stitch.def
+	signoff run signoff/vpmc_part.toml --early $(BUILD)/vpmc_part/scan_stitch.def --out $(PARTIAL)/vpmc_part-early
 early-top: $(BUILD)/vpmc/synth/vpmc.v
-	signoff run signoff/vpmc.toml --early $<
+	signoff run signoff/vpmc.toml --early $< --out $(PARTIAL)/vpmc-early
 
 # Layout pictures for the documents, drawn from each level's routed DEF, or
 # from a stage's checkpoint DEF such as IMAGE_STAGE=detail_place

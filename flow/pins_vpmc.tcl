@@ -24,30 +24,76 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Triangle input and clock north, raster ports south, the rest west
-# The west pins enter through the channel between u_part0 and u_part2, since
-# the partitions hold M4 to M6 above and below it.
-proc port_names {block patterns} {
-    set names {}
+# Copy every signal pin of a reference layout, where the flow names one
+# A speed grade keeps the pins of release 1.1's top, so that the chip takes
+# either grade in the same place: place_pins would follow the grade's own
+# netlist.
+proc copy_pins {block def_file} {
+    set tech [[ord::get_db] getTech]
+    set in [open $def_file]
+    set text [read $in]
+    close $in
+    if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> section]} {
+        error "pins: no PINS section in $def_file"
+    }
+    set copied {}
+    foreach entry [split $section ";"] {
+        if {![regexp {^\s*-\s+(\S+)} $entry -> name] || [string match "*+ SPECIAL*" $entry]} {
+            continue
+        }
+        set name [string map {\\ {}} $name]
+        if {![regexp {\+ (PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) (\S+)} $entry -> status x y orient] || $orient ne "N"} {
+            error "pins: $name has no placement facing N in $def_file"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pins: $name of $def_file is not a port"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        foreach {- layer x1 y1 x2 y2} [regexp -all -inline {\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $entry] {
+            odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        }
+        $bpin setPlacementStatus $status
+        lappend copied $name
+    }
     foreach bterm [$block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [lsearch -exact $copied [$bterm getName]] < 0} {
+            error "pins: [$bterm getName] has no pin in $def_file"
         }
     }
-    if {![llength $names]} {
-        error "pins: no port matches $patterns"
-    }
-    return $names
+    puts "pins: [llength $copied] pins copied from $def_file"
 }
-set spine_span [format "%.3f-%.3f" $spine_left $spine_right]
-set_io_pin_constraint -region top:$spine_span -pin_names [port_names $block {clk tri_*}]
-set_io_pin_constraint -region bottom:$spine_span -pin_names [port_names $block {rast_*}]
-set_io_pin_constraint -region [format "left:%.3f-%.3f" $channel_bottom $channel_top] \
-    -pin_names [port_names $block {rst_n pclk presetn apb_* pwr_* scan_* test_mode}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -exclude right:* \
-    -exclude top:0-$spine_left -exclude top:$spine_right-$die_width \
-    -exclude bottom:0-$spine_left -exclude bottom:$spine_right-$die_width
 
+if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
+    copy_pins $block $::env(PIN_REFERENCE_DEF)
+} else {
+    # Triangle input and clock north, raster ports south, the rest west
+    # The west pins enter through the channel between u_part0 and u_part2, since
+    # the partitions hold M4 to M6 above and below it.
+    proc port_names {block patterns} {
+        set names {}
+        foreach bterm [$block getBTerms] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$bterm getName]]} {
+                    lappend names [$bterm getName]
+                    break
+                }
+            }
+        }
+        if {![llength $names]} {
+            error "pins: no port matches $patterns"
+        }
+        return $names
+    }
+    set spine_span [format "%.3f-%.3f" $spine_left $spine_right]
+    set_io_pin_constraint -region top:$spine_span -pin_names [port_names $block {clk tri_*}]
+    set_io_pin_constraint -region bottom:$spine_span -pin_names [port_names $block {rast_*}]
+    set_io_pin_constraint -region [format "left:%.3f-%.3f" $channel_bottom $channel_top] \
+        -pin_names [port_names $block {rst_n pclk presetn apb_* pwr_* scan_* test_mode}]
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -exclude right:* \
+        -exclude top:0-$spine_left -exclude top:$spine_right-$die_width \
+        -exclude bottom:0-$spine_left -exclude bottom:$spine_right-$die_width
+}

@@ -32,6 +32,21 @@ puts "resize: [llength $bare_outputs] constant outputs buffered with $port_buffe
 
 repair_design -case_ports
 
+# Hold each buffered input's port net, where the settings ask for it
+# Setup repair can otherwise bypass the input buffer of a critical port, which
+# then meets logic directly.
+if {[info exists keep_input_buffers] && $keep_input_buffers} {
+    set held 0
+    foreach port [all_inputs -no_clocks] {
+        set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+        if {[llength $loads] == 1 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $loads]] is_buffer]} {
+            set_dont_touch [get_nets -of_objects $port]
+            incr held
+        }
+    }
+    puts "resize: $held input port nets held to their buffers"
+}
+
 # Repair setup with ideal clocks
 repair_timing -setup -setup_margin $setup_margin
 report_worst_slack -max
