@@ -296,7 +296,7 @@ Clocks
      - Use
    * - ``clk``
      - ``clk``
-     - 1.0 ns
+     - 1.0 ns, or 0.909 ns in the 1.1 GHz grade
      - 10 ns
      - Top and, through the partition clock gate, the partitions
    * - ``pclk``
@@ -310,9 +310,17 @@ stay ratio-synchronous. It is delivered at the ``clk`` pin, and the fabric
 clock never enters the block. ``pclk`` is asynchronous to ``clk``. Every port
 other than the APB ports and the asynchronous inputs is timed to ``clk``.
 
+The unit comes in two speed grades with the same RTL, pins, bumps and power
+intent. The 1.0 GHz grade runs with a 2.0 GHz fabric. The 1.1 GHz grade runs
+with the 2.2 GHz fabric of the GPU's faster bin, at a core period of 909 ps.
+Every other figure of this specification holds for both grades: the
+uncertainty, the port budgets in absolute terms, the shift clock, the clock
+tree, SLVT and IR drop limits, and the throughput in triangles per cycle. The
+figures that follow from the period are derived in section Sizes and budgets.
+
 Every crossing and every asynchronous input (``rst_n``, ``presetn``,
-``pwr_off_req``) is bounded by a ``set_max_delay`` of at most 1.0 ns with its
-hold check removed. The inputs and the APB request and acknowledge pass
+``pwr_off_req``) is bounded by a ``set_max_delay`` of one core period (1.0 ns,
+or 0.909 ns in the 1.1 GHz grade) with its hold check removed. The inputs and the APB request and acknowledge pass
 through ``vpmc_sync``. The APB address, write data and read data are held
 stable from before the request until after the acknowledge, so a bound of one
 ``clk`` period keeps them settled before the synchronized request or
@@ -627,6 +635,13 @@ one cycle. Its budget for logic and wire is about 620 ps before the 5% derate.
 The valid bits are read in P1 and corrected in P2, rather than read through a
 256-to-1 multiplexer inside the loop.
 
+Remap loop in the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 909 ps the same terms leave 909 - 239.8 - 50 - 30 - 20 - 9 = 560.2 ps with
+the derate, or 533.5 ps before it, for the loop's logic and wire. The loop
+stays in one cycle.
+
 Other limits
 ~~~~~~~~~~~~
 
@@ -636,3 +651,49 @@ its flop. At most 35% of the cells may be SLVT. Port budgets, uncertainty, OCV a
 periods are those of the requirements and stand in the locked limits. The
 project's own scripts measure insertion, skew, utilization, channels and the
 SLVT share, and time the hierarchy flat.
+
+Budgets of the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the 1.0 GHz grade's outline, floorplan and clock tree budgets.
+The figures that follow from the period are derived once, in the constraints
+generator, and the grade's constraints are generated from the 1.0 GHz ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz
+     - Derivation
+   * - Core period
+     - 1000 ps
+     - 909 ps
+     - Half the 2.2 GHz fabric clock
+   * - Crossings and asynchronous inputs
+     - 1000 ps
+     - 909 ps
+     - One core period
+   * - Top scan chain ends and ``pwr_off_ack`` outside the unit
+     - 500 ps
+     - 454.5 ps
+     - Half a core period
+   * - Outside each partition port, in and out
+     - 600 ps
+     - 509 ps
+     - The period less the 400 ps inside
+   * - Inside each partition port
+     - 400 ps
+     - 400 ps
+     - Kept
+
+The top's flops and SRAMs are clocked inside the partitions' window, so a path
+across a partition boundary starts and ends on clock arrivals that agree to
+within that window, and the two sides share one period. In the routed
+partition of release 1.1 (run 015), the worst pin-to-flop path used 371 ps of
+its 400 ps and the worst flop-to-pin path 320 ps, so the inside share stays at
+400 ps. The outside share
+shrinks by the whole 91 ps. The top's own side of those paths had at least
+104 ps of slack at 1.0 GHz (run 015), which covers it. The port budgets of the unit
+(``tri_``, ``rast_``, ``apb_``) are absolute and unchanged, so the logic behind
+each of those ports loses 91 ps.
