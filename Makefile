@@ -369,7 +369,7 @@ images: $(BUILD)/vpmc_part/views/vpmc_part.lef $(call image_input,$(PART)) $(cal
 	convert $(BUILD)/images/$(PART).png -resize x560 $(BUILD)/images/$(PART)_small.png
 	convert $(BUILD)/images/$(TOP).png -resize x560 $(BUILD)/images/$(TOP)_small.png
 	convert $(BUILD)/images/$(PART)_small.png $(BUILD)/images/$(TOP)_small.png -background white -splice 12x0 +append \
-	  -resize 720x doc/images/$(IMAGE_STAGE).png
+	  -resize 720x doc/images/$(IMAGE_STAGE)$(grade_suffix).png
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -123,4 +123,4 @@ below only where the routed layout misses:
 - Partition budgets: 509 ps outside and 400 ps inside, as derived in the
   specification (section Sizes and budgets, Budgets of the 1.1 GHz grade).
 
-The routed layout and sign-off of this run are in run 017.
+The routed layout and sign-off of the grade are in run 018.
