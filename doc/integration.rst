@@ -8,16 +8,57 @@ power controller. The ports and registers are given in *Interface of the
 viewport-array multicast unit*, and the design in *Specification of the
 viewport-array multicast unit*.
 
+Speed grades
+------------
+
+The unit comes in two speed grades, and each is delivered as its own set of
+views. Both grades have the same RTL function (release 1.1's, with the ECO's
+patch), the same outline, pins, pin order, bumps and power intent, so the chip
+takes either grade in the same place with the same UPF and the same bump map.
+Choose the grade by the memory fabric clock of the GPU's bin: ``clk`` is the
+fabric clock divided by two, so that the crossings into the L2 stay
+ratio-synchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Fabric clock
+     - ``clk`` period
+     - Layout
+     - Hand-off folder
+   * - 1.0 GHz
+     - 2.0 GHz
+     - 1.0 ns
+     - release 1.0's partition and the ECO's top of release 1.1
+     - ``build/handoff/1000mhz/``
+   * - 1.1 GHz
+     - 2.2 GHz
+     - 0.909 ns
+     - both levels laid out again at 909 ps on release 1.1's floorplan, with
+       the top's pins copied from release 1.1's top
+     - ``build/handoff/1100mhz/``
+
+The port budgets below are absolute, so they are the same for both grades,
+as are the APB clock, the shift clock and the clock tree's limits. The 1.1 GHz
+grade's crossings and asynchronous inputs are bounded to 0.909 ns. Its
+cells, layouts and timing views differ from the 1.0 GHz grade's, so do not mix
+the views of the two grades, and time the chip with the grade that it will
+run. The figures of each grade are in section `Power`_ and in the README.
+
 Hand-off views
 --------------
 
-``make views`` builds every view below from the final layout of each level of
-release 1.1: the top from the ECO's layout in ``build/vpmc_eco/`` (section
+``make views`` builds every view below for both grades, and copies each
+grade's views with their checksums into its hand-off folder. For the 1.0 GHz
+grade it takes the final layout of each level of release 1.1: the top from the ECO's layout in ``build/vpmc_eco/`` (section
 `ECO of release 1.1`_), the partition, unchanged since release 1.0, in
 ``build/vpmc_part/``. It lists them with their checksums in
 ``build/views/views.txt``, and builds the layouts first where they are
 missing. In the table, ``LEVEL/`` stands for ``vpmc_eco/`` with the files
 named ``vpmc*`` and for ``vpmc_part/`` with the files named ``vpmc_part*``.
+The 1.1 GHz grade's views stand in the same places under ``build/1100mhz/``,
+with the top in ``build/1100mhz/vpmc/``.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +97,7 @@ named ``vpmc*`` and for ``vpmc_part/`` with the files named ``vpmc_part*``.
      - ``upf/vpmc.upf``
      - Power intent of the two domains
 
-``make views-check`` loads the views as you would. The top's netlist with its
+``make views-check`` loads each grade's views as you would. The top's netlist with its
 SPEF, the partitions' Liberty and the written SDC are timed in OpenSTA in each
 mode and corner, and every worst setup and hold slack must come within 2 ps of
 the sign-off run of the same layout. Each LEF and Liberty view is then read in
@@ -136,7 +177,7 @@ Clocks
      - Period in ``shift``
      - Source
    * - ``clk``
-     - 1.0 ns
+     - 1.0 ns, or 0.909 ns in the 1.1 GHz grade
      - 10 ns
      - Memory fabric clock divided by two
    * - ``pclk``
@@ -325,7 +366,29 @@ the workload run, at 1.25 times its power:
      - 1.97%, VSS (1.60% at the top and 0.37% in a partition)
      - 3%
 
-Both figures rest on the SRAM estimates below.
+The 1.1 GHz grade, measured in run 019 on its workload run at a period of
+909 ps, with the SRAM estimates below scaled by 1.1 with the clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Power of the unit
+     - 269.4 mW, of which each partition 63.4 mW
+     - none
+   * - Static drop inside a partition
+     - 0.42%
+     - 0.5%, its share
+   * - Static drop at the top, VDD, VDDP, VSS
+     - 0.55%, 1.56%, 1.75%
+     - 1.9% each, its share
+   * - Both levels together, worst rail
+     - 2.17%, VSS (1.75% at the top and 0.42% in a partition)
+     - 3%
+
+All these figures rest on the SRAM estimates below, so they are estimates.
 
 SRAM power estimates
 ~~~~~~~~~~~~~~~~~~~~

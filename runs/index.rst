@@ -209,6 +209,76 @@ aside. A dash marks a figure that the run's last stage does not give.
      - 0
      - 0
      - 2,794
+   * - 016
+     - f323aa4
+     - partition, 1.1 GHz
+     - detailed placement
+     - +51
+     - 0
+     - \-
+     - \-
+     - \-
+     - 4,606
+   * - 016
+     - f323aa4
+     - top, 1.1 GHz
+     - detailed placement
+     - +61
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 018
+     - f323aa4
+     - partition, 1.1 GHz
+     - sign-off, port buffer missed
+     - +31
+     - 0
+     - +8
+     - 0
+     - 0
+     - 4,795
+   * - 018
+     - f323aa4
+     - top, 1.1 GHz
+     - sign-off, pins moved
+     - +45
+     - 0
+     - +4
+     - 0
+     - 0
+     - 2,771
+   * - 018
+     - ffc9d4b
+     - partition, 1.1 GHz
+     - sign-off PASS but the record
+     - +35
+     - 0
+     - +9
+     - 0
+     - 0
+     - 4,775
+   * - 018
+     - ffc9d4b
+     - top, 1.1 GHz
+     - sign-off PASS but the record, window missed by 0.3 ps
+     - +39
+     - 0
+     - +7
+     - 0
+     - 0
+     - 2,740
+   * - 018
+     - acaad17
+     - top, 1.1 GHz
+     - sign-off PASS but the record, window met
+     - +74
+     - 0
+     - +5
+     - 0
+     - 0
+     - 2,740
 
 Records:
 
@@ -230,3 +300,6 @@ Records:
    013-release
    014-eco
    015-release
+   016-grade-placement
+   017-flat-timer
+   018-grade-closure
