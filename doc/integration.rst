@@ -219,6 +219,10 @@ The partitions' ``clk`` pins are reached at 137.0 ps, within
 inside the partitions' own spread of arrivals, so that paths between the top
 and a partition see no more skew than paths inside one.
 
+In the 1.1 GHz grade (run 019), ``clk`` reaches its latest sink at 361.5 ps
+with 21.2 ps of skew, the partitions' pins at 144.0 ps within 1.7 ps, and
+the top's registers lie inside the partitions' arrivals of 324.1 to 344.3 ps.
+
 Port timing
 -----------
 
@@ -558,14 +562,15 @@ equivalence check.
 Sign-off
 --------
 
-Release 1.1 was rebuilt from an empty build folder on commit 466f736 by
-``make signoff SIGNOFF_FLAGS=--record`` (run 015 in ``runs/``), which
-signs off the partition, release 1.0's top and the ECO's top in turn:
+Release 1.2 was rebuilt from an empty build folder by
+``make signoff SIGNOFF_FLAGS=--record`` (run 019 in ``runs/``), which signs
+off release 1.1's partition, release 1.0's top and the ECO's top, and then
+both levels of the 1.1 GHz grade:
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Configuration
      - Verdict
      - Setup slack, SS
      - Hold slack, FF
@@ -581,13 +586,23 @@ signs off the partition, release 1.0's top and the ECO's top in turn:
      - SIGNOFF PASS, 31 checks, goals included
      - +62.6 ps
      - +13.2 ps
+   * - ``vpmc_part_1100mhz``
+     - SIGNOFF PASS, 28 checks
+     - +35.3 ps
+     - +8.6 ps
+   * - ``vpmc_1100mhz``
+     - SIGNOFF PASS, 31 checks, pins frozen to release 1.1's top
+     - +74.0 ps
+     - +5.2 ps
 
-``signoff run --release`` passed for ``vpmc_part`` and ``vpmc_eco`` on the
-same build. The project's own checks passed on the ECO's layout: the scan
-shift through all 20 chains, flat clock insertion and skew, flat timing in
-every mode and corner (setup +26.2 ps, hold +10.2 ps), the SLVT share, the
-four-state reset and power-down benches on the final netlists, the view
-read-back and the power-intent check.
+``signoff run --release`` passed for both levels of the 1.1 GHz grade on the
+same build, as it had for ``vpmc_part`` and ``vpmc_eco`` in release 1.1. The
+project's own checks passed on the final layouts of both grades: the scan
+shift through every chain, flat clock insertion, skew and the top's window,
+flat timing in every mode and corner, the SLVT share, the four-state reset and
+power-down benches on the final netlists, the view read-back and the
+power-intent check. Flat timing reads setup +48.6 ps and hold +10.2 ps at
+1.0 GHz, and setup +35.2 ps and hold +4.0 ps in the 1.1 GHz grade.
 
 Known weaknesses
 ----------------
@@ -596,13 +611,14 @@ Known weaknesses
   models, and the drop analysis at the top feeds each partition's current
   along its centre line, so these figures are estimates on the high side.
 - Hold slack at the fast corner is +13.2 ps at the top and +10.2 ps in the
-  partition, on 8 ps of uncertainty. Flat timing finds +10.2 ps, on a scan
-  link inside a partition.
-- Flat setup is +26.2 ps in ``poff`` at SS, through the ECO's fill-count
-  logic of a raster port, where OpenSTA at the top alone reads +89.2 ps on
-  the same path: the two timers differ on the gates behind a slow register
-  output, and the flat figure is the layout tool's. They also differ by up to
-  4.6 ps on the hold of a ``tri_data`` input (run 014).
+  partition at 1.0 GHz, on 8 ps of uncertainty. Flat timing finds +10.2 ps,
+  on a scan link inside a partition. The 1.1 GHz grade has less: +5.2 ps at
+  the top, +8.6 ps in the partition, and +4.0 ps flat on the ``tri_data``
+  inputs, where release 1.1 needed its ECO's padding.
+- The partitions' timing views carry no derate, so that the top applies its
+  own, but the top's derate does not scale their setup checks. The top alone
+  then reads setup into a partition input about 17 ps better than flat
+  timing (run 017). Flat timing decides those paths in both grades.
 - The ECO's hold padding put 584 SLVT buffers into the top, and its SLVT
   share rose from 5.0% to 8.5%, within the limit of 35%.
 - No crosstalk is analysed. The router's repair against noise is off, since

@@ -37,6 +37,9 @@ RTL freeze
   between them. Every port and register keeps its function cycle by cycle,
   and the RTL bench passes on the patched RTL unchanged. *Integration notes*,
   section ECO of release 1.1, says how it is built.
+  Release 1.2 adds the 1.1 GHz speed grade with no change to ``rtl/`` or to
+  the patch: the same RTL is laid out again at 909 ps on the same outline,
+  with release 1.1's pins.
   The outline at freeze is a die of 306.45 x 187.38 um (57,423 um\ :sup:`2`),
   partitions of 133.38 x 89.64 um, a spine of 39.69 um and channels of
   8.09 um, derived as `Outline`_ shows from 54% in the partitions and 52% in
