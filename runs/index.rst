@@ -279,6 +279,26 @@ aside. A dash marks a figure that the run's last stage does not give.
      - 0
      - 0
      - 2,740
+   * - 019
+     - acaad17
+     - partition, 1.1 GHz
+     - clean rebuild, sign-off PASS
+     - +35
+     - 0
+     - +9
+     - 0
+     - 0
+     - 4,775
+   * - 019
+     - acaad17
+     - top, 1.1 GHz
+     - clean rebuild, sign-off PASS, release 1.2
+     - +74
+     - 0
+     - +5
+     - 0
+     - 0
+     - 2,740
 
 Records:
 
@@ -303,3 +323,4 @@ Records:
    016-grade-placement
    017-flat-timer
    018-grade-closure
+   019-release

@@ -19,6 +19,26 @@ vpmc,setup_slack_ns,0.015481
 vpmc,synth_cells,12533
 vpmc,timed_endpoints,25906
 vpmc,wire_length_um,184474
+vpmc_1100mhz,bench_multicast_rate_pct,32.68
+vpmc_1100mhz,bench_power_end_ns,13360.2
+vpmc_1100mhz,bench_power_start_ns,9643.7
+vpmc_1100mhz,bench_rate_pct,105.35
+vpmc_1100mhz,bench_review_b1_rate_pct,103.16
+vpmc_1100mhz,bench_review_strip33_rate_pct,101.1
+vpmc_1100mhz,bench_workload_cycles,10539
+vpmc_1100mhz,cell_area_um2,2740.21
+vpmc_1100mhz,core_area_um2,57422.6
+vpmc_1100mhz,die_area_um2,57422.6
+vpmc_1100mhz,excepted_endpoints,546
+vpmc_1100mhz,exceptions,26
+vpmc_1100mhz,hold_slack_ns,0.005172
+vpmc_1100mhz,max_delays_ns,0.909
+vpmc_1100mhz,period_ns,0.909
+vpmc_1100mhz,power_mw,269.415
+vpmc_1100mhz,setup_slack_ns,0.07402
+vpmc_1100mhz,synth_cells,12729
+vpmc_1100mhz,timed_endpoints,25893
+vpmc_1100mhz,wire_length_um,185719
 vpmc_eco,bench_multicast_rate_pct,32.68
 vpmc_eco,bench_power_end_ns,14681.5
 vpmc_eco,bench_power_start_ns,10597.5
@@ -58,3 +78,22 @@ vpmc_part,setup_slack_ns,0.029109
 vpmc_part,synth_cells,22626
 vpmc_part,timed_endpoints,32986
 vpmc_part,wire_length_um,204841
+vpmc_part_1100mhz,bench_multicast_rate_pct,32.68
+vpmc_part_1100mhz,bench_power_end_ns,13360.2
+vpmc_part_1100mhz,bench_power_start_ns,9643.7
+vpmc_part_1100mhz,bench_rate_pct,105.35
+vpmc_part_1100mhz,bench_review_b1_rate_pct,103.16
+vpmc_part_1100mhz,bench_review_strip33_rate_pct,101.1
+vpmc_part_1100mhz,bench_workload_cycles,10539
+vpmc_part_1100mhz,cell_area_um2,4774.6
+vpmc_part_1100mhz,core_area_um2,11479.1
+vpmc_part_1100mhz,die_area_um2,11956.2
+vpmc_part_1100mhz,excepted_endpoints,0
+vpmc_part_1100mhz,exceptions,4
+vpmc_part_1100mhz,hold_slack_ns,0.008636
+vpmc_part_1100mhz,period_ns,0.909
+vpmc_part_1100mhz,power_mw,63.4123
+vpmc_part_1100mhz,setup_slack_ns,0.035292
+vpmc_part_1100mhz,synth_cells,22572
+vpmc_part_1100mhz,timed_endpoints,32986
+vpmc_part_1100mhz,wire_length_um,208742

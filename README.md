@@ -25,7 +25,8 @@ DEFs of the partition and of the ECO's top.
 rebuild from an empty build folder (run 019) gave SIGNOFF PASS for release
 1.1's partition and tops and for both levels of the 1.1 GHz grade, and every
 project check and four-state bench passed on both grades' final layouts.
-`signoff/pending` is empty. The RTL in `rtl/` is frozen; the ECO's change is a
+`signoff run --release` passed for both levels of the 1.1 GHz grade on the
+same build. `signoff/pending` is empty. The RTL in `rtl/` is frozen; the ECO's change is a
 patch in `eco/`, see the specification's freeze note.
 
 ## Targets and results
@@ -48,15 +49,15 @@ the 1.0 GHz grade and in [runs/1100mhz/](runs/1100mhz/) for the other.
 | Flat hold, every mode, FF | 0 ps | +10.2 ps (func and shift, inside a partition) | +4.0 ps (func and shift, `tri_data[42]`) | `runs/flat_timing.txt` |
 | Port budgets (tri_ 450/400 ps, rast_ 400/500 ps, apb_ 2.0 ns) | met | met in every mode and corner | met in every mode and corner | sign-off `sdc` and `slack` |
 | Crossings and asynchronous inputs | one core period | 1.0 ns | 0.909 ns | sign-off `exceptions` |
-| Clock insertion, flat, late derate | 595 ps or less | 352.7 ps on clk | 362.3 ps on clk | `runs/clock_tree.txt` |
-| Clock skew, flat | 100 ps or less | 24.5 ps on clk | 22.0 ps on clk | `runs/clock_tree.txt` |
-| Partition clk pins | 240 ps or less, within 10 ps | 137.0 ps, within 2.5 ps | 145.0 ps, within 1.9 ps | `runs/clock_tree.txt` |
-| Insertion inside a partition | 300 ps or less, skew 60 ps | 198.9 ps, skew 20.6 ps | 200.1 ps, skew 16.7 ps | `runs/clock_tree.txt` |
+| Clock insertion, flat, late derate | 595 ps or less | 352.7 ps on clk | 361.5 ps on clk | `runs/clock_tree.txt` |
+| Clock skew, flat | 100 ps or less | 24.5 ps on clk | 21.2 ps on clk | `runs/clock_tree.txt` |
+| Partition clk pins | 240 ps or less, within 10 ps | 137.0 ps, within 2.5 ps | 144.0 ps, within 1.7 ps | `runs/clock_tree.txt` |
+| Insertion inside a partition | 300 ps or less, skew 60 ps | 198.9 ps, skew 20.6 ps | 200.4 ps, skew 16.7 ps | `runs/clock_tree.txt` |
 | Remap copies and loop registers | 20 ps of skew or less | 11.7 ps | 9.6 ps | `runs/clock_tree.txt` |
 | Top registers inside the partitions' clock window | none outside | none outside 312.5 to 335.9 ps | none outside 324.1 to 344.3 ps | `runs/clock_tree.txt` |
 | Starting utilization, partition and spine | 54%, 52% | 54.1%, 52.0% | 54.1%, 52.2% | `runs/floorplan.txt` |
 | Channels between partitions | 12 um or less | 8.09 um | 8.09 um | `runs/floorplan.txt` |
-| SLVT share of cells | 35% or less | 3.5% (top alone 8.5%) | 4.4% (top alone 5.6%) | `runs/slvt.txt` |
+| SLVT share of cells | 35% or less | 3.5% (top alone 8.5%) | 4.3% (top alone 5.3%) | `runs/slvt.txt` |
 | Static IR drop, partition | 0.5% (its share) | 0.39% | 0.42% | sign-off |
 | Static IR drop, top | 1.9% (its share) | VDD 0.57%, VDDP 1.42%, VSS 1.60% | VDD 0.55%, VDDP 1.56%, VSS 1.75% | sign-off |
 | Power, 16-way phase, whole unit | none | 246.2 mW | 269.4 mW | sign-off `power` |
@@ -166,8 +167,8 @@ and for the ECO's top on the same build. Known weaknesses:
 - No crosstalk analysis.
 
 Release 1.0 (commit 687bb78, run 013) stays buildable: `make gds-top` and
-`make signoff-top` still build and sign off its top, whose final DEF run 015
-rebuilt with the checksum that run 013's sign-off names.
+`make signoff-top` still build and sign off its top, whose final DEF runs 015
+and 019 rebuilt with the checksum that run 013's sign-off names.
 
 ## Using the repository
 
@@ -190,8 +191,8 @@ and detailed placement with its constraint, macro and supply checks, the
 floorplan and scan plan check with its damaged-layout test, equivalence of the
 placed partition netlist with the RTL, sign-off's early checks on both
 levels, and for the 1.1 GHz grade a check that its generated constraints are
-current and sign-off's lock and design checks at both levels. It takes about
-14 minutes.
+current and sign-off's lock and design checks at both levels. It took 19
+minutes on a fresh clone beside a release build.
 
 `make signoff` rebuilds both levels from the RTL to GDS and runs each level's
 whole sign-off, then applies the ECO to the top and signs it off, then runs
@@ -201,7 +202,7 @@ share, the ECO's two paths before and after), the four-state benches on the
 final netlists, the read-back of the hand-off views and the check of the
 power intent against the final netlists. It then does the same for the
 1.1 GHz grade in `build/1100mhz/`, whose tables go to `runs/1100mhz/`. It took
-RELEASE_MINUTES minutes in run 019, with 8 threads.
+208 minutes in run 019, with 8 threads.
 `make views` builds the hand-off views of both grades, and `make views-check`
 reads each back. `make signoff-1100mhz` and `make layout-1100mhz` build the
 1.1 GHz grade alone, and `GRADE=1100mhz` takes any other target to it, such as
