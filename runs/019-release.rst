@@ -44,7 +44,7 @@ read both grades back::
   views: every slack within 2 ps of sign-off
 
 ``signoff/pending`` is empty. ``.ci/run`` passed on fresh clones of 2f0bfc2
-and 003561d, with no home folder set, in 19 minutes beside this run.
+and 003561d, with no home folder set, in 19 and 16 minutes beside this run.
 
 Release 1.1 rebuilt
 -------------------
