@@ -128,7 +128,7 @@ define on_checkpoint
 	@mkdir -p $(or $(6),$(BUILD)/$(1))/logs $(or $(6),$(BUILD)/$(1))/reports
 	LEVEL=$(1) STAGE=$(basename $(notdir $(3))) LEVEL_DIR=$(or $(6),$(BUILD)/$(1)) THREADS=$(THREADS) \
 	INPUT_DB=$(if $(2),$(or $(6),$(BUILD)/$(1))/$(2).odb,) NETLIST=$(or $(6),$(BUILD)/$(1))/synth/$(1).v \
-	SDC_FILES="$($(1)_SDC)" PART_VIEW_DIR=$(BUILD)/vpmc_part/views GRADE_SETTINGS=$(call grade_settings,$(1)) $(5) \
+	SDC_FILES="$($(1)_SDC)" PART_VIEW_DIR=$(FLOW_PART_VIEW_FOLDER) GRADE_SETTINGS=$(call grade_settings,$(1)) $(5) \
 	$(PNR) $(3) 2>&1 | tee $(or $(6),$(BUILD)/$(1))/logs/$(4).log
 	$(PNR_LOG_CHECK) $(or $(6),$(BUILD)/$(1))/logs/$(4).log
 
@@ -161,10 +161,22 @@ pdn_ENV = $(if $(GRADE),PIN_REFERENCE_DEF=$(RELEASE_1_1_DEF))
 vpmc_part_floorplan_INPUTS = flow/floorplan_vpmc_part.tcl
 vpmc_floorplan_INPUTS = flow/floorplan_vpmc.tcl
 
+# Folders of the partition's two timing models, described with their rule
+# below. A layout of the top reads release 1.2's model in the grades whose
+# layouts are released, and the sign-off model in any other.
+CORNERS = slow typical fast
+part_views = $(foreach corner,$(CORNERS),$(1)/vpmc_part_$(corner).lib) $(1)/vpmc_part.lef $(1)/vpmc_part_clock.tcl
+PART_VIEW_FOLDER = $(BUILD)/vpmc_part/views
+PART_LAYOUT_VIEW_FOLDER = $(BUILD)/vpmc_part/layout_views
+RELEASED_GRADES = 1000mhz 1100mhz
+released_layout = $(filter $(or $(GRADE),1000mhz),$(RELEASED_GRADES))
+FLOW_PART_VIEW_FOLDER = $(if $(released_layout),$(PART_LAYOUT_VIEW_FOLDER),$(PART_VIEW_FOLDER))
+FLOW_PART_VIEWS = $(call part_views,$(FLOW_PART_VIEW_FOLDER))
+
 # Extra inputs of a level's floorplan
 vpmc_part_FLOORPLAN_INPUTS =
-vpmc_FLOORPLAN_INPUTS = $(call stamp,$(BUILD)/vpmc_part/views/vpmc_part.lef $(BUILD)/vpmc_part/views/vpmc_part_slow.lib \
-	$(BUILD)/vpmc_part/views/vpmc_part_clock.tcl)
+vpmc_FLOORPLAN_INPUTS = $(call stamp,$(FLOW_PART_VIEW_FOLDER)/vpmc_part.lef $(FLOW_PART_VIEW_FOLDER)/vpmc_part_slow.lib \
+	$(FLOW_PART_VIEW_FOLDER)/vpmc_part_clock.tcl)
 
 # One stage of one level: $(call stage_rule,LEVEL,STAGE,PREVIOUS)
 define stage_rule
@@ -192,7 +204,8 @@ CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour
 vpmc_part_GDS_CELLS = $(CELL_GDS)
 vpmc_GDS_CELLS = $(CELL_GDS) $(abspath $(BUILD)/vpmc_part/final/vpmc_part.gds)
 vpmc_part_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
-vpmc_LEFS = $(vpmc_part_LEFS) $(abspath $(BUILD)/vpmc_part/views/vpmc_part.lef)
+# The top's GDS takes the partition's abstract from the views that its layout read
+vpmc_LEFS = $(vpmc_part_LEFS) $(abspath $(FLOW_PART_VIEW_FOLDER)/vpmc_part.lef)
 $(BUILD)/%/final/gds.log: $(call stamp,flow/stream.py) $(BUILD)/%/final/final.log
 	klayout -zz -r flow/stream.py -rd def=$(BUILD)/$*/final/$*.def -rd out=$(BUILD)/$*/final/$*.gds \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$($*_LEFS)" -rd cells="$($*_GDS_CELLS)" \
@@ -229,20 +242,38 @@ $(BUILD)/vpmc_part/reports/plan_fault.log: $(call stamp,tests/faults/plan_damage
 	cp $(BUILD)/vpmc_part/logs/plan_fault.log $@
 
 # Partition abstract and timing views for the top
-# A driving cell on the clock port would add its delay to every arc of a view,
-# so the views are timed with a copy of the constraints without drivers. The
-# copy has no derates either, since the top derates the partition's arcs
-# itself. Each corner is written in a session of its own, so that no view
-# takes another corner's clock-to-output.
-CORNERS = slow typical fast
-PART_VIEWS = $(foreach corner,$(CORNERS),$(BUILD)/vpmc_part/views/vpmc_part_$(corner).lib) \
-	$(BUILD)/vpmc_part/views/vpmc_part.lef $(BUILD)/vpmc_part/views/vpmc_part_clock.tcl
-PART_VIEW_SDC = $(BUILD)/vpmc_part/views/vpmc_part_view.sdc
+# Two timing models of the partition are written from its routed database,
+# each corner in a session of its own, so that no view takes another corner's
+# clock-to-output, and each from a copy of the functional constraints without
+# driving cells, since a driving cell on the clock port would add its delay to
+# every arc of a view:
+# - The sign-off model (views/), whose constraints keep the partition's
+#   derates: 5% on cells and wires and 10% on the register files. Its setup
+#   and hold checks carry them once, late data against early clock for setup
+#   and the reverse for hold. The timer writes the clock-to-output arcs
+#   without derates, and the top's own 5% cell derate scales them once.
+#   Sign-off, the hand-off and the layouts of any grade not yet released read
+#   it.
+# - Release 1.2's model (layout_views/), whose constraints have no derates
+#   at all, with the abstract and the clock insertion window. The released
+#   layouts were built with it and a rebuild of them reads it, so that their
+#   DEFs stay as released.
+PART_VIEWS = $(call part_views,$(PART_VIEW_FOLDER))
+PART_LAYOUT_VIEWS = $(call part_views,$(PART_LAYOUT_VIEW_FOLDER))
+PART_VIEW_INPUTS = $(call stamp,flow/abstract.tcl flow/measure.tcl $(FLOW_COMMON) $(vpmc_part_SDC)) $(BUILD)/vpmc_part/clock_trim.odb
 
-$(PART_VIEWS) &: $(call stamp,flow/abstract.tcl flow/measure.tcl $(FLOW_COMMON) $(vpmc_part_SDC)) $(BUILD)/vpmc_part/clock_trim.odb
-	@mkdir -p $(BUILD)/vpmc_part/views
-	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(firstword $(vpmc_part_SDC)) > $(PART_VIEW_SDC)
-	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(PART),clock_trim,flow/abstract.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(PART_VIEW_SDC) CLOCK_TREE_BUILT=1))
+$(PART_LAYOUT_VIEWS) &: $(PART_VIEW_INPUTS)
+	@mkdir -p $(PART_LAYOUT_VIEW_FOLDER)
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(firstword $(vpmc_part_SDC)) > $(PART_LAYOUT_VIEW_FOLDER)/vpmc_part_view.sdc
+	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(PART),clock_trim,flow/abstract.tcl,abstract_layout_$(corner),CORNER=$(corner) \
+	    MODE_SDC=$(PART_LAYOUT_VIEW_FOLDER)/vpmc_part_view.sdc CLOCK_TREE_BUILT=1 VIEW_DIR=$(PART_LAYOUT_VIEW_FOLDER) LAYOUT_FILES=1))
+
+$(PART_VIEWS) &: $(PART_VIEW_INPUTS) $(PART_LAYOUT_VIEWS)
+	@mkdir -p $(PART_VIEW_FOLDER)
+	grep -v -e '^set_driving_cell' $(firstword $(vpmc_part_SDC)) > $(PART_VIEW_FOLDER)/vpmc_part_view.sdc
+	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(PART),clock_trim,flow/abstract.tcl,abstract_$(corner),CORNER=$(corner) \
+	    MODE_SDC=$(PART_VIEW_FOLDER)/vpmc_part_view.sdc CLOCK_TREE_BUILT=1 VIEW_DIR=$(PART_VIEW_FOLDER) LAYOUT_FILES=0))
+	cp $(PART_LAYOUT_VIEW_FOLDER)/vpmc_part.lef $(PART_LAYOUT_VIEW_FOLDER)/vpmc_part_clock.tcl $(PART_VIEW_FOLDER)/
 
 # Netlist of the last checkpoint that CI reaches, and its equivalence with the RTL
 $(BUILD)/%/scan_stitch.v: $(call stamp,flow/netlist.tcl $(FLOW_COMMON)) $(BUILD)/%/scan_stitch.odb
@@ -260,7 +291,7 @@ floorplan-part: $(BUILD)/vpmc_part/pdn.odb
 floorplan-top: $(BUILD)/vpmc/pdn.odb
 place-part: $(BUILD)/vpmc_part/reports/placed.rpt
 place-top: $(BUILD)/vpmc/reports/placed.rpt
-abstract-part: $(PART_VIEWS)
+abstract-part: $(PART_VIEWS) $(FLOW_PART_VIEWS)
 plan-part: $(BUILD)/vpmc_part/reports/plan_floorplan.rpt $(BUILD)/vpmc_part/reports/plan_placed.rpt
 plan-top: $(BUILD)/vpmc/reports/plan_floorplan.rpt $(BUILD)/vpmc/reports/plan_placed.rpt
 plan-fault: $(BUILD)/vpmc_part/reports/plan_fault.log
@@ -273,7 +304,7 @@ final-part: $(BUILD)/vpmc_part/final/final.log
 final-top: $(BUILD)/vpmc/final/final.log
 gds-part: $(BUILD)/vpmc_part/final/gds.log
 gds-top: $(BUILD)/vpmc/final/gds.log
-views-part: $(PART_VIEWS)
+views-part: $(PART_VIEWS) $(FLOW_PART_VIEWS)
 
 # Whole sign-off of each level, one at a time, the partition first since the
 # top's run needs its verdict; SIGNOFF_FLAGS=--record renews runs/signoff.csv

@@ -78,8 +78,10 @@ with the top in ``build/1100mhz/vpmc/``.
    * - Liberty
      - ``LEVEL/views/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Each corner written in a session of its own, from the functional
-       constraints without driving cells and derates, so that the chip applies
-       its own. The top reads the partitions' view of the same corner
+       constraints without driving cells but with the level's derates, so
+       that the setup and hold checks carry them. The clock-to-output arcs
+       carry none. The top's view reads the partitions' view of the same
+       corner; see `Derates in the timing views`_
    * - Netlist
      - ``LEVEL/views/LEVEL.v``, and ``LEVEL_supply.v`` with supply pins
      - Taps, fill and decaps left out
@@ -105,6 +107,29 @@ the layout tool against its netlist, and every port must be a pin. In release
 1.1's run (run 015) the slacks agreed within 1.3 ps, the largest differences
 being the top's setup and hold at FF in ``func`` and its hold at FF in
 ``shift``.
+
+Derates in the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 each Liberty view carries its level's on-chip variation in
+its setup and hold checks: 5% on cells and wires and 10% on the macros with a
+typical view alone (the top's SRAMs, the partitions' register files), late
+data against early clock for setup and the reverse for hold, with the
+partitions' own derates inside the top's view through their views. The timer
+writes the clock-to-output arcs without derates; the earlier of each output's
+two arcs (the group with ``sdf_cond``) is the one for hold.
+
+- Apply your own cell derate (5%, early and late) to the block's
+  clock-to-output arcs, as to any cell: the views leave that to you, once.
+- Do not derate the views' checks again: set no ``-cell_check`` derate on the
+  block, and do not scale its setup or hold values.
+- Do not write a view of the block again with derates in force on top of
+  these; time the block from these views, or flat from its netlists and
+  parasitics.
+
+Release 1.2's views had no derate in their checks, which made a timer read
+setup and hold at a block input 9 to 15 ps better than flat timing (the
+specification, section Timing models of the partition).
 
 Note that the kit's clock-gate cells pass a rising edge only while ``ENA`` or
 ``SE`` is low in their Liberty ``when`` conditions, so in the ``shift`` mode,

@@ -700,3 +700,59 @@ shrinks by the whole 91 ps. The top's own side of those paths had at least
 104 ps of slack at 1.0 GHz (run 015), which covers it. The port budgets of the unit
 (``tri_``, ``rast_``, ``apb_``) are absolute and unchanged, so the logic behind
 each of those ports loses 91 ps.
+
+Timing models of the partition
+------------------------------
+
+The top is laid out and signed off with the partitions as hardened blocks,
+each timed by its Liberty view of the corner at hand. The views are written
+from the routed partition, each corner in a session of its own (with several
+corners loaded, the fast view would take the slow corner's clock-to-output),
+and from a copy of the partition's functional constraints without driving
+cells, since a driving cell on the clock port would add its delay to every
+arc. Two models are written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Derates in the view's constraints
+     - What the view carries
+     - Read by
+   * - Sign-off model (``vpmc_part/views/``)
+     - The partition's own: 5% on cells and wires, 10% on the register files
+     - Setup and hold checks at each input with the derates applied once:
+       late data against early clock for setup, early data against late
+       clock for hold. The clock-to-output arcs carry none, as the timer writes
+       them without derates, and the top's own 5% cell derate scales them once
+     - Sign-off of every top, the hand-off views, the read-back, the project's
+       top-alone timing, and the layout of any grade not yet released
+   * - Release 1.2's model (``vpmc_part/layout_views/``)
+     - None
+     - Checks and arcs without derates, with the abstract and the clock
+       insertion window of the partition
+     - The layouts of the released tops: release 1.0's top and release 1.1's
+       ECO in the 1.0 GHz grade, and the 1.1 GHz grade's top
+
+The released tops were laid out with release 1.2's model, and a rebuild of
+them must give the released DEFs, so their layout steps keep reading it. Its
+checks carry no derate, and the top's derate does not scale a check, so the
+top alone read setup and hold at a partition input about 15 ps (slow corner)
+and 9 ps (fast corner) better than flat timing does. Sign-off and the hand-off
+therefore read the sign-off model, and each released top is signed off with
+it. The abstract and the insertion window are the same in both models; the
+sign-off model's folder holds copies of them.
+
+The top's constraints are unchanged. Their 5% cell derate scales the views'
+clock-to-output arcs, which carries the partition's cell and wire derate on
+those paths, and leaves the views' checks alone, so that each derate is
+applied once. The register files' 10% stands in the checks; it does not reach
+the clock-to-output arcs, which start at flops, since every partition output
+is registered. The project's model check times every partition pin at the top
+alone and flat on the same layout, and holds the top alone to at most 2 ps
+better than flat on the 50 worst paths of each mode and check; see the
+integration notes, section Sign-off.
+
+The top's own views for the chip are written the same way as the sign-off
+model: the top's constraints without driving cells, with the top's derates and
+the partitions' sign-off model.

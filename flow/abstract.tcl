@@ -1,12 +1,18 @@
 # Partition abstract and timing view of one corner
+#
+# VIEW_DIR names the folder. The timing view takes whatever derates the
+# constraints in MODE_SDC set; with LAYOUT_FILES the slow session also writes
+# the abstract and the clock insertion window, which need constraints
+# without derates.
 
 source flow/load.tcl
 
-set views $level_dir/views
+set views $::env(VIEW_DIR)
 file mkdir $views
+set layout_files [expr {[info exists ::env(LAYOUT_FILES)] && $::env(LAYOUT_FILES)}]
 
 # Write the abstract once, from the slow session
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $layout_files} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
 
@@ -23,7 +29,7 @@ write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 # constraints have no derates and no driving cell, so the clk port arrives at
 # 0 and each sink's arrival is its insertion. The pin takes the slew that the
 # top's tree gives it.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $layout_files} {
     source flow/measure.tcl
     set_input_transition $clock_pin_slew [get_ports clk]
     set macros {}

@@ -38,7 +38,7 @@ $(ECO_DIR)/synth/vpmc.v: $(ECO_RTL_DIR)/rtl.sha256 $(call stamp,$(SYNTH_INPUTS) 
 define eco_step
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	LEVEL=$(TOP) STAGE=$(basename $(notdir $(2))) LEVEL_DIR=$(ECO_DIR) THREADS=$(THREADS) \
-	INPUT_DB=$(1) NETLIST=$(ECO_DIR)/synth/$(TOP).v SDC_FILES="$(vpmc_SDC)" PART_VIEW_DIR=$(BUILD)/vpmc_part/views $(4) \
+	INPUT_DB=$(1) NETLIST=$(ECO_DIR)/synth/$(TOP).v SDC_FILES="$(vpmc_SDC)" PART_VIEW_DIR=$(FLOW_PART_VIEW_FOLDER) $(4) \
 	$(PNR) $(2) 2>&1 | tee $(ECO_DIR)/logs/$(3).log
 	$(PNR_LOG_CHECK) $(ECO_DIR)/logs/$(3).log
 endef
@@ -46,7 +46,7 @@ endef
 ECO_COMMON = flow/vpmc_eco.tcl flow/eco_common.tcl $(FLOW_COMMON) flow/vpmc.tcl $(vpmc_SDC)
 
 # Cones of the registers that the patch rewrites, from the new netlist
-$(ECO_DIR)/cones.tcl: $(call stamp,flow/eco_cones.tcl $(ECO_COMMON) $(ECO_DIR)/synth/vpmc.v $(PART_VIEWS))
+$(ECO_DIR)/cones.tcl: $(call stamp,flow/eco_cones.tcl $(ECO_COMMON) $(ECO_DIR)/synth/vpmc.v $(FLOW_PART_VIEWS))
 	$(call eco_step,,flow/eco_cones.tcl,eco_cones,ECO_CONES=$@.partial)
 	mv $@.partial $@
 

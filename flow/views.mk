@@ -28,20 +28,24 @@ view_netlists = $(call view_dir,$(1))/$(1).v $(call view_dir,$(1))/$(1)_supply.v
 define sdc_rule
 $(call view_dir,$(1))/$(1)_$(call mode_of,$(2))_$(3).sdc $(if $(4),$(call view_netlists,$(1))) &: \
 		$(call stamp,flow/views.tcl $(2)) $(call view_dir,$(1))/$(1)_$(3).spef $(PART_VIEWS)
-	$(call on_checkpoint,$(1),final/$(1),flow/views.tcl,views_$(call mode_of,$(2))_$(3),MODE_SDC=$(2) CORNER=$(3) VIEW_DIR=$(call view_dir,$(1)) NETLIST_SESSION=$(if $(4),1,0),$(call level_dir,$(1)))
+	$(call on_checkpoint,$(1),final/$(1),flow/views.tcl,views_$(call mode_of,$(2))_$(3),MODE_SDC=$(2) CORNER=$(3) VIEW_DIR=$(call view_dir,$(1)) NETLIST_SESSION=$(if $(4),1,0) PART_VIEW_DIR=$(PART_VIEW_FOLDER),$(call level_dir,$(1)))
 endef
 $(foreach level,$(VIEW_LEVELS),$(foreach sdc,$($(level)_SDC),$(foreach corner,$(CORNERS),\
 	$(eval $(call sdc_rule,$(level),$(sdc),$(corner),$(and $(filter $(sdc),$(firstword $($(level)_SDC))),$(filter slow,$(corner))))))))
 
 # Top abstract and timing views
-# As for the partition, each corner is written in a session of its own from a
-# copy of the functional constraints without driving cells and derates.
+# As for the partition's sign-off model, each corner is written in a session
+# of its own from a copy of the functional constraints without driving cells,
+# with the partitions' sign-off model. The copy keeps the top's derates, so
+# that the view's setup and hold checks carry the top's 5% and the SRAMs' 10%,
+# and the partitions' through their own views; the clock-to-output arcs carry
+# none, for the chip's own cell derate to scale once.
 TOP_VIEWS = $(foreach corner,$(CORNERS),$(call view_dir,vpmc)/vpmc_$(corner).lib) $(call view_dir,vpmc)/vpmc.lef
 TOP_VIEW_SDC = $(call view_dir,vpmc)/vpmc_view.sdc
 
 $(TOP_VIEWS) &: $(call stamp,flow/abstract_top.tcl $(FLOW_COMMON) $(vpmc_SDC)) $(call view_spefs,vpmc) $(PART_VIEWS)
-	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(firstword $(vpmc_SDC)) > $(TOP_VIEW_SDC)
-	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(TOP),final/vpmc,flow/abstract_top.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(TOP_VIEW_SDC) CLOCK_TREE_BUILT=1 VIEW_DIR=$(call view_dir,vpmc),$(call level_dir,vpmc)))
+	grep -v -e '^set_driving_cell' $(firstword $(vpmc_SDC)) > $(TOP_VIEW_SDC)
+	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(TOP),final/vpmc,flow/abstract_top.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(TOP_VIEW_SDC) CLOCK_TREE_BUILT=1 VIEW_DIR=$(call view_dir,vpmc) PART_VIEW_DIR=$(PART_VIEW_FOLDER),$(call level_dir,vpmc)))
 
 # Every view that integration takes, in one list
 VIEWS = $(call level_dir,vpmc)/final/vpmc.gds $(BUILD)/vpmc_part/final/vpmc_part.gds \
@@ -110,7 +114,7 @@ view-liberty: $(foreach corner,$(CORNERS),$(call view_cell_libs,$(corner)))
 define view_timing
 	@mkdir -p $(dir $(2))
 	LEVEL=$(call view_word,$(1),1) MODE=$(call view_word,$(1),2) CORNER=$(call view_word,$(1),3) \
-	VIEW_DIR=$(call view_dir,$(call view_word,$(1),1)) PART_VIEW_DIR=$(BUILD)/vpmc_part/views RESULT=$(2) $(4) \
+	VIEW_DIR=$(call view_dir,$(call view_word,$(1),1)) PART_VIEW_DIR=$(PART_VIEW_FOLDER) RESULT=$(2) $(4) \
 	CELL_LIBS="$(call view_cell_libs,$(call view_word,$(1),3))" \
 	sta -no_splash -exit scripts/views_timing.tcl > $(3) 2>&1 || { grep '^views:' $(3); exit 1; }
 	@grep '^views: $(call view_word,$(1),1) ' $(3)
