@@ -144,7 +144,7 @@ $(ECO_PATH_RUNS): eco-path-%: scripts/eco_paths.tcl view-liberty
 	$(eval eco_words := $(subst -, ,$*))
 	@CORNER=$(word 4,$(eco_words)) MODE_SDC=constraints/vpmc/$(word 3,$(eco_words)).sdc VIEW=$(word 2,$(eco_words)) \
 	CELL_LIBS="$(if $(filter flat,$(word 2,$(eco_words))),$(LIBS_$(call upper,$(word 4,$(eco_words)))),$(call view_cell_libs,$(word 4,$(eco_words))))" \
-	MACROS="$(MACROS)" PART_VIEW_DIR=$(BUILD)/vpmc_part/views \
+	MACROS="$(MACROS)" PART_VIEW_DIR=$(PART_VIEW_FOLDER) \
 	TOP_NETLIST=$(SIGNOFF_OUT)/$(word 1,$(eco_words))/layout/final.v TOP_DB=$(SIGNOFF_OUT)/$(word 1,$(eco_words))/layout/final.odb \
 	TOP_SPEF=$(SIGNOFF_OUT)/$(word 1,$(eco_words))/parasitics/$(call spef_corner,$(word 4,$(eco_words))).spef \
 	PART_NETLIST=$(PART_NETLIST) PART_SPEF=$(PART_SPEF_$(word 4,$(eco_words))) \
@@ -160,6 +160,47 @@ eco-paths: $(ECO_PATH_RUNS)
 	    sed "s/^/$$release /" $(ECO_PATH_FOLDER)/$${run#eco-path-}.txt; \
 	  done; } > $(ECO_PATHS_REPORT)
 	@cat $(ECO_PATHS_REPORT)
+
+# Slack across each partition pin, at the top alone with the partitions'
+# timing views and flat, on the same layouts: setup at the slow corner and
+# hold at the fast one, in every mode of the top. The top alone is timed in
+# OpenROAD on the sign-off's database, as sign-off times it; flat timing runs
+# in the layout tool, as the flat check does.
+# Each run takes one thread, so make -j 3 model-check keeps three busy.
+BOUNDARY_FOLDER ?= $(CHECKS)/boundary
+BOUNDARY_RUNS = $(foreach corner,slow fast,$(foreach sdc,$(vpmc_SDC),$(foreach view,top flat,\
+	boundary-$(view)-$(basename $(notdir $(sdc)))-$(corner))))
+MODEL_REPORT ?= $(RUNS)/model_compare.txt
+MODEL_TOLERANCE = 2
+MODEL_PATHS = 50
+# The partitions are powered off in poff, where no path crosses their pins
+MODEL_NO_PATHS = poff
+PART_TIMING_VIEWS ?= $(PART_VIEW_FOLDER)
+BOUNDARY_SCRIPT ?= scripts/boundary_slack.tcl
+
+# Flat timing takes the registers that the top alone counts its ports from
+$(foreach run,$(filter boundary-flat-%,$(BOUNDARY_RUNS)),$(eval $(run): $(subst -flat-,-top-,$(run))))
+
+$(BOUNDARY_RUNS): boundary-%: scripts/boundary_slack.tcl scripts/flat_design.tcl view-liberty
+	@mkdir -p $(BOUNDARY_FOLDER)
+	$(eval boundary_words := $(subst -, ,$*))
+	@$(if $(filter flat,$(word 1,$(boundary_words))),\
+	$(call flat_run,$(word 3,$(boundary_words)),$(filter %/$(word 2,$(boundary_words)).sdc,$(vpmc_SDC)),$(BOUNDARY_SCRIPT),1,VIEW=flat RESULT=$(BOUNDARY_FOLDER)/$*.txt \
+	    PORT_REFERENCE=$(BOUNDARY_FOLDER)/$(subst flat-,top-,$*).reference),\
+	CORNER=$(word 3,$(boundary_words)) MODE_SDC=$(filter %/$(word 2,$(boundary_words)).sdc,$(vpmc_SDC)) VIEW=top \
+	CELL_LIBS="$(call view_cell_libs,$(word 3,$(boundary_words)))" MACROS="$(MACROS)" PART_VIEW_DIR=$(PART_TIMING_VIEWS) \
+	TOP_DB=$(SIGNOFF_OUT)/$(RELEASE_RUN)/layout/final.odb \
+	TOP_SPEF=$(SIGNOFF_OUT)/$(RELEASE_RUN)/parasitics/$(call spef_corner,$(word 3,$(boundary_words))).spef \
+	RESULT=$(BOUNDARY_FOLDER)/$*.txt PORT_REFERENCE=$(BOUNDARY_FOLDER)/$*.reference \
+	openroad -no_init -no_splash -threads 1 -exit $(BOUNDARY_SCRIPT)) \
+	    > $(BOUNDARY_FOLDER)/$*.log 2>&1; status=$$?; grep '^boundary:\|rror' $(BOUNDARY_FOLDER)/$*.log; exit $$status
+
+model-check: $(BOUNDARY_RUNS)
+	@mkdir -p $(dir $(MODEL_REPORT))
+	python3 scripts/model_compare.py --tolerance $(MODEL_TOLERANCE) --paths $(MODEL_PATHS) --no-paths $(MODEL_NO_PATHS) \
+	    --pending signoff/pending --key output_budget_reference \
+	    --title "$(TOP) $(or $(GRADE),1000mhz): $(RELEASE_RUN) against flat timing" \
+	    --output $(MODEL_REPORT) $(BOUNDARY_FOLDER)
 
 # SLVT share on the final netlists
 SLVT_REPORT ?= $(RUNS)/slvt.txt
@@ -240,7 +281,22 @@ plan-table-damage: $(DAMAGE)/plan_floorplan.rpt
 	grep -E '^vpmc_part +utilization +61.0% +FAIL' $(DAMAGE)/floorplan.txt
 	@echo "plan-table-damage: the table fails on a utilization that the plan check failed"
 
-.PHONY: path-classes scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks eco-paths $(ECO_PATH_RUNS) \
+# The model check must fail on release 1.2's model, whose checks carry no
+# derate, with the flat tables of the last model check
+MODEL_DAMAGE = $(DAMAGE)/model
+model-damage:
+	@test -f $(BOUNDARY_FOLDER)/flat-func-slow.txt && test -f $(BOUNDARY_FOLDER)/flat-func-fast.txt \
+	    || { echo "model-damage: FAIL no flat tables in $(BOUNDARY_FOLDER); make model-check first"; exit 1; }
+	@mkdir -p $(MODEL_DAMAGE)
+	cp $(BOUNDARY_FOLDER)/flat-func-slow.txt $(BOUNDARY_FOLDER)/flat-func-fast.txt $(MODEL_DAMAGE)/
+	$(CHECK_MAKE) -j 2 boundary-top-func-slow boundary-top-func-fast PART_TIMING_VIEWS=$(PART_LAYOUT_VIEW_FOLDER) \
+	    BOUNDARY_FOLDER=$(MODEL_DAMAGE) > $(MODEL_DAMAGE)/make.log 2>&1
+	! python3 scripts/model_compare.py --tolerance $(MODEL_TOLERANCE) --paths $(MODEL_PATHS) \
+	    --title "release 1.2's partition model" --output $(MODEL_DAMAGE)/model_compare.txt $(MODEL_DAMAGE) > $(MODEL_DAMAGE)/compare.log 2>&1
+	grep -E '^func +setup .* FAIL$$' $(MODEL_DAMAGE)/compare.log
+	@echo "model-damage: the model check fails on views whose checks carry no derate"
+
+.PHONY: model-damage model-check $(BOUNDARY_RUNS) path-classes scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks eco-paths $(ECO_PATH_RUNS) \
 	scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage checks-damage
 # The paths of release 1.1's ECO are timed in the 1.0 GHz grade only
 checks: scan-sim-part scan-sim-top clock-check flat-timing slvt-check plan-table $(if $(GRADE),,eco-paths)

@@ -2,7 +2,10 @@
 
 set corner $::env(CORNER)
 set mode_sdc $::env(MODE_SDC)
-set_thread_count $::env(THREADS)
+# The timer alone (sta) has no thread setting
+if {[info commands set_thread_count] ne ""} {
+    set_thread_count $::env(THREADS)
+}
 
 # Take the timer's own settings, where the tool has any
 if {[info exists ::env(FLAT_TIMER_SETTINGS)] && $::env(FLAT_TIMER_SETTINGS) ne ""} {
@@ -36,13 +39,51 @@ if {![llength $partitions]} {
 }
 
 # Read each level's parasitics, the partition's once for each copy
-foreach partition $partitions {
-    read_spef -path [get_full_name $partition] $::env(PART_SPEF)
+# The coupling capacitances count as ground, times COUPLING_FACTOR where it
+# is given (1 by default, as at sign-off)
+proc read_flat_parasitics {factor} {
+    foreach partition [get_cells -filter "ref_name == vpmc_part"] {
+        read_spef -path [get_full_name $partition] -coupling_reduction_factor $factor $::env(PART_SPEF)
+    }
+    read_spef -coupling_reduction_factor $factor $::env(TOP_SPEF)
 }
-read_spef $::env(TOP_SPEF)
+set coupling_factor 1
+if {[info exists ::env(COUPLING_FACTOR)] && $::env(COUPLING_FACTOR) ne ""} {
+    set coupling_factor $::env(COUPLING_FACTOR)
+}
+read_flat_parasitics $coupling_factor
 
 # Read the mode's constraints on the propagated tree
+# With PORT_REFERENCE (a file of clock and register clock pin pairs), the
+# ports count from the registers named there, as at the top alone, in place
+# of the register nearest the mean arrival of the flat design, whose mean
+# takes in the partitions' registers too.
 set ::clock_tree_built 1
+if {[info exists ::env(PORT_REFERENCE)] && $::env(PORT_REFERENCE) ne ""} {
+    set reference [open $::env(PORT_REFERENCE)]
+    set pairs [read $reference]
+    close $reference
+    set text [open $mode_sdc]
+    set constraints [read $text]
+    close $text
+    set replaced 0
+    foreach {clock pin} $pairs {
+        set from "\[at_mean_arrival $clock\]"
+        set to "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
+        if {[string first $from $constraints] >= 0} {
+            set constraints [string map [list $from $to] $constraints]
+            incr replaced
+        }
+    }
+    if {$replaced != [llength $pairs] / 2} {
+        error "flat: $replaced of [expr {[llength $pairs] / 2}] port references found in $mode_sdc"
+    }
+    set mode_sdc [file rootname $::env(PORT_REFERENCE)]_flat.sdc
+    set copy [open $mode_sdc w]
+    puts -nonewline $copy $constraints
+    close $copy
+    puts "flat: ports count from [join $pairs { }] as at the top alone, in $mode_sdc"
+}
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
@@ -83,13 +124,15 @@ foreach line [split $annotation \n] {
         if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
             continue
         }
+        set net [get_nets -quiet -of_objects $pin]
     } else {
+        # A port's net has the port's name
         set pin [get_ports -quiet $name]
+        set net [get_nets -quiet $name]
     }
     if {![llength $pin]} {
         error "flat: cannot read the annotation line '$line'"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         lappend bare $name
     }
