@@ -334,7 +334,9 @@ signoff:
 	$(MAKE) eco-except-damage || status=1;) \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k -j 6 model-check || status=1; \
-	$(if $(GRADE),,$(MAKE) model-damage || status=1;) \
+	$(MAKE) -k -j 6 crosstalk-bound || status=1; \
+	$(if $(GRADE),,$(MAKE) model-damage || status=1; \
+	$(MAKE) crosstalk-damage || status=1;) \
 	$(MAKE) tb-reset-netlist || status=1; \
 	$(MAKE) tb-power-netlist || status=1; \
 	$(if $(GRADE),,$(MAKE) tb-power-netlist-damage || status=1;) \

@@ -202,6 +202,34 @@ model-check: $(BOUNDARY_RUNS)
 	    --title "$(TOP) $(or $(GRADE),1000mhz): $(RELEASE_RUN) against flat timing" \
 	    --output $(MODEL_REPORT) $(BOUNDARY_FOLDER)
 
+# Crosstalk bound on the shipped layouts of the grade, flat: the partition in
+# its top, with the sign-off's extraction. Setup at the slow corner counts
+# every coupling capacitance twice and hold at the fast one not at all
+# (scripts/crosstalk_bound.tcl). The scan of the parasitics fails on a file
+# without coupling capacitance. The functional run at the slow corner also
+# times every net both ways for the table of the nets that move most.
+XTALK_FOLDER ?= $(CHECKS)/crosstalk
+XTALK_RUNS = $(foreach corner,slow fast,$(foreach sdc,$(vpmc_SDC),xtalk-$(basename $(notdir $(sdc)))-$(corner)))
+XTALK_NETS_RUN = xtalk-func-slow
+CROSSTALK_REPORT ?= $(RUNS)/crosstalk.txt
+XTALK_SPEFS = partition-slow=$(PART_SPEF_slow) partition-fast=$(PART_SPEF_fast) top-slow=$(TOP_SPEF_slow) top-fast=$(TOP_SPEF_fast)
+
+$(XTALK_FOLDER)/coupling.txt: scripts/coupling_share.py $(ESTIMATED)
+	@mkdir -p $(@D)
+	python3 scripts/coupling_share.py --output $@ $(XTALK_SPEFS)
+
+$(XTALK_RUNS): xtalk-%: scripts/crosstalk_bound.tcl scripts/flat_design.tcl $(XTALK_FOLDER)/coupling.txt
+	@mkdir -p $(XTALK_FOLDER)
+	$(call flat_run,$(lastword $(subst -, ,$*)),$(filter %/$(firstword $(subst -, ,$*)).sdc,$(vpmc_SDC)),scripts/crosstalk_bound.tcl,1,\
+	    RESULT=$(XTALK_FOLDER)/$*.txt NET_DELAYS=$(if $(filter $(XTALK_NETS_RUN),$@),1,0)) \
+	    > $(XTALK_FOLDER)/$*.log 2>&1; status=$$?; grep '^crosstalk:\|rror' $(XTALK_FOLDER)/$*.log; exit $$status
+
+crosstalk-bound: $(XTALK_RUNS)
+	@mkdir -p $(dir $(CROSSTALK_REPORT))
+	python3 scripts/crosstalk_table.py --title "$(TOP) $(or $(GRADE),1000mhz): $(PART_RUN) in $(RELEASE_RUN)" \
+	    --no-paths $(MODEL_NO_PATHS:%=%:partition) --pending signoff/pending --key crosstalk_bound --coupling $(XTALK_FOLDER)/coupling.txt --nets $(XTALK_FOLDER)/$(XTALK_NETS_RUN:xtalk-%=%).txt \
+	    --output $(CROSSTALK_REPORT) $(patsubst xtalk-%,$(XTALK_FOLDER)/%.txt,$(XTALK_RUNS))
+
 # SLVT share on the final netlists
 SLVT_REPORT ?= $(RUNS)/slvt.txt
 
@@ -296,7 +324,18 @@ model-damage:
 	grep -E '^func +setup .* FAIL$$' $(MODEL_DAMAGE)/compare.log
 	@echo "model-damage: the model check fails on views whose checks carry no derate"
 
-.PHONY: model-damage model-check $(BOUNDARY_RUNS) path-classes scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks eco-paths $(ECO_PATH_RUNS) \
+# The crosstalk bound must fail on parasitics without coupling capacitance
+$(DAMAGE)/no_coupling.spef: $(TOP_SPEF_slow)
+	@mkdir -p $(@D)
+	awk '/^\*CAP/ {cap = 1; print; next} /^\*/ {cap = 0} !(cap && NF == 4)' $< > $@
+
+crosstalk-damage: $(DAMAGE)/no_coupling.spef
+	! $(CHECK_MAKE) crosstalk-bound TOP_SPEF_slow=$< XTALK_FOLDER=$(DAMAGE)/crosstalk CROSSTALK_REPORT=$(DAMAGE)/crosstalk.txt \
+	    > $(DAMAGE)/crosstalk.log 2>&1
+	grep -F "coupling: FAIL top-slow: $< holds no coupling capacitance" $(DAMAGE)/crosstalk.log
+	@echo "crosstalk-damage: the crosstalk bound fails on parasitics without coupling capacitance"
+
+.PHONY: model-damage crosstalk-damage crosstalk-bound $(XTALK_RUNS) model-check $(BOUNDARY_RUNS) path-classes scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks eco-paths $(ECO_PATH_RUNS) \
 	scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage checks-damage
 # The paths of release 1.1's ECO are timed in the 1.0 GHz grade only
 checks: scan-sim-part scan-sim-top clock-check flat-timing slvt-check plan-table $(if $(GRADE),,eco-paths)
