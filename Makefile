@@ -344,7 +344,8 @@ signoff:
 	$(if $(GRADE),,$(MAKE) views-damage || status=1;) \
 	$(MAKE) upf-check || status=1; \
 	$(if $(GRADE),,$(MAKE) upf-damage || status=1;) \
-	$(if $(GRADE),,$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) signoff || status=1;)) \
+	$(if $(GRADE),,$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) signoff || status=1;) \
+	$(MAKE) power-table || status=1;) \
 	exit $$status
 
 # One grade alone, such as make signoff-1100mhz or make layout-1100mhz

@@ -230,6 +230,15 @@ crosstalk-bound: $(XTALK_RUNS)
 	    --no-paths $(MODEL_NO_PATHS:%=%:partition) --pending signoff/pending --key crosstalk_bound --coupling $(XTALK_FOLDER)/coupling.txt --nets $(XTALK_FOLDER)/$(XTALK_NETS_RUN:xtalk-%=%).txt \
 	    --output $(CROSSTALK_REPORT) $(patsubst xtalk-%,$(XTALK_FOLDER)/%.txt,$(XTALK_RUNS))
 
+# Power breakdown of each level of every grade from its sign-off run, with the
+# leakage of the top's SLVT hold buffers: the flow's hold repair names its
+# buffers hold*, and release 1.1's ECO eco_hold*
+POWER_REPORT ?= runs/power_breakdown.txt
+power-table:
+	python3 scripts/power_table.py --runs $(SIGNOFF_OUT) --grade 1000mhz $(PART) vpmc_eco \
+	    $(foreach grade,$(GRADES),--grade $(grade) $(PART)_$(grade) $(TOP)_$(grade)) \
+	    --hold-prefix hold --hold-prefix eco_hold --output $(POWER_REPORT)
+
 # SLVT share on the final netlists
 SLVT_REPORT ?= $(RUNS)/slvt.txt
 
@@ -335,7 +344,7 @@ crosstalk-damage: $(DAMAGE)/no_coupling.spef
 	grep -F "coupling: FAIL top-slow: $< holds no coupling capacitance" $(DAMAGE)/crosstalk.log
 	@echo "crosstalk-damage: the crosstalk bound fails on parasitics without coupling capacitance"
 
-.PHONY: model-damage crosstalk-damage crosstalk-bound $(XTALK_RUNS) model-check $(BOUNDARY_RUNS) path-classes scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks eco-paths $(ECO_PATH_RUNS) \
+.PHONY: power-table model-damage crosstalk-damage crosstalk-bound $(XTALK_RUNS) model-check $(BOUNDARY_RUNS) path-classes scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks eco-paths $(ECO_PATH_RUNS) \
 	scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage checks-damage
 # The paths of release 1.1's ECO are timed in the 1.0 GHz grade only
 checks: scan-sim-part scan-sim-top clock-check flat-timing slvt-check plan-table $(if $(GRADE),,eco-paths)
