@@ -5,15 +5,9 @@ The 1.0 GHz grade's constraints in constraints/vpmc and constraints/vpmc_part
 are written by hand. Every other grade's are generated from them here: each
 figure that follows from the core period is derived in GRADES below and put in
 place of the 1.0 GHz figure on the lines that carry it. Every other line is
-copied unchanged, so the grades differ only where this table says.
-
-    python3 constraints/grades.py          write the grades' constraints
-    python3 constraints/grades.py --check  fail if a written file is stale, or if
-                                           a grade's sign-off configuration gives
-                                           its ports other budgets
-
-A rule that does not match exactly the lines it expects stops the script, so a
-change to the 1.0 GHz files cannot pass into a grade unseen.
+copied unchanged, so the grades differ only where this table says. A rule that
+does not match exactly the lines it expects stops the script, so a change to
+the 1.0 GHz files cannot pass into a grade unseen.
 """
 
 import pathlib
