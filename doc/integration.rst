@@ -419,6 +419,76 @@ The 1.1 GHz grade, measured in run 019 on its workload run at a period of
 
 All these figures rest on the SRAM estimates below, so they are estimates.
 
+Power by kind and by group
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's sign-off run splits its power of the workload at TT by kind and
+by group, as ``make power-table`` lists them (``runs/power_breakdown.txt``, from
+run 019's sign-off runs, in mW). These are the baseline of a later power
+recovery.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Internal
+     - Switching
+     - Leakage
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
+   * - Partition, 1.0 GHz
+     - 57.93
+     - 40.02
+     - 2.29
+     - 0.930
+     - 2.79
+     - 0.99
+     - 0.86
+     - 53.29 (estimate)
+   * - Top, release 1.1
+     - 246.20
+     - 8.35
+     - 1.83
+     - 0.286
+     - 1.63
+     - 2.03
+     - 1.13
+     - 241.40 (estimate)
+   * - Partition, 1.1 GHz
+     - 63.41
+     - 43.93
+     - 2.38
+     - 0.939
+     - 2.87
+     - 1.10
+     - 0.94
+     - 58.49 (estimate)
+   * - Top, 1.1 GHz
+     - 269.41
+     - 9.14
+     - 1.94
+     - 0.282
+     - 1.72
+     - 2.21
+     - 1.22
+     - 264.26 (estimate)
+
+- A partition's macro power is its register files at their Liberty power
+  plus the estimates below. A top's macro power is its four partitions, each
+  at its own run's total (231.73 mW and 253.65 mW), and its two SRAMs (9.67 mW
+  and 10.61 mW), at their Liberty power plus the estimates.
+- The split by kind counts the macros' Liberty power but not their estimates,
+  which stand in the total and the macro group only; so internal, switching
+  and leakage do not add up to the total.
+- The top's leakage is mostly its SRAMs' (257.8 uW of 286.4 uW at 1.0 GHz).
+  The 584 SLVT hold buffers of release 1.1's ECO draw 4.99 uW, 1.7% of the
+  top's leakage and 17.5% of its standard cells'. The 1.1 GHz grade's top
+  pads hold with RVT buffers only, and has none. The figures are at TT, the
+  sign-off's power corner; leakage at SS was not computed.
+
 SRAM power estimates
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -629,6 +699,65 @@ power-down benches on the final netlists, the view read-back and the
 power-intent check. Flat timing reads setup +48.6 ps and hold +10.2 ps at
 1.0 GHz, and setup +35.2 ps and hold +4.0 ps in the 1.1 GHz grade.
 
+Partition model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 signs the tops off with the partitions' sign-off model (the
+specification, section Timing models of the partition). ``make model-check``
+times every partition pin of a grade's released top at the top alone, as
+sign-off does, and flat on the same layout, setup at SS and hold at FF in
+every mode, and holds the top alone to at most 2 ps better than flat on the
+50 worst paths of each mode and check. In run 020, on release 1.2's layouts:
+
+- On every other path across a partition pin the top alone reads at most
+  1.14 ps better than flat at 1.0 GHz and 1.79 ps at 1.1 GHz, both in hold;
+  in setup it reads worse than flat. Release 1.2's views read setup up to
+  18.9 ps better.
+- The paths from the partitions' ``scan_out`` pins to the top's ``scan_out``
+  ports in ``shift`` read 34 to 36 ps better at the top alone. The sign-off
+  timer counts an output's budget from its reference register's late clock
+  arrival with no common-path credit, where flat timing takes the early
+  arrival with that credit. This is how any output budget of the unit is
+  read, not the partitions' model; those paths have 5.5 ns of slack flat. It
+  stands as an open item, ``output_budget_reference``, in
+  ``signoff/pending``.
+- Re-signed off with the sign-off model, every released top kept its worst
+  setup and hold slack.
+
+Crosstalk bound
+~~~~~~~~~~~~~~~
+
+Sign-off counts each coupling capacitance once, as ground. ``make
+crosstalk-bound`` times each grade flat with every coupling counted twice
+for setup at SS and not at all for hold at FF, in every mode. Coupling is
+about half of every level's net capacitance (50.5% to 53.9%), and the bound
+is missed in both grades (run 020):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack under the bound
+     - 1.0 GHz
+     - 1.1 GHz
+   * - Setup, partition
+     - -0.30 ps
+     - -8.22 ps
+   * - Setup, top
+     - -9.29 ps
+     - +12.05 ps
+   * - Hold, partition
+     - +7.51 ps
+     - +3.00 ps
+   * - Hold, top
+     - -9.09 ps, ``rast_ready[3]``
+     - -16.12 ps, ``scan_in[18]``
+
+The bound is the worst case of every aggressor at once, not a noise
+analysis, but the unit has no margin for it. It stands as an open item,
+``crosstalk_bound``, in ``signoff/pending``; a later release would repair
+the layouts against it. Where the chip's own crosstalk analysis times the
+unit from its views, the views carry no crosstalk delay.
+
 Known weaknesses
 ----------------
 
@@ -640,13 +769,16 @@ Known weaknesses
   on a scan link inside a partition. The 1.1 GHz grade has less: +5.2 ps at
   the top, +8.6 ps in the partition, and +4.0 ps flat on the ``tri_data``
   inputs, where release 1.1 needed its ECO's padding.
-- The partitions' timing views carry no derate, so that the top applies its
-  own, but the top's derate does not scale their setup checks. The top alone
-  then reads setup into a partition input about 17 ps better than flat
-  timing (run 017). Flat timing decides those paths in both grades.
+- The sign-off timer reads an output port's budget from its reference
+  register's late clock arrival for setup, with no common-path credit: the
+  top's ``scan_out`` ports in ``shift`` read 34 to 36 ps better than flat
+  (``output_budget_reference``, see `Partition model against flat
+  timing`_). Flat timing passes them with 5.5 ns of slack.
 - The ECO's hold padding put 584 SLVT buffers into the top, and its SLVT
   share rose from 5.0% to 8.5%, within the limit of 35%.
-- No crosstalk is analysed. The router's repair against noise is off, since
-  sign-off times without it.
+- The layouts miss the crosstalk bound by up to 9.3 ps of setup and 16.1 ps
+  of hold (``crosstalk_bound``, see `Crosstalk bound`_). No noise analysis
+  beyond that bound is run, and the router's repair against noise is off,
+  since sign-off times without it.
 - The register files and SRAMs are the kit's abstracts without a layout, so
   the GDS holds no macro contents.

@@ -299,6 +299,16 @@ aside. A dash marks a figure that the run's last stage does not give.
      - 0
      - 0
      - 2,740
+   * - 020
+     - 34e6144
+     - top, release 1.1
+     - run 019's layout signed off again with the new partition model, sign-off PASS
+     - +63
+     - 0
+     - +13
+     - 0
+     - 0
+     - 2,794
 
 Records:
 
@@ -324,3 +334,4 @@ Records:
    017-flat-timer
    018-grade-closure
    019-release
+   020-timing-model

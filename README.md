@@ -83,6 +83,39 @@ build:
 | `tri_data[44]` to the triangle input, top | hold, FF, func / poff | +5.4 / +5.3 ps | +15.1 / +14.5 ps |
 | the same, flat | hold, FF, func | +2.9 ps | +12.5 ps |
 
+## Release 1.3
+
+Release 1.3 is release 1.2 with a corrected partition timing model, the tops
+signed off again with it, a crosstalk bound and each level's power
+breakdown. Function, RTL, patch, constraints, outline, pins and every
+released final DEF stay as they are.
+
+- The partitions' timing views for sign-off and the hand-off are written from
+  constraints that keep the partition's derates, so their setup and hold
+  checks carry them once (the specification, section Timing models of the
+  partition). Release 1.2's views had none in their checks, and the top alone
+  read a partition input up to 18.9 ps better than flat timing. The released
+  layouts keep reading release 1.2's model, from `layout_views/`, so that
+  make rebuilds their DEFs; a grade not yet released reads the new one.
+- `make model-check` times every partition pin at the top alone and flat in
+  every mode (setup at SS, hold at FF). On release 1.2's layouts (run 020),
+  every path across a partition pin agrees within 1.8 ps in both grades,
+  except the paths to the top's `scan_out` ports in shift, which the
+  sign-off timer reads 34 to 36 ps better through its reading of output
+  budgets (open item `output_budget_reference`).
+- `make crosstalk-bound` times both grades flat with every coupling
+  capacitance counted twice for setup and none for hold. Coupling is half of
+  the net capacitance, and the bound is missed by up to 9.3 ps of setup and
+  16.1 ps of hold (open item `crosstalk_bound`).
+- `make power-table` lists internal, switching, leakage, clock, sequential,
+  combinational and macro power from each level's sign-off run.
+
+The tables are in [runs/](runs/) and [runs/1100mhz/](runs/1100mhz/), and
+run 020 records the measurements. The released tops, signed off again with
+the new model on release 1.2's build, kept their worst setup and hold slack.
+The table of targets above comes from release 1.2's clean rebuild
+(run 019); release 1.3's clean rebuild has no record yet.
+
 ## Speed grades
 
 The GPU's faster bin runs its memory fabric at 2.2 GHz, and `clk` is half the
@@ -114,9 +147,8 @@ and `build/handoff/1100mhz/`. Known weaknesses of the grade:
 - Hold at FF is thinner than in release 1.1: +5.2 ps at the top and +4.0 ps
   flat on the `tri_data` inputs, which the grade's flow pads to its 10 ps
   margin before routing, against release 1.1's +13.2 ps after its ECO.
-- The partitions' timing views are written without derates, so the top alone
-  reads setup into a partition input about 17 ps better than flat timing
-  (run 017). Flat timing decides those paths, and it passes.
+- The grade misses the crosstalk bound by 8.2 ps of setup in a partition and
+  16.1 ps of hold at the top (run 020), as the 1.0 GHz grade does by less.
 
 ![Routed partition and top of the 1.1 GHz grade](doc/images/final_1100mhz.png)
 
@@ -164,7 +196,7 @@ and for the ECO's top on the same build. Known weaknesses:
 - Two mutants survive: bit 6 of a local index, which cannot be reached with
   64 vertices in a batch, and a write-queue reset that the reset sequence
   drains first.
-- No crosstalk analysis.
+- The crosstalk bound is missed (release 1.3, above).
 
 Release 1.0 (commit 687bb78, run 013) stays buildable: `make gds-top` and
 `make signoff-top` still build and sign off its top, whose final DEF runs 015
@@ -199,16 +231,22 @@ whole sign-off, then applies the ECO to the top and signs it off, then runs
 the project's own checks on release 1.1 (scan shift through every chain, flat
 clock insertion and skew, flat timing in every mode and corner, the SLVT
 share, the ECO's two paths before and after), the four-state benches on the
-final netlists, the read-back of the hand-off views and the check of the
-power intent against the final netlists. It then does the same for the
-1.1 GHz grade in `build/1100mhz/`, whose tables go to `runs/1100mhz/`. It took
-208 minutes in run 019, with 8 threads.
+final netlists, the partition model against flat timing, the crosstalk
+bound, the read-back of the hand-off views and the check of the power intent
+against the final netlists. In the 1.0 GHz grade it also runs the damage
+tests of the ECO's cell list, the model check, the crosstalk bound, the
+power bench, the read-back and the power-intent check, each of which must
+fail on its bad input (`make checks-damage` runs those of the other checks). It
+then does the same for the 1.1 GHz grade in `build/1100mhz/`, whose tables go
+to `runs/1100mhz/`, and ends with the power table of both grades. Release
+1.2's rebuild took 208 minutes in run 019, with 8 threads.
 `make views` builds the hand-off views of both grades, and `make views-check`
 reads each back. `make signoff-1100mhz` and `make layout-1100mhz` build the
 1.1 GHz grade alone, and `GRADE=1100mhz` takes any other target to it, such as
 `make GRADE=1100mhz route-top`. Other targets: `make place-part`,
 `make route-top`, `make gds-top`, `make eco`, `make signoff-eco`,
-`make upf-check`, `make tb-bench`, `make images`, `make path-classes`.
+`make upf-check`, `make tb-bench`, `make images`, `make path-classes`,
+`make model-check`, `make crosstalk-bound`, `make power-table`.
 
 ## Documents
 
