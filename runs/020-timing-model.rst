@@ -99,7 +99,8 @@ Three things were found on the way:
   setup, with no common-path credit (13.94 ps at the clock port, and 0 ps of
   credit); flat timing takes its early arrival (10.16 ps) and 10.17 ps of
   credit. That is the output budgets' reading, not the partition's model:
-  every other path across a partition pin agrees within 1.8 ps. These paths
+  on every other path across a partition pin the top alone reads at most
+  1.8 ps better than flat. These paths
   have 5.49 ns (1.0 GHz) and 5.50 ns (1.1 GHz) of slack flat.
   The item stands in ``signoff/pending`` as ``output_budget_reference``.
 - The pin slack that the timer gives for a view's output pin read 17.5 ps
@@ -133,10 +134,10 @@ build:
      - +5.3 ps (+5.3)
      - func setup at FF 273.5 to 264.1 ps
    * - ``vpmc_1100mhz``
-     - slack, corners and clocks: slack and corners passed
-     - see below
-     - see below
-     - see below
+     - slack, corners and clocks: all passed
+     - +74.0 ps (+74.0)
+     - +5.2 ps (+5.2)
+     - func setup at TT 200.0 to 188.9 ps and at FF 253.0 to 243.4 ps
 
 No released top misses with the sign-off model: the worst paths of each top
 stay inside the top, and the paths across the partition pins had more margin

@@ -99,10 +99,10 @@ released final DEF stay as they are.
   make rebuilds their DEFs; a grade not yet released reads the new one.
 - `make model-check` times every partition pin at the top alone and flat in
   every mode (setup at SS, hold at FF). On release 1.2's layouts (run 020),
-  every path across a partition pin agrees within 1.8 ps in both grades,
-  except the paths to the top's `scan_out` ports in shift, which the
-  sign-off timer reads 34 to 36 ps better through its reading of output
-  budgets (open item `output_budget_reference`).
+  the top alone reads no path across a partition pin more than 1.8 ps better
+  than flat in either grade, except the paths to the top's `scan_out` ports
+  in shift, which the sign-off timer reads 34 to 36 ps better through its
+  reading of output budgets (open item `output_budget_reference`).
 - `make crosstalk-bound` times both grades flat with every coupling
   capacitance counted twice for setup and none for hold. Coupling is half of
   the net capacitance, and the bound is missed by up to 9.3 ps of setup and
