@@ -309,6 +309,46 @@ aside. A dash marks a figure that the run's last stage does not give.
      - 0
      - 0
      - 2,794
+   * - 021
+     - 43d7bbe
+     - partition
+     - clean rebuild, sign-off PASS, release 1.3
+     - +29
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,778
+   * - 021
+     - 43d7bbe
+     - top, release 1.1
+     - clean rebuild, sign-off PASS, release 1.3
+     - +63
+     - 0
+     - +13
+     - 0
+     - 0
+     - 2,794
+   * - 021
+     - 43d7bbe
+     - partition, 1.1 GHz
+     - clean rebuild, sign-off PASS, release 1.3
+     - +35
+     - 0
+     - +9
+     - 0
+     - 0
+     - 4,775
+   * - 021
+     - 43d7bbe
+     - top, 1.1 GHz
+     - clean rebuild, sign-off PASS, release 1.3
+     - +74
+     - 0
+     - +5
+     - 0
+     - 0
+     - 2,740
 
 Records:
 
@@ -335,3 +375,4 @@ Records:
    018-grade-closure
    019-release
    020-timing-model
+   021-release

@@ -20,18 +20,24 @@ partitions, drawn as their abstracts, stand 2x2 around the spine with the two
 triangle-store SRAMs at its north end. `make images` draws it from the routed
 DEFs of the partition and of the ECO's top.
 
-**Status.** This is release 1.2, built from commit acaad17: release 1.1 at
-1.0 GHz, unchanged, and the 1.1 GHz speed grade of the same unit. A clean
-rebuild from an empty build folder (run 019) gave SIGNOFF PASS for release
-1.1's partition and tops and for both levels of the 1.1 GHz grade, and every
-project check and four-state bench passed on both grades' final layouts.
-`signoff run --release` passed for both levels of the 1.1 GHz grade on the
-same build. `signoff/pending` is empty. The RTL in `rtl/` is frozen; the ECO's change is a
-patch in `eco/`, see the specification's freeze note.
+**Status.** This is release 1.3, built from commit 43d7bbe: release 1.2
+(release 1.1 at 1.0 GHz and the 1.1 GHz speed grade) with a partition timing
+model whose checks carry the partition's derates, every top signed off again
+with it, a crosstalk bound and each level's power breakdown. A clean rebuild
+from an empty build folder (run 021) gave SIGNOFF PASS for release 1.1's
+partition and tops and for both levels of the 1.1 GHz grade, rebuilt the five
+released final DEFs with their checksums, and passed every project check and
+four-state bench on both grades' final layouts. `signoff run --release`
+passed for the four shipped configurations on the same build. Two open items
+stand in `signoff/pending`, under project keys that no sign-off verdict reads:
+the crosstalk bound is missed by up to 9.3 ps of setup and 16.1 ps of hold,
+and the sign-off timer reads the top's `scan_out` budgets in shift 34 to 36 ps
+better than flat timing (a `tool:` row). The RTL in `rtl/` is frozen; the
+ECO's change is a patch in `eco/`, see the specification's freeze note.
 
 ## Targets and results
 
-Figures come from run 019 in [runs/](runs/) (commit acaad17). The 1.0 GHz
+Figures come from run 021 in [runs/](runs/) (commit 43d7bbe). The 1.0 GHz
 column is release 1.1, whose top is the ECO's; the 1.1 GHz column is the
 grade's own layout. Timing is at SS, 0.63 V, 100 C (hold also at FF) with 5%
 OCV, 10% on the SRAMs (which have only a typical view), 30 ps of setup and
@@ -45,6 +51,8 @@ the 1.0 GHz grade and in [runs/1100mhz/](runs/1100mhz/) for the other.
 | Hold slack, partition, at FF | 0 ps or more | +10.2 ps | +8.6 ps | sign-off |
 | Setup slack, top, func, poff and shift | 0 ps (release 1.1's goal +30 ps) | +62.6 ps | +74.0 ps | sign-off, `vpmc_eco`, `vpmc_1100mhz` |
 | Hold slack, top, at FF | 0 ps (release 1.1's goal +10 ps) | +13.2 ps | +5.2 ps | sign-off |
+| Partition pins, top alone against flat, 50 worst paths a mode and check | at most 2 ps better | +1.14 ps (func and shift hold); +34.06 ps to the `scan_out` ports in shift, open | +1.79 ps (func and shift hold); +36.27 ps to the `scan_out` ports in shift, open | `runs/model_compare.txt` |
+| Crosstalk bound, flat: setup with couplings twice, hold without | 0 ps or more | setup -9.29 ps, hold -9.09 ps, open | setup -8.22 ps, hold -16.12 ps, open | `runs/crosstalk.txt` |
 | Flat setup, every mode, SS | 0 ps | +48.6 ps (func, inside a partition) | +35.2 ps (func, inside a partition) | `runs/flat_timing.txt` |
 | Flat hold, every mode, FF | 0 ps | +10.2 ps (func and shift, inside a partition) | +4.0 ps (func and shift, `tri_data[42]`) | `runs/flat_timing.txt` |
 | Port budgets (tri_ 450/400 ps, rast_ 400/500 ps, apb_ 2.0 ns) | met | met in every mode and corner | met in every mode and corner | sign-off `sdc` and `slack` |
@@ -113,8 +121,10 @@ released final DEF stay as they are.
 The tables are in [runs/](runs/) and [runs/1100mhz/](runs/1100mhz/), and
 run 020 records the measurements. The released tops, signed off again with
 the new model on release 1.2's build, kept their worst setup and hold slack.
-The table of targets above comes from release 1.2's clean rebuild
-(run 019); release 1.3's clean rebuild has no record yet.
+Release 1.3's clean rebuild is run 021. It rebuilt the five released DEFs
+with their checksums and every table in `runs/` unchanged; with the new model
+each top kept its worst setup and hold slack, and only some `func` setup
+figures at TT and FF moved, by 9 to 12 ps.
 
 ## Speed grades
 
@@ -238,8 +248,8 @@ tests of the ECO's cell list, the model check, the crosstalk bound, the
 power bench, the read-back and the power-intent check, each of which must
 fail on its bad input (`make checks-damage` runs those of the other checks). It
 then does the same for the 1.1 GHz grade in `build/1100mhz/`, whose tables go
-to `runs/1100mhz/`, and ends with the power table of both grades. Release
-1.2's rebuild took 208 minutes in run 019, with 8 threads.
+to `runs/1100mhz/`, and ends with the power table of both grades. It took
+212 minutes in run 021, with 8 threads.
 `make views` builds the hand-off views of both grades, and `make views-check`
 reads each back. `make signoff-1100mhz` and `make layout-1100mhz` build the
 1.1 GHz grade alone, and `GRADE=1100mhz` takes any other target to it, such as
