@@ -657,10 +657,11 @@ equivalence check.
 Sign-off
 --------
 
-Release 1.2 was rebuilt from an empty build folder by
-``make signoff SIGNOFF_FLAGS=--record`` (run 019 in ``runs/``), which signs
+Release 1.3 was rebuilt from an empty build folder by
+``make signoff SIGNOFF_FLAGS=--record`` (run 021 in ``runs/``), which signs
 off release 1.1's partition, release 1.0's top and the ECO's top, and then
-both levels of the 1.1 GHz grade:
+both levels of the 1.1 GHz grade, each top with the partitions' sign-off
+model. It rebuilt the five released final DEFs with their checksums:
 
 .. list-table::
    :header-rows: 1
@@ -690,13 +691,14 @@ both levels of the 1.1 GHz grade:
      - +74.0 ps
      - +5.2 ps
 
-``signoff run --release`` passed for both levels of the 1.1 GHz grade on the
-same build, as it had for ``vpmc_part`` and ``vpmc_eco`` in release 1.1. The
+``signoff run --release`` passed for ``vpmc_part``, ``vpmc_eco``,
+``vpmc_part_1100mhz`` and ``vpmc_1100mhz`` on the same build. The
 project's own checks passed on the final layouts of both grades: the scan
 shift through every chain, flat clock insertion, skew and the top's window,
 flat timing in every mode and corner, the SLVT share, the four-state reset and
-power-down benches on the final netlists, the view read-back and the
-power-intent check. Flat timing reads setup +48.6 ps and hold +10.2 ps at
+power-down benches on the final netlists, the model check, the view
+read-back and the power-intent check; the crosstalk bound ran and is missed,
+as below. Flat timing reads setup +48.6 ps and hold +10.2 ps at
 1.0 GHz, and setup +35.2 ps and hold +4.0 ps in the 1.1 GHz grade.
 
 Partition model against flat timing
@@ -707,7 +709,8 @@ specification, section Timing models of the partition). ``make model-check``
 times every partition pin of a grade's released top at the top alone, as
 sign-off does, and flat on the same layout, setup at SS and hold at FF in
 every mode, and holds the top alone to at most 2 ps better than flat on the
-50 worst paths of each mode and check. In run 020, on release 1.2's layouts:
+50 worst paths of each mode and check. In runs 020 and 021, on the released
+layouts:
 
 - On every other path across a partition pin the top alone reads at most
   1.14 ps better than flat at 1.0 GHz and 1.79 ps at 1.1 GHz, both in hold;
@@ -731,7 +734,7 @@ Sign-off counts each coupling capacitance once, as ground. ``make
 crosstalk-bound`` times each grade flat with every coupling counted twice
 for setup at SS and not at all for hold at FF, in every mode. Coupling is
 about half of every level's net capacitance (50.5% to 53.9%), and the bound
-is missed in both grades (run 020):
+is missed in both grades (runs 020 and 021):
 
 .. list-table::
    :header-rows: 1
