@@ -26,6 +26,9 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 # Settings of the place-and-route tool that plain OpenROAD lacks
 export PNR_SETTINGS = tools/pnr_settings.tcl
 
+# Setup repair options of the crosstalk ECO that plain OpenROAD lacks
+export SI_PNR_SETTINGS = tools/si_repair.tcl
+
 # Timer settings of the flat checks, which run in the layout tool
 export FLAT_TIMER_SETTINGS = tools/timer_settings.tcl
 
