@@ -47,7 +47,17 @@ TOP_RUN = $(TOP)$(grade_suffix)
 RELEASE_TOP = $(if $(GRADE),$(TOP),vpmc_eco)
 RELEASE_RUN = $(if $(GRADE),$(TOP_RUN),vpmc_eco)
 RELEASE_TOP_DIR = $(BUILD)/$(RELEASE_TOP)
-level_dir = $(if $(filter $(TOP),$(1)),$(RELEASE_TOP_DIR),$(BUILD)/$(1))
+
+# The shipped layouts. Release 1.4 ships each grade's released partition and
+# top after the crosstalk ECO of flow/si_eco.mk, in folders of their own
+# (LEVEL_si); views, pictures and the project's checks take them and their
+# sign-off runs. The released layouts above stay as they are, and the ECO
+# starts from them.
+SHIP_PART_RUN = $(PART_RUN)_si
+SHIP_TOP_RUN = $(TOP_RUN)_si
+level_dir = $(BUILD)/$(1)_si
+SHIP_PART_VIEW_FOLDER = $(call level_dir,vpmc_part)/views
+SHIP_PART_VIEWS = $(call part_views,$(SHIP_PART_VIEW_FOLDER))
 
 # Another grade's top takes the ports, pins and pin order of release 1.1's top
 # from this DEF, and its sign-off configuration compares them with it
@@ -306,32 +316,63 @@ gds-part: $(BUILD)/vpmc_part/final/gds.log
 gds-top: $(BUILD)/vpmc/final/gds.log
 views-part: $(PART_VIEWS) $(FLOW_PART_VIEWS)
 
-# Whole sign-off of each level, one at a time, the partition first since the
-# top's run needs its verdict; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# Whole sign-off of each level, the partition first since the top's run needs
+# its verdict; SIGNOFF_FLAGS=--record renews runs/signoff.csv. The runs of
+# every grade take turns on one lock, one whole run at a time: each takes most
+# of the machine's memory and threads, and each renews the same record.
+SIGNOFF_LOCK = build/signoff.lock
+SIGNOFF_RUN = mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run
 signoff-part: gds-part
-	signoff run signoff/$(PART_RUN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/$(PART_RUN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top: gds-top views-part $(if $(GRADE),$(RELEASE_1_1_DEF))
-	signoff run signoff/$(TOP_RUN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/$(TOP_RUN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 # Release 1.1's top: the ECO on the released top, which pads hold on the
 # parasitics of the top's own sign-off run
 signoff-eco: eco views-part
-	signoff run signoff/vpmc_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/vpmc_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 ifneq ($(GRADE),)
 $(RELEASE_1_1_DEF):
 	@echo "signoff: $@ is missing; the $(GRADE) grade's top is held to release 1.1's pins, from make eco"; exit 1
 endif
 
-# Both levels of the grade, then the project's checks, benches, views and
-# power intent on the released top: release 1.1's for the 1.0 GHz grade. The
-# 1.0 GHz grade runs every other grade's sign-off after its own, and only it
-# runs the damage tests, which fail each check once on a bad input.
+# Another grade's top keeps release 1.1's pins, so beside the 1.0 GHz grade's
+# run it waits for that top's layout, or for the mark of its failure
+RELEASE_1_1_DONE = build/vpmc_eco/final/final.log
+RELEASE_1_1_FAILED = build/signoff-eco.failed
+.PHONY: wait-release-1-1
+wait-release-1-1:
+	@for minute in $$(seq 1 300); do \
+	    test -f $(RELEASE_1_1_DONE) && exit 0; \
+	    test -f $(RELEASE_1_1_FAILED) && { echo "signoff: release 1.1's top failed, so the $(GRADE) grade's top cannot start"; exit 1; }; \
+	    sleep 60; \
+	done; echo "signoff: no layout of release 1.1's top after 300 minutes"; exit 1
+
+# Each grade: the shipped partition and top (release 1.1's for the 1.0 GHz
+# grade), release 1.4's crosstalk ECO of both, each signed off, the classes
+# of what moved under the bound before the ECO, then the project's checks,
+# benches, views and power intent on the repaired layouts, which are the ones
+# shipped. The 1.0 GHz grade starts every other grade's run beside its own,
+# with its output in build/signoff-GRADE.log, and waits for it before the
+# power table. Only the 1.0 GHz grade runs the damage tests, which fail each
+# check once on a bad input.
 signoff:
 	status=0; \
+	$(if $(GRADE),,rm -f $(RELEASE_1_1_FAILED); \
+	$(foreach grade,$(GRADES),{ $(MAKE) GRADE=$(grade) signoff > build/signoff-$(grade).log 2>&1; \
+	    echo $$? > build/signoff-$(grade).status; } & )) \
 	$(MAKE) signoff-part || status=1; \
+	$(if $(GRADE),$(MAKE) signoff-part-si || status=1; $(MAKE) wait-release-1-1 || status=1;) \
 	$(MAKE) signoff-top || status=1; \
-	$(if $(GRADE),,$(MAKE) signoff-eco || status=1; \
-	$(MAKE) eco-except-damage || status=1;) \
+	$(if $(GRADE),,$(MAKE) eco || { status=1; touch $(RELEASE_1_1_FAILED); }; \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) eco-except-damage || status=1; \
+	$(MAKE) signoff-part-si || status=1;) \
+	$(MAKE) signoff-top-si || status=1; \
+	$(MAKE) si-grid-check || status=1; \
+	$(if $(GRADE),,$(MAKE) si-grid-damage || status=1; \
+	$(MAKE) si-configs-check || status=1;) \
+	$(MAKE) -k -j 6 crosstalk-classes || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k -j 6 model-check || status=1; \
 	$(MAKE) -k -j 6 crosstalk-bound || status=1; \
@@ -344,7 +385,9 @@ signoff:
 	$(if $(GRADE),,$(MAKE) views-damage || status=1;) \
 	$(MAKE) upf-check || status=1; \
 	$(if $(GRADE),,$(MAKE) upf-damage || status=1;) \
-	$(if $(GRADE),,$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) signoff || status=1;) \
+	$(if $(GRADE),,wait; \
+	$(foreach grade,$(GRADES),echo "signoff: the $(grade) grade's run (build/signoff-$(grade).log):"; \
+	    cat build/signoff-$(grade).log; test "$$(cat build/signoff-$(grade).status 2>/dev/null)" = 0 || status=1;) \
 	$(MAKE) power-table || status=1;) \
 	exit $$status
 
@@ -358,7 +401,12 @@ $(addprefix layout-,$(GRADES)): layout-%:
 # Continuous integration: the partition through placement with its checks,
 # plan and equivalence, and the sign-off command's early checks of each level,
 # on the partition's placed design and on the top's netlist
-ci: ci-part equiv-part plan-part plan-fault early-part early-top bench-top bench-part bench-eco tb-model tb-reset tb-power ci-grades
+ci: ci-part equiv-part plan-part plan-fault early-part early-top bench-top bench-part bench-eco tb-model tb-reset tb-power ci-grades ci-si
+
+# The configurations of release 1.4's repaired layouts are current and read
+.PHONY: ci-si
+ci-si: si-configs-check si-configs-damage
+	$(foreach name,$(SI_CONFIGS),signoff validate signoff/$(name).toml && ) true
 
 # Every grade's constraints are current, and each grade's configurations pass
 # sign-off's lock and design checks at both levels
@@ -393,12 +441,12 @@ early-top: $(BUILD)/vpmc/synth/vpmc.v
 IMAGE_STAGE ?= final
 image_input = $(if $(filter final,$(IMAGE_STAGE)),$(call level_dir,$(1))/final/final.log,$(BUILD)/$(1)/$(IMAGE_STAGE).odb)
 image_def = $(if $(filter final,$(IMAGE_STAGE)),$(call level_dir,$(1))/final/$(1).def,$(BUILD)/$(1)/$(IMAGE_STAGE).def)
-images: $(BUILD)/vpmc_part/views/vpmc_part.lef $(call image_input,$(PART)) $(call image_input,$(TOP))
+images: $(SHIP_PART_VIEW_FOLDER)/vpmc_part.lef $(call image_input,$(PART)) $(call image_input,$(TOP))
 	@mkdir -p $(BUILD)/images doc/images
 	for pair in $(PART):$(call image_def,$(PART)) $(TOP):$(call image_def,$(TOP)); do \
 	  level=$${pair%%:*}; \
 	  LEVEL=$$level DEF=$${pair#*:} \
-	  PART_LEF=$(BUILD)/vpmc_part/views/vpmc_part.lef ROUTED=$(if $(filter final,$(IMAGE_STAGE)),1,0) \
+	  PART_LEF=$(SHIP_PART_VIEW_FOLDER)/vpmc_part.lef ROUTED=$(if $(filter final,$(IMAGE_STAGE)),1,0) \
 	  IMAGE=$(abspath $(BUILD))/images/$$level.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit scripts/layout_image.tcl > $(BUILD)/images/$$level.log 2>&1 || exit 1; \
 	done
@@ -413,5 +461,6 @@ versions:
 # Run a script on a checkpoint, such as make inspect LEVEL=vpmc_part STAGE=resize SCRIPT=my.tcl
 inspect:
 	$(call on_checkpoint,$(LEVEL),$(STAGE),$(SCRIPT),inspect)
-include flow/views.mk
 include flow/eco.mk
+include flow/si_eco.mk
+include flow/views.mk

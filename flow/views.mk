@@ -6,7 +6,7 @@ mode_names = $(foreach sdc,$($(1)_SDC),$(call mode_of,$(sdc)))
 
 # Parasitics of each level, from the final DEF in OpenROAD's extraction as at sign-off
 vpmc_part_BLOCK_LEFS =
-vpmc_BLOCK_LEFS = $(BUILD)/vpmc_part/views/vpmc_part.lef
+vpmc_BLOCK_LEFS = $(SHIP_PART_VIEW_FOLDER)/vpmc_part.lef
 view_spefs = $(foreach corner,$(CORNERS),$(call view_dir,$(1))/$(1)_$(corner).spef)
 
 define spef_rule
@@ -27,8 +27,8 @@ view_netlists = $(call view_dir,$(1))/$(1).v $(call view_dir,$(1))/$(1)_supply.v
 # $(call sdc_rule,LEVEL,SDC,CORNER,NETLISTS TOO)
 define sdc_rule
 $(call view_dir,$(1))/$(1)_$(call mode_of,$(2))_$(3).sdc $(if $(4),$(call view_netlists,$(1))) &: \
-		$(call stamp,flow/views.tcl $(2)) $(call view_dir,$(1))/$(1)_$(3).spef $(PART_VIEWS)
-	$(call on_checkpoint,$(1),final/$(1),flow/views.tcl,views_$(call mode_of,$(2))_$(3),MODE_SDC=$(2) CORNER=$(3) VIEW_DIR=$(call view_dir,$(1)) NETLIST_SESSION=$(if $(4),1,0) PART_VIEW_DIR=$(PART_VIEW_FOLDER),$(call level_dir,$(1)))
+		$(call stamp,flow/views.tcl $(2)) $(call view_dir,$(1))/$(1)_$(3).spef $(SHIP_PART_VIEWS)
+	$(call on_checkpoint,$(1),final/$(1),flow/views.tcl,views_$(call mode_of,$(2))_$(3),MODE_SDC=$(2) CORNER=$(3) VIEW_DIR=$(call view_dir,$(1)) NETLIST_SESSION=$(if $(4),1,0) PART_VIEW_DIR=$(SHIP_PART_VIEW_FOLDER),$(call level_dir,$(1)))
 endef
 $(foreach level,$(VIEW_LEVELS),$(foreach sdc,$($(level)_SDC),$(foreach corner,$(CORNERS),\
 	$(eval $(call sdc_rule,$(level),$(sdc),$(corner),$(and $(filter $(sdc),$(firstword $($(level)_SDC))),$(filter slow,$(corner))))))))
@@ -43,18 +43,18 @@ $(foreach level,$(VIEW_LEVELS),$(foreach sdc,$($(level)_SDC),$(foreach corner,$(
 TOP_VIEWS = $(foreach corner,$(CORNERS),$(call view_dir,vpmc)/vpmc_$(corner).lib) $(call view_dir,vpmc)/vpmc.lef
 TOP_VIEW_SDC = $(call view_dir,vpmc)/vpmc_view.sdc
 
-$(TOP_VIEWS) &: $(call stamp,flow/abstract_top.tcl $(FLOW_COMMON) $(vpmc_SDC)) $(call view_spefs,vpmc) $(PART_VIEWS)
+$(TOP_VIEWS) &: $(call stamp,flow/abstract_top.tcl $(FLOW_COMMON) $(vpmc_SDC)) $(call view_spefs,vpmc) $(SHIP_PART_VIEWS)
 	grep -v -e '^set_driving_cell' $(firstword $(vpmc_SDC)) > $(TOP_VIEW_SDC)
-	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(TOP),final/vpmc,flow/abstract_top.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(TOP_VIEW_SDC) CLOCK_TREE_BUILT=1 VIEW_DIR=$(call view_dir,vpmc) PART_VIEW_DIR=$(PART_VIEW_FOLDER),$(call level_dir,vpmc)))
+	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(TOP),final/vpmc,flow/abstract_top.tcl,abstract_$(corner),CORNER=$(corner) MODE_SDC=$(TOP_VIEW_SDC) CLOCK_TREE_BUILT=1 VIEW_DIR=$(call view_dir,vpmc) PART_VIEW_DIR=$(SHIP_PART_VIEW_FOLDER),$(call level_dir,vpmc)))
 
 # Every view that integration takes, in one list
-VIEWS = $(call level_dir,vpmc)/final/vpmc.gds $(BUILD)/vpmc_part/final/vpmc_part.gds \
-	$(call view_dir,vpmc)/vpmc.lef $(BUILD)/vpmc_part/views/vpmc_part.lef \
-	$(filter %.lib,$(TOP_VIEWS) $(PART_VIEWS)) \
+VIEWS = $(call level_dir,vpmc)/final/vpmc.gds $(call level_dir,vpmc_part)/final/vpmc_part.gds \
+	$(call view_dir,vpmc)/vpmc.lef $(SHIP_PART_VIEW_FOLDER)/vpmc_part.lef \
+	$(filter %.lib,$(TOP_VIEWS) $(SHIP_PART_VIEWS)) \
 	$(foreach level,$(VIEW_LEVELS),$(call view_netlists,$(level)) $(call view_spefs,$(level)) $(call view_sdcs,$(level))) \
 	upf/vpmc.upf
 
-$(BUILD)/views/views.txt: $(VIEWS) $(call level_dir,vpmc)/final/gds.log $(BUILD)/vpmc_part/final/gds.log
+$(BUILD)/views/views.txt: $(VIEWS) $(call level_dir,vpmc)/final/gds.log $(call level_dir,vpmc_part)/final/gds.log
 	@mkdir -p $(@D)
 	sha256sum $(VIEWS) > $@.partial
 	mv $@.partial $@
@@ -86,7 +86,7 @@ views-check: views-check-grade
 VIEW_CHECK = $(BUILD)/views/check
 VIEW_TOLERANCE = 2
 # Each level's sign-off run and the final DEF that it judged
-VIEW_SIGNOFF = vpmc_part $(PART_RUN) $(BUILD)/vpmc_part/final/vpmc_part.def vpmc $(RELEASE_RUN) $(call level_dir,vpmc)/final/vpmc.def
+VIEW_SIGNOFF = vpmc_part $(SHIP_PART_RUN) $(call level_dir,vpmc_part)/final/vpmc_part.def vpmc $(SHIP_TOP_RUN) $(call level_dir,vpmc)/final/vpmc.def
 VIEW_RUNS = $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(call mode_names,$(level)),$(foreach corner,$(CORNERS),$(level).$(mode).$(corner))))
 VIEW_RESULTS = $(patsubst %,$(VIEW_CHECK)/%.txt,$(VIEW_RUNS))
 VIEW_PORTS = $(patsubst %,$(VIEW_CHECK)/%.ports,$(VIEW_LEVELS))
@@ -114,7 +114,7 @@ view-liberty: $(foreach corner,$(CORNERS),$(call view_cell_libs,$(corner)))
 define view_timing
 	@mkdir -p $(dir $(2))
 	LEVEL=$(call view_word,$(1),1) MODE=$(call view_word,$(1),2) CORNER=$(call view_word,$(1),3) \
-	VIEW_DIR=$(call view_dir,$(call view_word,$(1),1)) PART_VIEW_DIR=$(PART_VIEW_FOLDER) RESULT=$(2) $(4) \
+	VIEW_DIR=$(call view_dir,$(call view_word,$(1),1)) PART_VIEW_DIR=$(SHIP_PART_VIEW_FOLDER) RESULT=$(2) $(4) \
 	CELL_LIBS="$(call view_cell_libs,$(call view_word,$(1),3))" \
 	sta -no_splash -exit scripts/views_timing.tcl > $(3) 2>&1 || { grep '^views:' $(3); exit 1; }
 	@grep '^views: $(call view_word,$(1),1) ' $(3)
@@ -150,10 +150,10 @@ views-check-grade: $(VIEW_RESULTS) $(VIEW_PORTS)
 # Damaged views, on each of which the read-back must fail for the reason named
 VIEW_DAMAGE = $(BUILD)/views/damage
 
-$(VIEW_DAMAGE)/vpmc_part.v: $(BUILD)/vpmc_part/views/vpmc_part.v tests/faults/views_damage.tcl
+$(VIEW_DAMAGE)/vpmc_part.v: $(SHIP_PART_VIEW_FOLDER)/vpmc_part.v tests/faults/views_damage.tcl
 	@mkdir -p $(@D)
 	DAMAGE=port INPUT=$< OUTPUT=$@ tclsh tests/faults/views_damage.tcl
-$(VIEW_DAMAGE)/vpmc_part_func_slow.sdc: $(BUILD)/vpmc_part/views/vpmc_part_func_slow.sdc tests/faults/views_damage.tcl
+$(VIEW_DAMAGE)/vpmc_part_func_slow.sdc: $(SHIP_PART_VIEW_FOLDER)/vpmc_part_func_slow.sdc tests/faults/views_damage.tcl
 	@mkdir -p $(@D)
 	DAMAGE=object INPUT=$< OUTPUT=$@ tclsh tests/faults/views_damage.tcl
 
@@ -176,8 +176,8 @@ UPF_TOP_NETLIST ?= $(call view_dir,vpmc)/vpmc.v
 upf-check: scripts/upf_check.tcl $(BUILD)/views/views.txt
 	@mkdir -p $(UPF_CHECK)
 	TOP_NETLIST=$(UPF_TOP_NETLIST) TOP_SUPPLY_NETLIST=$(call view_dir,vpmc)/vpmc_supply.v \
-	PART_SUPPLY_NETLIST=$(BUILD)/vpmc_part/views/vpmc_part_supply.v UPF=upf/vpmc.upf \
-	PART_LEF=$(BUILD)/vpmc_part/views/vpmc_part.lef $(PNR) scripts/upf_check.tcl > $(UPF_CHECK)/upf.log 2>&1; \
+	PART_SUPPLY_NETLIST=$(SHIP_PART_VIEW_FOLDER)/vpmc_part_supply.v UPF=upf/vpmc.upf \
+	PART_LEF=$(SHIP_PART_VIEW_FOLDER)/vpmc_part.lef $(PNR) scripts/upf_check.tcl > $(UPF_CHECK)/upf.log 2>&1; \
 	status=$$?; grep '^upf:' $(UPF_CHECK)/upf.log; exit $$status
 
 # The check must name a clamp whose enable is tied

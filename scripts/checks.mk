@@ -7,12 +7,12 @@ RUNS ?= runs$(if $(GRADE),/$(GRADE))
 CHECK_THREADS ?= 3
 
 # Final netlists and parasitics, as the sign-off command writes them for each level
-PART_NETLIST ?= $(SIGNOFF_OUT)/$(PART_RUN)/layout/final.v
-TOP_NETLIST ?= $(SIGNOFF_OUT)/$(RELEASE_RUN)/layout/final.v
-PART_SPEF_slow ?= $(SIGNOFF_OUT)/$(PART_RUN)/parasitics/SS.spef
-PART_SPEF_fast ?= $(SIGNOFF_OUT)/$(PART_RUN)/parasitics/FF.spef
-TOP_SPEF_slow ?= $(SIGNOFF_OUT)/$(RELEASE_RUN)/parasitics/SS.spef
-TOP_SPEF_fast ?= $(SIGNOFF_OUT)/$(RELEASE_RUN)/parasitics/FF.spef
+PART_NETLIST ?= $(SIGNOFF_OUT)/$(SHIP_PART_RUN)/layout/final.v
+TOP_NETLIST ?= $(SIGNOFF_OUT)/$(SHIP_TOP_RUN)/layout/final.v
+PART_SPEF_slow ?= $(SIGNOFF_OUT)/$(SHIP_PART_RUN)/parasitics/SS.spef
+PART_SPEF_fast ?= $(SIGNOFF_OUT)/$(SHIP_PART_RUN)/parasitics/FF.spef
+TOP_SPEF_slow ?= $(SIGNOFF_OUT)/$(SHIP_TOP_RUN)/parasitics/SS.spef
+TOP_SPEF_fast ?= $(SIGNOFF_OUT)/$(SHIP_TOP_RUN)/parasitics/FF.spef
 
 # Estimates from databases before routing, in place of the final views,
 # such as make clock-check CHECK_DATA=estimate ESTIMATE_STAGE=post_cts
@@ -125,7 +125,9 @@ flat-timing: $(FLAT_RUNS)
 	tclsh scripts/timing_table.tcl $(TIMING_REPORT) $(patsubst flat-%,$(FLAT_FOLDER)/%.txt,$(FLAT_RUNS))
 
 # Slack of the two paths that the ECO of release 1.1 aimed at, in release
-# 1.0's top and in the ECO's, at the top alone (partitions as timing views)
+# 1.0's top and in the ECO's, with the partition that both were laid out
+# with (release 1.0's, not release 1.4's repair of it), at the top alone
+# (partitions as timing views)
 # in the modes that time them, and flat in the functional mode. The top alone
 # is timed in OpenROAD on the sign-off's database, with the read-back's copies
 # of the flop libraries, as sign-off times it; flat timing runs in the layout
@@ -147,7 +149,8 @@ $(ECO_PATH_RUNS): eco-path-%: scripts/eco_paths.tcl view-liberty
 	MACROS="$(MACROS)" PART_VIEW_DIR=$(PART_VIEW_FOLDER) \
 	TOP_NETLIST=$(SIGNOFF_OUT)/$(word 1,$(eco_words))/layout/final.v TOP_DB=$(SIGNOFF_OUT)/$(word 1,$(eco_words))/layout/final.odb \
 	TOP_SPEF=$(SIGNOFF_OUT)/$(word 1,$(eco_words))/parasitics/$(call spef_corner,$(word 4,$(eco_words))).spef \
-	PART_NETLIST=$(PART_NETLIST) PART_SPEF=$(PART_SPEF_$(word 4,$(eco_words))) \
+	PART_NETLIST=$(SIGNOFF_OUT)/$(PART_RUN)/layout/final.v \
+	PART_SPEF=$(SIGNOFF_OUT)/$(PART_RUN)/parasitics/$(call spef_corner,$(word 4,$(eco_words))).spef \
 	PATHS='$(ECO_PATH_PAIRS)' RESULT=$(ECO_PATH_FOLDER)/$*.txt \
 	$(if $(filter flat,$(word 2,$(eco_words))),$(PNR),openroad -no_init -no_splash -threads 1 -exit) scripts/eco_paths.tcl > $(ECO_PATH_FOLDER)/$*.log 2>&1; status=$$?; grep '^eco paths:\|rror' $(ECO_PATH_FOLDER)/$*.log; exit $$status
 
@@ -175,7 +178,7 @@ MODEL_TOLERANCE = 2
 MODEL_PATHS = 50
 # The partitions are powered off in poff, where no path crosses their pins
 MODEL_NO_PATHS = poff
-PART_TIMING_VIEWS ?= $(PART_VIEW_FOLDER)
+PART_TIMING_VIEWS ?= $(SHIP_PART_VIEW_FOLDER)
 BOUNDARY_SCRIPT ?= scripts/boundary_slack.tcl
 
 # Flat timing takes the registers that the top alone counts its ports from
@@ -189,8 +192,8 @@ $(BOUNDARY_RUNS): boundary-%: scripts/boundary_slack.tcl scripts/flat_design.tcl
 	    PORT_REFERENCE=$(BOUNDARY_FOLDER)/$(subst flat-,top-,$*).reference),\
 	CORNER=$(word 3,$(boundary_words)) MODE_SDC=$(filter %/$(word 2,$(boundary_words)).sdc,$(vpmc_SDC)) VIEW=top \
 	CELL_LIBS="$(call view_cell_libs,$(word 3,$(boundary_words)))" MACROS="$(MACROS)" PART_VIEW_DIR=$(PART_TIMING_VIEWS) \
-	TOP_DB=$(SIGNOFF_OUT)/$(RELEASE_RUN)/layout/final.odb \
-	TOP_SPEF=$(SIGNOFF_OUT)/$(RELEASE_RUN)/parasitics/$(call spef_corner,$(word 3,$(boundary_words))).spef \
+	TOP_DB=$(SIGNOFF_OUT)/$(SHIP_TOP_RUN)/layout/final.odb \
+	TOP_SPEF=$(SIGNOFF_OUT)/$(SHIP_TOP_RUN)/parasitics/$(call spef_corner,$(word 3,$(boundary_words))).spef \
 	RESULT=$(BOUNDARY_FOLDER)/$*.txt PORT_REFERENCE=$(BOUNDARY_FOLDER)/$*.reference \
 	openroad -no_init -no_splash -threads 1 -exit $(BOUNDARY_SCRIPT)) \
 	    > $(BOUNDARY_FOLDER)/$*.log 2>&1; status=$$?; grep '^boundary:\|rror' $(BOUNDARY_FOLDER)/$*.log; exit $$status
@@ -199,7 +202,7 @@ model-check: $(BOUNDARY_RUNS)
 	@mkdir -p $(dir $(MODEL_REPORT))
 	python3 scripts/model_compare.py --tolerance $(MODEL_TOLERANCE) --paths $(MODEL_PATHS) --no-paths $(MODEL_NO_PATHS) \
 	    --pending signoff/pending --key output_budget_reference \
-	    --title "$(TOP) $(or $(GRADE),1000mhz): $(RELEASE_RUN) against flat timing" \
+	    --title "$(TOP) $(or $(GRADE),1000mhz): $(SHIP_TOP_RUN) against flat timing" \
 	    --output $(MODEL_REPORT) $(BOUNDARY_FOLDER)
 
 # Crosstalk bound on the shipped layouts of the grade, flat: the partition in
@@ -226,18 +229,18 @@ $(XTALK_RUNS): xtalk-%: scripts/crosstalk_bound.tcl scripts/flat_design.tcl $(XT
 
 crosstalk-bound: $(XTALK_RUNS)
 	@mkdir -p $(dir $(CROSSTALK_REPORT))
-	python3 scripts/crosstalk_table.py --title "$(TOP) $(or $(GRADE),1000mhz): $(PART_RUN) in $(RELEASE_RUN)" \
+	python3 scripts/crosstalk_table.py --title "$(TOP) $(or $(GRADE),1000mhz): $(SHIP_PART_RUN) in $(SHIP_TOP_RUN)" \
 	    --no-paths $(MODEL_NO_PATHS:%=%:partition) --pending signoff/pending --key crosstalk_bound --coupling $(XTALK_FOLDER)/coupling.txt --nets $(XTALK_FOLDER)/$(XTALK_NETS_RUN:xtalk-%=%).txt \
 	    --output $(CROSSTALK_REPORT) $(patsubst xtalk-%,$(XTALK_FOLDER)/%.txt,$(XTALK_RUNS))
 
-# Power breakdown of each level of every grade from its sign-off run, with the
-# leakage of the top's SLVT hold buffers: the flow's hold repair names its
-# buffers hold*, and release 1.1's ECO eco_hold*
+# Power breakdown of each shipped level of every grade from its sign-off run,
+# with the leakage of the top's hold buffers: the flow's hold repair names its
+# buffers hold*, release 1.1's ECO eco_hold* and release 1.4's si_hold*
 POWER_REPORT ?= runs/power_breakdown.txt
 power-table:
-	python3 scripts/power_table.py --runs $(SIGNOFF_OUT) --grade 1000mhz $(PART) vpmc_eco \
-	    $(foreach grade,$(GRADES),--grade $(grade) $(PART)_$(grade) $(TOP)_$(grade)) \
-	    --hold-prefix hold --hold-prefix eco_hold --output $(POWER_REPORT)
+	python3 scripts/power_table.py --runs $(SIGNOFF_OUT) --grade 1000mhz $(PART)_si $(TOP)_si \
+	    $(foreach grade,$(GRADES),--grade $(grade) $(PART)_$(grade)_si $(TOP)_$(grade)_si) \
+	    --hold-prefix hold --hold-prefix eco_hold --hold-prefix si_hold --output $(POWER_REPORT)
 
 # SLVT share on the final netlists
 SLVT_REPORT ?= $(RUNS)/slvt.txt
@@ -349,3 +352,46 @@ crosstalk-damage: $(DAMAGE)/no_coupling.spef
 # The paths of release 1.1's ECO are timed in the 1.0 GHz grade only
 checks: scan-sim-part scan-sim-top clock-check flat-timing slvt-check plan-table $(if $(GRADE),,eco-paths)
 checks-damage: scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage
+
+# Classes of what moves under the crosstalk bound on the shipped layouts:
+# every end within CLASSES_LIMIT ps of missing the bound, with the nets on its
+# worst path (scripts/crosstalk_paths.tcl), sorted by the nets' routed
+# lengths, drivers and aggressors (scripts/crosstalk_classes.py). The shipped
+# layouts are the ones that release 1.4's ECO starts from.
+CLASSES_FOLDER ?= $(CHECKS)/crosstalk_classes
+CLASSES_LIMIT = 5
+CLASSES_REPORT ?= $(RUNS)/crosstalk_classes.txt
+CLASSES_RUNS = $(foreach corner,slow fast,$(foreach sdc,$(vpmc_SDC),xpaths-$(basename $(notdir $(sdc)))-$(corner)))
+SHIPPED_PART_DIR = $(BUILD)/vpmc_part/final
+SHIPPED_TOP_DIR = $(BUILD)/$(RELEASE_TOP)/final
+$(CLASSES_RUNS): TOP_NETLIST = $(SIGNOFF_OUT)/$(SHIPPED_TOP_RUN)/layout/final.v
+$(CLASSES_RUNS): PART_NETLIST = $(SIGNOFF_OUT)/$(SHIPPED_PART_RUN)/layout/final.v
+$(CLASSES_RUNS): TOP_SPEF_slow = $(SIGNOFF_OUT)/$(SHIPPED_TOP_RUN)/parasitics/SS.spef
+$(CLASSES_RUNS): TOP_SPEF_fast = $(SIGNOFF_OUT)/$(SHIPPED_TOP_RUN)/parasitics/FF.spef
+$(CLASSES_RUNS): PART_SPEF_slow = $(SIGNOFF_OUT)/$(SHIPPED_PART_RUN)/parasitics/SS.spef
+$(CLASSES_RUNS): PART_SPEF_fast = $(SIGNOFF_OUT)/$(SHIPPED_PART_RUN)/parasitics/FF.spef
+
+$(CLASSES_RUNS): xpaths-%: scripts/crosstalk_paths.tcl scripts/flat_design.tcl
+	@mkdir -p $(CLASSES_FOLDER)
+	$(call flat_run,$(lastword $(subst -, ,$*)),$(filter %/$(firstword $(subst -, ,$*)).sdc,$(vpmc_SDC)),scripts/crosstalk_paths.tcl,1,\
+	    RESULT=$(CLASSES_FOLDER)/$*.txt SLACK_LIMIT=$(CLASSES_LIMIT)) \
+	    > $(CLASSES_FOLDER)/$*.log 2>&1; status=$$?; grep '^crosstalk:\|rror' $(CLASSES_FOLDER)/$*.log; exit $$status
+
+crosstalk-classes: $(CLASSES_RUNS)
+	@mkdir -p $(dir $(CLASSES_REPORT))
+	python3 scripts/crosstalk_classes.py --title "$(TOP) $(or $(GRADE),1000mhz): $(SHIPPED_PART_RUN) in $(SHIPPED_TOP_RUN)" \
+	    --level partition $(SHIPPED_PART_DIR)/vpmc_part.def $(SIGNOFF_OUT)/$(SHIPPED_PART_RUN)/parasitics/SS.spef \
+	    --level top $(SHIPPED_TOP_DIR)/vpmc.def $(SIGNOFF_OUT)/$(SHIPPED_TOP_RUN)/parasitics/SS.spef \
+	    --output $(CLASSES_REPORT) $(patsubst xpaths-%,$(CLASSES_FOLDER)/%.txt,$(CLASSES_RUNS))
+.PHONY: crosstalk-classes $(CLASSES_RUNS)
+
+# Sign-off figures of each shipped layout of every grade before and after
+# release 1.4's crosstalk ECO
+SI_TABLE_REPORT ?= runs/si_signoff.txt
+.PHONY: si-table
+si-table:
+	python3 scripts/si_table.py --runs $(SIGNOFF_OUT) --pair "1.0 GHz partition" $(PART) $(PART)_si \
+	    --pair "1.0 GHz top" vpmc_eco $(TOP)_si \
+	    $(foreach grade,$(GRADES),--pair "$(grade) partition" $(PART)_$(grade) $(PART)_$(grade)_si \
+	    --pair "$(grade) top" $(TOP)_$(grade) $(TOP)_$(grade)_si) \
+	    --output $(SI_TABLE_REPORT)
