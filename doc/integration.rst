@@ -30,13 +30,15 @@ ratio-synchronous.
    * - 1.0 GHz
      - 2.0 GHz
      - 1.0 ns
-     - release 1.0's partition and the ECO's top of release 1.1
+     - release 1.0's partition and the ECO's top of release 1.1, each after
+       the crosstalk ECO of release 1.4
      - ``build/handoff/1000mhz/``
    * - 1.1 GHz
      - 2.2 GHz
      - 0.909 ns
      - both levels laid out again at 909 ps on release 1.1's floorplan, with
-       the top's pins copied from release 1.1's top
+       the top's pins copied from release 1.1's top, each after the
+       crosstalk ECO of release 1.4
      - ``build/handoff/1100mhz/``
 
 The port budgets below are absolute, so they are the same for both grades,
@@ -50,15 +52,15 @@ Hand-off views
 --------------
 
 ``make views`` builds every view below for both grades, and copies each
-grade's views with their checksums into its hand-off folder. For the 1.0 GHz
-grade it takes the final layout of each level of release 1.1: the top from the ECO's layout in ``build/vpmc_eco/`` (section
-`ECO of release 1.1`_), the partition, unchanged since release 1.0, in
-``build/vpmc_part/``. It lists them with their checksums in
+grade's views with their checksums into its hand-off folder. It takes the
+repaired layouts of release 1.4 (section `Crosstalk ECO of release 1.4`_):
+for the 1.0 GHz grade the partition in ``build/vpmc_part_si/`` and release
+1.1's top in ``build/vpmc_si/``. It lists them with their checksums in
 ``build/views/views.txt``, and builds the layouts first where they are
-missing. In the table, ``LEVEL/`` stands for ``vpmc_eco/`` with the files
-named ``vpmc*`` and for ``vpmc_part/`` with the files named ``vpmc_part*``.
-The 1.1 GHz grade's views stand in the same places under ``build/1100mhz/``,
-with the top in ``build/1100mhz/vpmc/``.
+missing. In the table, ``LEVEL/`` stands for ``vpmc_si/`` with the files
+named ``vpmc*`` and for ``vpmc_part_si/`` with the files named
+``vpmc_part*``. The 1.1 GHz grade's views stand in the same places under
+``build/1100mhz/``.
 
 .. list-table::
    :header-rows: 1
@@ -67,11 +69,11 @@ with the top in ``build/1100mhz/vpmc/``.
      - Files
      - Notes
    * - GDS
-     - ``vpmc_eco/final/vpmc.gds``, ``vpmc_part/final/vpmc_part.gds``
+     - ``vpmc_si/final/vpmc.gds``, ``vpmc_part_si/final/vpmc_part.gds``
      - The top's GDS holds the four partitions. The SRAM macros are the
        kit's abstracts and have no layout
    * - LEF abstract
-     - ``vpmc_eco/views/vpmc.lef``, ``vpmc_part/views/vpmc_part.lef``
+     - ``vpmc_si/views/vpmc.lef``, ``vpmc_part_si/views/vpmc_part.lef``
      - Pins on their edges and layers, blockages over the whole block up to
        M9 for the top (its M8 and M9 carry the rails) and up to M6 for the
        partition
@@ -654,6 +656,37 @@ whose registers lack one of the names in ``eco_registers`` stops the stage
 with an error, and a change of function anywhere fails the sign-off's
 equivalence check.
 
+Crosstalk ECO of release 1.4
+----------------------------
+
+Release 1.4 ships each grade's released partition and top after an ECO on
+their routed databases that repairs them against the crosstalk bound
+(section `Crosstalk bound`_). Function, RTL, the patch, constraints,
+outline, pins, bumps, power intent and the clock tree stay as they are, and
+``make`` still rebuilds the five released DEFs exactly. Its record is run
+022 in ``runs/``.
+
+The stage
+  ``make si-part`` and ``make si-top`` (``flow/si_eco.mk``) repair each
+  grade's partition and then its top, in ``build/vpmc_part_si/`` and
+  ``build/vpmc_si/`` (``build/1100mhz/...`` for the other grade). Each round
+  times the level on the sign-off's extraction with the coupling counted as
+  the bound counts it, upsizes the weak drivers of long nets on late paths,
+  sizes and buffers what is still late, pads hold with RVT buffers, and
+  routes the touched nets again. Rounds go on until every end meets its
+  target. The top's ECO reads the repaired partition's sign-off model, and
+  ``flow/README.rst`` gives the targets.
+
+Its configurations
+  ``signoff/vpmc_part_si.toml``, ``vpmc_si.toml``,
+  ``vpmc_part_1100mhz_si.toml`` and ``vpmc_1100mhz_si.toml`` are written
+  from the shipped layouts' own by ``make si-configs``, with the same locked
+  limits, and hold each repaired layout to its start: ports, pin shapes, pin
+  order, outline, clock tree and logic (sizes, buffers and inverter pairs),
+  and at the top the supply layers above M7. ``make si-grid-check`` holds
+  the whole power grid to the start, wire for wire. ``vpmc_si`` keeps
+  release 1.1's goals of +30 ps setup and +10 ps hold.
+
 Sign-off
 --------
 
@@ -733,33 +766,42 @@ Crosstalk bound
 Sign-off counts each coupling capacitance once, as ground. ``make
 crosstalk-bound`` times each grade flat with every coupling counted twice
 for setup at SS and not at all for hold at FF, in every mode. Coupling is
-about half of every level's net capacitance (50.5% to 53.9%), and the bound
-is missed in both grades (runs 020 and 021):
+about half of every level's net capacitance (50.5% to 53.9%). Release 1.3's
+layouts missed the bound in both grades, and release 1.4's crosstalk ECO
+repairs them (runs 021 and 022):
 
 .. list-table::
    :header-rows: 1
 
    * - Worst slack under the bound
-     - 1.0 GHz
-     - 1.1 GHz
+     - 1.0 GHz, release 1.3
+     - 1.0 GHz, release 1.4
+     - 1.1 GHz, release 1.3
+     - 1.1 GHz, release 1.4
    * - Setup, partition
      - -0.30 ps
+     - +4.15 ps
      - -8.22 ps
+     - +4.46 ps
    * - Setup, top
      - -9.29 ps
+     - +29.96 ps
      - +12.05 ps
+     - +9.87 ps
    * - Hold, partition
      - +7.51 ps
+     - +7.51 ps
      - +3.00 ps
+     - +4.51 ps
    * - Hold, top
      - -9.09 ps, ``rast_ready[3]``
+     - +4.83 ps
      - -16.12 ps, ``scan_in[18]``
+     - +4.81 ps
 
 The bound is the worst case of every aggressor at once, not a noise
-analysis, but the unit has no margin for it. It stands as an open item,
-``crosstalk_bound``, in ``signoff/pending``; a later release would repair
-the layouts against it. Where the chip's own crosstalk analysis times the
-unit from its views, the views carry no crosstalk delay.
+analysis. Where the chip's own crosstalk analysis times the unit from its
+views, the views carry no crosstalk delay.
 
 Known weaknesses
 ----------------

@@ -376,3 +376,4 @@ Records:
    019-release
    020-timing-model
    021-release
+   022-crosstalk-eco

@@ -39,6 +39,26 @@ vpmc_1100mhz,setup_slack_ns,0.07402
 vpmc_1100mhz,synth_cells,12729
 vpmc_1100mhz,timed_endpoints,25893
 vpmc_1100mhz,wire_length_um,185719
+vpmc_1100mhz_si,bench_multicast_rate_pct,32.68
+vpmc_1100mhz_si,bench_power_end_ns,13360.2
+vpmc_1100mhz_si,bench_power_start_ns,9643.7
+vpmc_1100mhz_si,bench_rate_pct,105.35
+vpmc_1100mhz_si,bench_review_b1_rate_pct,103.16
+vpmc_1100mhz_si,bench_review_strip33_rate_pct,101.1
+vpmc_1100mhz_si,bench_workload_cycles,10539
+vpmc_1100mhz_si,cell_area_um2,2751.33
+vpmc_1100mhz_si,core_area_um2,57422.6
+vpmc_1100mhz_si,die_area_um2,57422.6
+vpmc_1100mhz_si,excepted_endpoints,546
+vpmc_1100mhz_si,exceptions,26
+vpmc_1100mhz_si,hold_slack_ns,0.008993
+vpmc_1100mhz_si,max_delays_ns,0.909
+vpmc_1100mhz_si,period_ns,0.909
+vpmc_1100mhz_si,power_mw,269.42
+vpmc_1100mhz_si,setup_slack_ns,0.045778
+vpmc_1100mhz_si,synth_cells,12729
+vpmc_1100mhz_si,timed_endpoints,25893
+vpmc_1100mhz_si,wire_length_um,186275
 vpmc_eco,bench_multicast_rate_pct,32.68
 vpmc_eco,bench_power_end_ns,14681.5
 vpmc_eco,bench_power_start_ns,10597.5
@@ -97,3 +117,61 @@ vpmc_part_1100mhz,setup_slack_ns,0.035292
 vpmc_part_1100mhz,synth_cells,22572
 vpmc_part_1100mhz,timed_endpoints,32986
 vpmc_part_1100mhz,wire_length_um,208742
+vpmc_part_1100mhz_si,bench_multicast_rate_pct,32.68
+vpmc_part_1100mhz_si,bench_power_end_ns,13360.2
+vpmc_part_1100mhz_si,bench_power_start_ns,9643.7
+vpmc_part_1100mhz_si,bench_rate_pct,105.35
+vpmc_part_1100mhz_si,bench_review_b1_rate_pct,103.16
+vpmc_part_1100mhz_si,bench_review_strip33_rate_pct,101.1
+vpmc_part_1100mhz_si,bench_workload_cycles,10539
+vpmc_part_1100mhz_si,cell_area_um2,4774.88
+vpmc_part_1100mhz_si,core_area_um2,11479.1
+vpmc_part_1100mhz_si,die_area_um2,11956.2
+vpmc_part_1100mhz_si,excepted_endpoints,0
+vpmc_part_1100mhz_si,exceptions,4
+vpmc_part_1100mhz_si,hold_slack_ns,0.008634
+vpmc_part_1100mhz_si,period_ns,0.909
+vpmc_part_1100mhz_si,power_mw,63.4126
+vpmc_part_1100mhz_si,setup_slack_ns,0.036147
+vpmc_part_1100mhz_si,synth_cells,22572
+vpmc_part_1100mhz_si,timed_endpoints,32986
+vpmc_part_1100mhz_si,wire_length_um,208762
+vpmc_part_si,bench_multicast_rate_pct,32.68
+vpmc_part_si,bench_power_end_ns,14681.5
+vpmc_part_si,bench_power_start_ns,10597.5
+vpmc_part_si,bench_rate_pct,105.35
+vpmc_part_si,bench_review_b1_rate_pct,103.16
+vpmc_part_si,bench_review_strip33_rate_pct,101.1
+vpmc_part_si,bench_workload_cycles,10539
+vpmc_part_si,cell_area_um2,4777.78
+vpmc_part_si,core_area_um2,11479.1
+vpmc_part_si,die_area_um2,11956.2
+vpmc_part_si,excepted_endpoints,0
+vpmc_part_si,exceptions,4
+vpmc_part_si,hold_slack_ns,0.010177
+vpmc_part_si,period_ns,1
+vpmc_part_si,power_mw,57.9331
+vpmc_part_si,setup_slack_ns,0.029014
+vpmc_part_si,synth_cells,22626
+vpmc_part_si,timed_endpoints,32986
+vpmc_part_si,wire_length_um,204894
+vpmc_si,bench_multicast_rate_pct,32.68
+vpmc_si,bench_power_end_ns,14681.5
+vpmc_si,bench_power_start_ns,10597.5
+vpmc_si,bench_rate_pct,105.35
+vpmc_si,bench_review_b1_rate_pct,103.16
+vpmc_si,bench_review_strip33_rate_pct,101.1
+vpmc_si,bench_workload_cycles,10539
+vpmc_si,cell_area_um2,2800.42
+vpmc_si,core_area_um2,57422.6
+vpmc_si,die_area_um2,57422.6
+vpmc_si,excepted_endpoints,546
+vpmc_si,exceptions,26
+vpmc_si,hold_slack_ns,0.013867
+vpmc_si,max_delays_ns,1
+vpmc_si,period_ns,1
+vpmc_si,power_mw,246.208
+vpmc_si,setup_slack_ns,0.064618
+vpmc_si,synth_cells,12593
+vpmc_si,timed_endpoints,25906
+vpmc_si,wire_length_um,188384

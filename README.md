@@ -91,6 +91,49 @@ build:
 | `tri_data[44]` to the triangle input, top | hold, FF, func / poff | +5.4 / +5.3 ps | +15.1 / +14.5 ps |
 | the same, flat | hold, FF, func | +2.9 ps | +12.5 ps |
 
+## Release 1.4
+
+Release 1.4 repairs each grade's shipped partition and top against the
+crosstalk bound by an ECO on their routed databases, and ships the repaired
+layouts. Function, RTL, the patch, constraints, outline, pins, bumps, power
+intent and the clock tree stay as they are, and make still rebuilds the five
+released DEFs of release 1.3 exactly; the ECO starts from them.
+
+- `make crosstalk-classes` sorts what moves under the bound on the shipped
+  layouts. Weak drivers on long nets, a few long nets beside the scan and
+  port nets at the top, and many short nets on deep paths lose setup; hold
+  misses start at input ports. The causes and the fixes are in run 022.
+- `make si-part` and `make si-top` (`flow/si_eco.mk`) repair the partition
+  and then the top of a grade in rounds, each timed on the sign-off's
+  extraction with the coupling counted as the bound counts it. The weak
+  drivers of long late nets are upsized first, then repair sizes and buffers
+  the rest, and hold is padded with RVT buffers at pins with setup room. The
+  touched nets are routed again, and the next round extracts the result.
+- `signoff/vpmc_part_si.toml`, `vpmc_si.toml`, `vpmc_part_1100mhz_si.toml`
+  and `vpmc_1100mhz_si.toml` sign the repaired layouts off with the same
+  limits, and hold ports, pins, pin order, outline, clock tree and logic to
+  the shipped layouts. `make si-grid-check` holds the power grid to them,
+  wire for wire.
+- Views, pictures and every project check take the repaired layouts.
+  `make signoff` runs both grades side by side and takes one sign-off run
+  at a time.
+- `flow/README.rst` says what a layout built after this release would do so
+  that it does not need the ECO.
+
+On a copy of release 1.3's build (run 022), each ECO converged in two
+rounds of changes, and the four configurations gave SIGNOFF PASS:
+
+| Layout | Rounds | Cells added, resized | Setup, SS | Hold, FF | Bound, setup / hold |
+|---|---|---|---|---|---|
+| 1.0 GHz partition, `vpmc_part_si` | 2 | 0, 9 | +29.01 ps | +10.18 ps | +4.15 / +7.51 ps |
+| 1.0 GHz top, `vpmc_si` | 2 | 90, 35 | +64.62 ps | +13.87 ps | +29.96 / +4.83 ps |
+| 1.1 GHz partition, `vpmc_part_1100mhz_si` | 2 | 1, 22 | +36.15 ps | +8.63 ps | +4.46 / +4.51 ps |
+| 1.1 GHz top, `vpmc_1100mhz_si` | 2 | 152, 1 | +45.78 ps | +8.99 ps | +9.87 / +4.81 ps |
+
+The bound's figures are each level's worst end over every mode, flat.
+Release 1.4's clean rebuild from an empty build folder has not been run yet,
+so release 1.3 (below) is still the signed-off release.
+
 ## Release 1.3
 
 Release 1.3 is release 1.2 with a corrected partition timing model, the tops
