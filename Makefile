@@ -358,7 +358,7 @@ wait-release-1-1:
 # check once on a bad input.
 signoff:
 	status=0; \
-	$(if $(GRADE),,rm -f $(RELEASE_1_1_FAILED); \
+	$(if $(GRADE),,mkdir -p build; rm -f $(RELEASE_1_1_FAILED); \
 	$(foreach grade,$(GRADES),{ $(MAKE) GRADE=$(grade) signoff > build/signoff-$(grade).log 2>&1; \
 	    echo $$? > build/signoff-$(grade).status; } & )) \
 	$(MAKE) signoff-part || status=1; \
