@@ -377,3 +377,4 @@ Records:
    020-timing-model
    021-release
    022-crosstalk-eco
+   023-release

@@ -20,20 +20,20 @@ partitions, drawn as their abstracts, stand 2x2 around the spine with the two
 triangle-store SRAMs at its north end. `make images` draws it from the routed
 DEFs of the partition and of the ECO's top.
 
-**Status.** This is release 1.3, built from commit 43d7bbe: release 1.2
-(release 1.1 at 1.0 GHz and the 1.1 GHz speed grade) with a partition timing
-model whose checks carry the partition's derates, every top signed off again
-with it, a crosstalk bound and each level's power breakdown. A clean rebuild
-from an empty build folder (run 021) gave SIGNOFF PASS for release 1.1's
-partition and tops and for both levels of the 1.1 GHz grade, rebuilt the five
-released final DEFs with their checksums, and passed every project check and
-four-state bench on both grades' final layouts. `signoff run --release`
-passed for the four shipped configurations on the same build. Two open items
-stand in `signoff/pending`, under project keys that no sign-off verdict reads:
-the crosstalk bound is missed by up to 9.3 ps of setup and 16.1 ps of hold,
-and the sign-off timer reads the top's `scan_out` budgets in shift 34 to 36 ps
-better than flat timing (a `tool:` row). The RTL in `rtl/` is frozen; the
-ECO's change is a patch in `eco/`, see the specification's freeze note.
+**Status.** This is release 1.4, built from commit 7e58448 (run 023): release
+1.3 with each grade's shipped partition and top repaired against the
+crosstalk bound by an ECO on their routed databases. A clean rebuild from an
+empty build folder gave SIGNOFF PASS for all nine configurations, among them
+`vpmc_part_si`, `vpmc_si`, `vpmc_part_1100mhz_si` and `vpmc_1100mhz_si`,
+which also passed `signoff run --release`; the five released DEFs kept their
+checksums, and the crosstalk bound passed at every level and mode of both
+grades. One project check missed: the 1.0 GHz grade's view read-back, where
+the partition's views read setup at SS 2.01 ps away from sign-off against a
+2 ps limit (run 023). One `tool:` row stands in `signoff/pending`: the
+sign-off timer reads the top's `scan_out` budgets in shift 34 to 39 ps better
+than flat timing. The picture above still shows release 1.3's layouts. The
+RTL in `rtl/` is frozen; the ECO's change is a patch in `eco/`, see the
+specification's freeze note.
 
 ## Targets and results
 
@@ -131,8 +131,8 @@ rounds of changes, and the four configurations gave SIGNOFF PASS:
 | 1.1 GHz top, `vpmc_1100mhz_si` | 2 | 152, 1 | +45.78 ps | +8.99 ps | +9.87 / +4.81 ps |
 
 The bound's figures are each level's worst end over every mode, flat.
-Release 1.4's clean rebuild from an empty build folder has not been run yet,
-so release 1.3 (below) is still the signed-off release.
+Run 023, the clean rebuild of commit 7e58448, gave the same figures and
+SIGNOFF PASS for all nine configurations; see its record.
 
 ## Release 1.3
 
@@ -279,6 +279,78 @@ levels, and for the 1.1 GHz grade a check that its generated constraints are
 current and sign-off's lock and design checks at both levels. It took 19
 minutes on a fresh clone beside a release build.
 
+`make signoff` runs both grades side by side, the 1.1 GHz grade in
+`build/1100mhz/` with its output in `build/signoff-1100mhz.log`; sign-off
+runs take turns on one lock. Each grade rebuilds both levels from the RTL to
+GDS and signs each off (the 1.0 GHz grade also applies release 1.1's ECO to
+its top and signs that off), then repairs the shipped partition and top
+against the crosstalk bound (`make si-part`, `make si-top`, the layouts that
+release 1.4 ships, in `build/[GRADE/]LEVEL_si`), signs both off, holds their
+power wiring to the released layouts (`make si-grid-check`) and sorts what
+moved under the bound before the repair (`make crosstalk-classes`). It then
+runs the project's own checks on the shipped layouts (scan shift through
+every chain, flat clock insertion and skew, flat timing in every mode and
+corner, the SLVT share, release 1.1's two ECO paths), the four-state benches
+on the final netlists, the partition model against flat timing, the
+crosstalk bound, the read-back of the hand-off views and the check of the
+power intent against the final netlists. The 1.0 GHz grade also runs the
+damage tests of the ECO's cell list, the grid and configuration checks, the
+model check, the crosstalk bound, the power bench, the read-back and the
+power-intent check, each of which must fail on its bad input
+(`make checks-damage` runs those of the other checks). The 1.1 GHz grade's
+tables go to `runs/1100mhz/`, and the run ends with the power table of both
+grades. `make si-table`, run after it, writes the sign-off figures before and
+after the repair to `runs/si_signoff.txt`.
+`make views` builds the hand-off views of release 1.1: the top's
+GDS with its partitions, the LEF abstracts, Liberty at three corners,
+netlists, SPEF and SDC of both levels, listed in
+[doc/integration.rst](doc/integration.rst) with the UPF, the ECO and the note
+on the SRAM power estimates. `signoff run --release` passed for the partition
+and for the ECO's top on the same build. Known weaknesses:
+
+- Power and IR drop rest on the SRAM estimates and typical-only macro models.
+- The hold padding put 584 SLVT buffers into the top, 535 of them on scan
+  links that the functional constraints time too; the top's SLVT share rose
+  from 5.0% to 8.5%.
+- Flat hold, +10.2 ps, is set by a scan link inside a partition, which
+  release 1.1 does not touch.
+- Release 1.1's record gave flat setup as +26.2 ps in poff (run 015), where
+  sign-off read +62.6 ps. The layout tool's timer added a delay of its own
+  for inputs that switch together; the flat checks turn it off since run 017,
+  and flat timing now agrees with sign-off on that path.
+- Two mutants survive: bit 6 of a local index, which cannot be reached with
+  64 vertices in a batch, and a write-queue reset that the reset sequence
+  drains first.
+- The crosstalk bound is missed (release 1.3, above).
+
+Release 1.0 (commit 687bb78, run 013) stays buildable: `make gds-top` and
+`make signoff-top` still build and sign off its top, whose final DEF runs 015
+and 019 rebuilt with the checksum that run 013's sign-off names.
+
+## Using the repository
+
+You need the sign-off command `signoff` (the project's sign-off; only its
+SIGNOFF PASS counts as signed off), Verilator, Yosys, KLayout, OpenROAD (for
+pictures), ImageMagick, GNU make, Tcl and Python 3, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. Synthesis, place and route,
+four-state simulation and equivalence run on the tools that
+[tools/README.rst](tools/README.rst) lists; every command line that names them
+is in `tools/`.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs sign-off's lock, design and bench checks at both levels with coverage
+and mutants at the top, the bench on the RTL with the ECO's patch, the model's
+self-test and the four-state reset and power benches on the RTL, synthesis and the partition's layout through scan stitching
+and detailed placement with its constraint, macro and supply checks, the
+floorplan and scan plan check with its damaged-layout test, equivalence of the
+placed partition netlist with the RTL, sign-off's early checks on both
+levels, and for the 1.1 GHz grade a check that its generated constraints are
+current and sign-off's lock and design checks at both levels. It took 19
+minutes on a fresh clone beside a release build.
+
 `make signoff` rebuilds both levels from the RTL to GDS and runs each level's
 whole sign-off, then applies the ECO to the top and signs it off, then runs
 the project's own checks on release 1.1 (scan shift through every chain, flat
@@ -292,14 +364,16 @@ power bench, the read-back and the power-intent check, each of which must
 fail on its bad input (`make checks-damage` runs those of the other checks). It
 then does the same for the 1.1 GHz grade in `build/1100mhz/`, whose tables go
 to `runs/1100mhz/`, and ends with the power table of both grades. It took
-212 minutes in run 021, with 8 threads.
+143 minutes in run 023, with 8 threads.
 `make views` builds the hand-off views of both grades, and `make views-check`
 reads each back. `make signoff-1100mhz` and `make layout-1100mhz` build the
 1.1 GHz grade alone, and `GRADE=1100mhz` takes any other target to it, such as
 `make GRADE=1100mhz route-top`. Other targets: `make place-part`,
 `make route-top`, `make gds-top`, `make eco`, `make signoff-eco`,
 `make upf-check`, `make tb-bench`, `make images`, `make path-classes`,
-`make model-check`, `make crosstalk-bound`, `make power-table`.
+`make model-check`, `make crosstalk-bound`, `make power-table`, `make si-part`,
+`make si-top`, `make signoff-part-si`, `make signoff-top-si`, `make si-grid-check`,
+`make crosstalk-classes`, `make si-table`.
 
 ## Documents
 
