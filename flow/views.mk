@@ -19,19 +19,49 @@ $(call view_spefs,$(1)) &: $(call stamp,flow/extract.tcl) $(call level_dir,$(1))
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call spef_rule,$(level))))
 
+# Run-time copies of the flop libraries, whose clock gates pass the clock
+# unconditionally, for writing the constraints and for their read-back. The
+# kit's gates pass a rising edge only when ENA or SE is low, so with
+# test_mode held at 1 in shift every gated register would go untimed, where
+# sign-off times it, and the port budgets would count from another mean
+# clock arrival.
+# They stand apart from the read-back's results, which a damage test moves.
+VIEW_LIBERTY = $(BUILD)/views/liberty
+view_cell_libs = $(foreach lib,$(LIBS_$(call upper,$(1))),$(if $(findstring _SEQ_,$(lib)),$(VIEW_LIBERTY)/$(notdir $(lib)),$(lib)))
+upper = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
+
+$(VIEW_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	grep -v 'when : "(ENA) + (!ENA \* SE)";' $< > $@
+
 # Constraints of each mode and corner as the timer holds them after the tree,
-# and the netlists with and without supply pins from the first session
+# each written in OpenROAD from the final DEF and the level's parasitics
+# (flow/view_sdc.tcl says why), and the netlists with and without supply pins
+# from the layout's database
 view_sdcs = $(foreach mode,$(call mode_names,$(1)),$(foreach corner,$(CORNERS),$(call view_dir,$(1))/$(1)_$(mode)_$(corner).sdc))
 view_netlists = $(call view_dir,$(1))/$(1).v $(call view_dir,$(1))/$(1)_supply.v
 
-# $(call sdc_rule,LEVEL,SDC,CORNER,NETLISTS TOO)
+# $(call sdc_rule,LEVEL,SDC,CORNER)
 define sdc_rule
-$(call view_dir,$(1))/$(1)_$(call mode_of,$(2))_$(3).sdc $(if $(4),$(call view_netlists,$(1))) &: \
-		$(call stamp,flow/views.tcl $(2)) $(call view_dir,$(1))/$(1)_$(3).spef $(SHIP_PART_VIEWS)
-	$(call on_checkpoint,$(1),final/$(1),flow/views.tcl,views_$(call mode_of,$(2))_$(3),MODE_SDC=$(2) CORNER=$(3) VIEW_DIR=$(call view_dir,$(1)) NETLIST_SESSION=$(if $(4),1,0) PART_VIEW_DIR=$(SHIP_PART_VIEW_FOLDER),$(call level_dir,$(1)))
+$(call view_dir,$(1))/$(1)_$(call mode_of,$(2))_$(3).sdc: $(call stamp,flow/view_sdc.tcl $(2)) $(call view_dir,$(1))/$(1)_$(3).spef \
+		$(SHIP_PART_VIEWS) $(call view_cell_libs,$(3))
+	@mkdir -p $(call level_dir,$(1))/logs
+	LEVEL=$(1) LEVEL_DIR=$(call level_dir,$(1)) VIEW_DIR=$(call view_dir,$(1)) CORNER=$(3) MODE_SDC=$(2) \
+	CELL_LIBS="$(call view_cell_libs,$(3))" \
+	BLOCK_LEFS="$($(1)_BLOCK_LEFS)" PART_VIEW_DIR=$(SHIP_PART_VIEW_FOLDER) \
+	openroad -no_splash -no_init -threads 1 -exit flow/view_sdc.tcl > $(call level_dir,$(1))/logs/views_$(call mode_of,$(2))_$(3).log 2>&1 \
+	    || { tail -n 5 $(call level_dir,$(1))/logs/views_$(call mode_of,$(2))_$(3).log; exit 1; }
+	$(PNR_LOG_CHECK) $(call level_dir,$(1))/logs/views_$(call mode_of,$(2))_$(3).log
 endef
 $(foreach level,$(VIEW_LEVELS),$(foreach sdc,$($(level)_SDC),$(foreach corner,$(CORNERS),\
-	$(eval $(call sdc_rule,$(level),$(sdc),$(corner),$(and $(filter $(sdc),$(firstword $($(level)_SDC))),$(filter slow,$(corner))))))))
+	$(eval $(call sdc_rule,$(level),$(sdc),$(corner))))))
+
+# $(call netlist_rule,LEVEL)
+define netlist_rule
+$(call view_netlists,$(1)) &: $(call stamp,flow/views.tcl) $(call level_dir,$(1))/final/final.log
+	$(call on_checkpoint,$(1),final/$(1),flow/views.tcl,views_netlists,VIEW_DIR=$(call view_dir,$(1)),$(call level_dir,$(1)))
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call netlist_rule,$(level))))
 
 # Top abstract and timing views
 # As for the partition's sign-off model, each corner is written in a session
@@ -91,18 +121,6 @@ VIEW_RUNS = $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(call mode_names,$(le
 VIEW_RESULTS = $(patsubst %,$(VIEW_CHECK)/%.txt,$(VIEW_RUNS))
 VIEW_PORTS = $(patsubst %,$(VIEW_CHECK)/%.ports,$(VIEW_LEVELS))
 view_word = $(word $(2),$(subst ., ,$(1)))
-
-# Run-time copies of the flop libraries, whose clock gates pass the clock
-# unconditionally. The kit's gates pass a rising edge only when ENA or SE is
-# low, so with test_mode held at 1 in shift every gated register would go
-# untimed, where sign-off times it.
-VIEW_LIBERTY = $(VIEW_CHECK)/liberty
-view_cell_libs = $(foreach lib,$(LIBS_$(call upper,$(1))),$(if $(findstring _SEQ_,$(lib)),$(VIEW_LIBERTY)/$(notdir $(lib)),$(lib)))
-upper = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
-
-$(VIEW_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
-	@mkdir -p $(@D)
-	grep -v 'when : "(ENA) + (!ENA \* SE)";' $< > $@
 
 # Every corner's copies, for the checks in scripts/checks.mk that time with
 # them: that file is read before this one, where the copies' names are not
