@@ -93,10 +93,11 @@ named ``vpmc*`` and for ``vpmc_part_si/`` with the files named
        and minimum RC at fast are the same extraction, as at sign-off
    * - SDC
      - ``LEVEL/views/LEVEL_MODE_CORNER.sdc``
-     - Written by the timer after the clock tree, with the port delays as
-       plain numbers from the register nearest the clocks' mean arrival. That
-       register differs by corner, so there is one file for each mode and
-       corner
+     - Written by the timer after the clock tree, as sign-off's timer reads
+       the layout, with each port delay counted from the register nearest
+       the clock's mean arrival (``-reference_pin``). That register differs
+       by corner, so there is one file for each mode and corner, and each
+       names the register of the level's sign-off run
    * - UPF
      - ``upf/vpmc.upf``
      - Power intent of the two domains
@@ -105,10 +106,13 @@ named ``vpmc*`` and for ``vpmc_part_si/`` with the files named
 SPEF, the partitions' Liberty and the written SDC are timed in OpenSTA in each
 mode and corner, and every worst setup and hold slack must come within 2 ps of
 the sign-off run of the same layout. Each LEF and Liberty view is then read in
-the layout tool against its netlist, and every port must be a pin. In release
-1.1's run (run 015) the slacks agreed within 1.3 ps, the largest differences
-being the top's setup and hold at FF in ``func`` and its hold at FF in
-``shift``.
+the layout tool against its netlist, and every port must be a pin. In run 024
+every slack of both levels and both grades read back within 0.005 ps of
+sign-off's. Run 023 had missed by 0.01 ps: its SDC files were written in the
+layout tool, where the constraints' helper picked another register to count
+the port budgets from, and the 1.0 GHz partition read setup at SS 2.01 ps
+better than sign-off. They are now written in OpenROAD, as sign-off's timer
+reads the layout, and name the same registers as sign-off.
 
 Derates in the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -690,11 +694,13 @@ Its configurations
 Sign-off
 --------
 
-Release 1.3 was rebuilt from an empty build folder by
-``make signoff SIGNOFF_FLAGS=--record`` (run 021 in ``runs/``), which signs
-off release 1.1's partition, release 1.0's top and the ECO's top, and then
-both levels of the 1.1 GHz grade, each top with the partitions' sign-off
-model. It rebuilt the five released final DEFs with their checksums:
+Release 1.4 was rebuilt from an empty build folder by
+``make signoff SIGNOFF_FLAGS=--record`` (run 024 in ``runs/``), which builds
+and signs off both grades side by side: each grade's released partition and
+top (for the 1.0 GHz grade release 1.0's top and release 1.1's ECO of it),
+each top with the partitions' sign-off model, and then the crosstalk ECO of
+each grade's partition and top, the layouts that release 1.4 ships. It
+rebuilt the five released final DEFs with their checksums:
 
 .. list-table::
    :header-rows: 1
@@ -703,7 +709,7 @@ model. It rebuilt the five released final DEFs with their checksums:
      - Verdict
      - Setup slack, SS
      - Hold slack, FF
-   * - ``vpmc_part``
+   * - ``vpmc_part``, released
      - SIGNOFF PASS, 28 checks
      - +29.1 ps
      - +10.2 ps
@@ -715,42 +721,58 @@ model. It rebuilt the five released final DEFs with their checksums:
      - SIGNOFF PASS, 31 checks, goals included
      - +62.6 ps
      - +13.2 ps
-   * - ``vpmc_part_1100mhz``
+   * - ``vpmc_part_si``, shipped
+     - SIGNOFF PASS, 29 checks
+     - +29.0 ps
+     - +10.2 ps
+   * - ``vpmc_si``, shipped
+     - SIGNOFF PASS, 31 checks, goals included
+     - +64.6 ps
+     - +13.9 ps
+   * - ``vpmc_part_1100mhz``, released
      - SIGNOFF PASS, 28 checks
      - +35.3 ps
      - +8.6 ps
-   * - ``vpmc_1100mhz``
+   * - ``vpmc_1100mhz``, released
      - SIGNOFF PASS, 31 checks, pins frozen to release 1.1's top
      - +74.0 ps
      - +5.2 ps
+   * - ``vpmc_part_1100mhz_si``, shipped
+     - SIGNOFF PASS, 29 checks
+     - +36.1 ps
+     - +8.6 ps
+   * - ``vpmc_1100mhz_si``, shipped
+     - SIGNOFF PASS, 31 checks
+     - +45.8 ps
+     - +9.0 ps
 
-``signoff run --release`` passed for ``vpmc_part``, ``vpmc_eco``,
-``vpmc_part_1100mhz`` and ``vpmc_1100mhz`` on the same build. The
-project's own checks passed on the final layouts of both grades: the scan
-shift through every chain, flat clock insertion, skew and the top's window,
-flat timing in every mode and corner, the SLVT share, the four-state reset and
-power-down benches on the final netlists, the model check, the view
-read-back and the power-intent check; the crosstalk bound ran and is missed,
-as below. Flat timing reads setup +48.6 ps and hold +10.2 ps at
-1.0 GHz, and setup +35.2 ps and hold +4.0 ps in the 1.1 GHz grade.
+``signoff run --release`` passed for the four shipped configurations on the
+same build. The project's own checks passed on the shipped layouts of both
+grades: the scan shift through every chain, flat clock insertion, skew and
+the top's window, flat timing in every mode and corner, the SLVT share, the
+four-state reset and power-down benches on the final netlists, the model
+check, the crosstalk bound, the view read-back and the power-intent check.
+Flat timing reads setup +48.7 ps and hold +10.2 ps at 1.0 GHz, and setup
++36.1 ps and hold +8.7 ps in the 1.1 GHz grade.
 
 Partition model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 signs the tops off with the partitions' sign-off model (the
 specification, section Timing models of the partition). ``make model-check``
-times every partition pin of a grade's released top at the top alone, as
+times every partition pin of a grade's shipped top at the top alone, as
 sign-off does, and flat on the same layout, setup at SS and hold at FF in
 every mode, and holds the top alone to at most 2 ps better than flat on the
-50 worst paths of each mode and check. In runs 020 and 021, on the released
-layouts:
+50 worst paths of each mode and check. In run 024, on the shipped layouts of
+release 1.4:
 
 - On every other path across a partition pin the top alone reads at most
-  1.14 ps better than flat at 1.0 GHz and 1.79 ps at 1.1 GHz, both in hold;
+  1.14 ps better than flat at 1.0 GHz and 1.80 ps at 1.1 GHz, both in hold;
   in setup it reads worse than flat. Release 1.2's views read setup up to
-  18.9 ps better.
+  18.9 ps better (run 020).
 - The paths from the partitions' ``scan_out`` pins to the top's ``scan_out``
-  ports in ``shift`` read 34 to 36 ps better at the top alone. The sign-off
+  ports in ``shift`` read 34.1 ps (1.0 GHz) and 39.2 ps (1.1 GHz) better at
+  the top alone. The sign-off
   timer counts an output's budget from its reference register's late clock
   arrival with no common-path credit, where flat timing takes the early
   arrival with that credit. This is how any output budget of the unit is
@@ -806,24 +828,31 @@ views, the views carry no crosstalk delay.
 Known weaknesses
 ----------------
 
+Figures of the shipped layouts, from run 024:
+
 - Power and static drop rest on the SRAM estimates and on typical-only macro
   models, and the drop analysis at the top feeds each partition's current
   along its centre line, so these figures are estimates on the high side.
-- Hold slack at the fast corner is +13.2 ps at the top and +10.2 ps in the
+- Hold slack at the fast corner is +13.9 ps at the top and +10.2 ps in the
   partition at 1.0 GHz, on 8 ps of uncertainty. Flat timing finds +10.2 ps,
-  on a scan link inside a partition. The 1.1 GHz grade has less: +5.2 ps at
-  the top, +8.6 ps in the partition, and +4.0 ps flat on the ``tri_data``
-  inputs, where release 1.1 needed its ECO's padding.
+  on a scan link inside a partition. The 1.1 GHz grade has less: +9.0 ps at
+  the top, +8.6 ps in the partition and +8.7 ps flat.
+- In the 1.1 GHz grade, the crosstalk ECO's hold buffers at the top's port
+  paths took its setup at SS from +74.0 to +45.8 ps. The ECO holds setup at
+  the top only to the bound's target, and the figure stays above release
+  1.1's goal of +30 ps, which the grade does not carry.
 - The sign-off timer reads an output port's budget from its reference
   register's late clock arrival for setup, with no common-path credit: the
-  top's ``scan_out`` ports in ``shift`` read 34 to 36 ps better than flat
-  (``output_budget_reference``, see `Partition model against flat
-  timing`_). Flat timing passes them with 5.5 ns of slack.
-- The ECO's hold padding put 584 SLVT buffers into the top, and its SLVT
-  share rose from 5.0% to 8.5%, within the limit of 35%.
-- The layouts miss the crosstalk bound by up to 9.3 ps of setup and 16.1 ps
-  of hold (``crosstalk_bound``, see `Crosstalk bound`_). No noise analysis
-  beyond that bound is run, and the router's repair against noise is off,
-  since sign-off times without it.
+  top's ``scan_out`` ports in ``shift`` read 34.1 ps (1.0 GHz) and 39.2 ps
+  (1.1 GHz) better than flat (``output_budget_reference``, see `Partition
+  model against flat timing`_). Flat timing passes them with 5.5 ns of
+  slack.
+- The release 1.1 ECO's hold padding put 584 SLVT buffers into the top, and
+  its SLVT share rose from 5.0% to 8.5%, within the limit of 35%.
+- The shipped layouts meet the crosstalk bound with little to spare: setup
+  +4.15 ps and hold +4.83 ps at 1.0 GHz, +4.46 ps and +4.51 ps at 1.1 GHz.
+  The bound is a worst case, not a noise analysis; none beyond it is run,
+  and the router's repair against noise is off, since sign-off times
+  without it.
 - The register files and SRAMs are the kit's abstracts without a layout, so
   the GDS holds no macro contents.

@@ -40,6 +40,12 @@ RTL freeze
   Release 1.2 adds the 1.1 GHz speed grade with no change to ``rtl/`` or to
   the patch: the same RTL is laid out again at 909 ps on the same outline,
   with release 1.1's pins.
+  Releases 1.3 and 1.4 change no function either: release 1.3 corrects the
+  partition's timing model, and release 1.4 sizes and buffers cells of each
+  grade's routed partition and top by an ECO against the crosstalk bound
+  (*Integration notes*, section Crosstalk ECO of release 1.4), with the RTL,
+  the patch, the constraints, the outline, the pins and the clock tree as
+  they were.
   The outline at freeze is a die of 306.45 x 187.38 um (57,423 um\ :sup:`2`),
   partitions of 133.38 x 89.64 um, a spine of 39.69 um and channels of
   8.09 um, derived as `Outline`_ shows from 54% in the partitions and 52% in

@@ -349,6 +349,46 @@ aside. A dash marks a figure that the run's last stage does not give.
      - 0
      - 0
      - 2,740
+   * - 024
+     - aad9b21
+     - partition
+     - crosstalk ECO, clean rebuild, sign-off PASS, release 1.4
+     - +29
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,778
+   * - 024
+     - aad9b21
+     - top, release 1.1
+     - crosstalk ECO, clean rebuild, sign-off PASS, release 1.4
+     - +65
+     - 0
+     - +14
+     - 0
+     - 0
+     - 2,800
+   * - 024
+     - aad9b21
+     - partition, 1.1 GHz
+     - crosstalk ECO, clean rebuild, sign-off PASS, release 1.4
+     - +36
+     - 0
+     - +9
+     - 0
+     - 0
+     - 4,775
+   * - 024
+     - aad9b21
+     - top, 1.1 GHz
+     - crosstalk ECO, clean rebuild, sign-off PASS, release 1.4
+     - +46
+     - 0
+     - +9
+     - 0
+     - 0
+     - 2,751
 
 Records:
 
@@ -378,3 +418,4 @@ Records:
    021-release
    022-crosstalk-eco
    023-release
+   024-release

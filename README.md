@@ -15,57 +15,57 @@ same unit at 1.1 GHz with the same pins.
 
 The picture shows the routed partition (left), with its three remap copies at
 the north edge, its four batch macros at the south edge and its signal wires
-on M2 to M6, and the routed top of release 1.1 (right), whose four
-partitions, drawn as their abstracts, stand 2x2 around the spine with the two
-triangle-store SRAMs at its north end. `make images` draws it from the routed
-DEFs of the partition and of the ECO's top.
+on M2 to M6, and the routed top (right), whose four partitions, drawn as
+their abstracts, stand 2x2 around the spine with the two triangle-store SRAMs
+at its north end. These are the 1.0 GHz layouts that release 1.4 ships: the
+partition and release 1.1's top, each after the crosstalk ECO. `make images`
+draws it from their routed DEFs (run 024).
 
-**Status.** This is release 1.4, built from commit 7e58448 (run 023): release
+**Status.** This is release 1.4, built from commit aad9b21 (run 024): release
 1.3 with each grade's shipped partition and top repaired against the
 crosstalk bound by an ECO on their routed databases. A clean rebuild from an
 empty build folder gave SIGNOFF PASS for all nine configurations, among them
 `vpmc_part_si`, `vpmc_si`, `vpmc_part_1100mhz_si` and `vpmc_1100mhz_si`,
 which also passed `signoff run --release`; the five released DEFs kept their
-checksums, and the crosstalk bound passed at every level and mode of both
-grades. One project check missed: the 1.0 GHz grade's view read-back, where
-the partition's views read setup at SS 2.01 ps away from sign-off against a
-2 ps limit (run 023). One `tool:` row stands in `signoff/pending`: the
-sign-off timer reads the top's `scan_out` budgets in shift 34 to 39 ps better
-than flat timing. The picture above still shows release 1.3's layouts. The
-RTL in `rtl/` is frozen; the ECO's change is a patch in `eco/`, see the
-specification's freeze note.
+checksums, the crosstalk bound passed at every level and mode of both grades,
+and every project check and bench passed, the read-back of the hand-off views
+among them (within 0.005 ps of sign-off). One `tool:` row stands in
+`signoff/pending`: the sign-off timer reads the top's `scan_out` budgets in
+shift 34 to 39 ps better than flat timing. The RTL in `rtl/` is frozen; the
+ECO's change is a patch in `eco/`, see the specification's freeze note.
 
 ## Targets and results
 
-Figures come from run 021 in [runs/](runs/) (commit 43d7bbe). The 1.0 GHz
-column is release 1.1, whose top is the ECO's; the 1.1 GHz column is the
-grade's own layout. Timing is at SS, 0.63 V, 100 C (hold also at FF) with 5%
-OCV, 10% on the SRAMs (which have only a typical view), 30 ps of setup and
-8 ps of hold uncertainty. The project's own tables are in [runs/](runs/) for
-the 1.0 GHz grade and in [runs/1100mhz/](runs/1100mhz/) for the other.
+Figures come from run 024 in [runs/](runs/) (commit aad9b21), on the layouts
+that release 1.4 ships: in the 1.0 GHz column the partition and release
+1.1's top, in the 1.1 GHz column the grade's own, each after the crosstalk
+ECO. Timing is at SS, 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on
+the SRAMs (which have only a typical view), 30 ps of setup and 8 ps of hold
+uncertainty. The project's own tables are in [runs/](runs/) for the 1.0 GHz
+grade and in [runs/1100mhz/](runs/1100mhz/) for the other.
 
-| Target | Limit | 1.0 GHz (release 1.1) | 1.1 GHz grade | Source |
+| Target | Limit | 1.0 GHz | 1.1 GHz grade | Source |
 |---|---|---|---|---|
 | Core period | 1.0 ns or 0.909 ns | 1.0 ns | 0.909 ns | configurations |
-| Setup slack, partition | 0 ps or more | +29.1 ps | +35.3 ps | sign-off, `vpmc_part`, `vpmc_part_1100mhz` |
+| Setup slack, partition | 0 ps or more | +29.0 ps | +36.1 ps | sign-off, `vpmc_part_si`, `vpmc_part_1100mhz_si` |
 | Hold slack, partition, at FF | 0 ps or more | +10.2 ps | +8.6 ps | sign-off |
-| Setup slack, top, func, poff and shift | 0 ps (release 1.1's goal +30 ps) | +62.6 ps | +74.0 ps | sign-off, `vpmc_eco`, `vpmc_1100mhz` |
-| Hold slack, top, at FF | 0 ps (release 1.1's goal +10 ps) | +13.2 ps | +5.2 ps | sign-off |
-| Partition pins, top alone against flat, 50 worst paths a mode and check | at most 2 ps better | +1.14 ps (func and shift hold); +34.06 ps to the `scan_out` ports in shift, open | +1.79 ps (func and shift hold); +36.27 ps to the `scan_out` ports in shift, open | `runs/model_compare.txt` |
-| Crosstalk bound, flat: setup with couplings twice, hold without | 0 ps or more | setup -9.29 ps, hold -9.09 ps, open | setup -8.22 ps, hold -16.12 ps, open | `runs/crosstalk.txt` |
-| Flat setup, every mode, SS | 0 ps | +48.6 ps (func, inside a partition) | +35.2 ps (func, inside a partition) | `runs/flat_timing.txt` |
-| Flat hold, every mode, FF | 0 ps | +10.2 ps (func and shift, inside a partition) | +4.0 ps (func and shift, `tri_data[42]`) | `runs/flat_timing.txt` |
+| Setup slack, top, func, poff and shift | 0 ps (release 1.1's goal +30 ps) | +64.6 ps | +45.8 ps | sign-off, `vpmc_si`, `vpmc_1100mhz_si` |
+| Hold slack, top, at FF | 0 ps (release 1.1's goal +10 ps) | +13.9 ps | +9.0 ps | sign-off |
+| Partition pins, top alone against flat, 50 worst paths a mode and check | at most 2 ps better | +1.14 ps (func and shift hold); +34.07 ps to the `scan_out` ports in shift, open | +1.80 ps (func and shift hold); +39.21 ps to the `scan_out` ports in shift, open | `runs/model_compare.txt` |
+| Crosstalk bound, flat: setup with couplings twice, hold without | 0 ps or more | setup +4.15 ps, hold +4.83 ps | setup +4.46 ps, hold +4.51 ps | `runs/crosstalk.txt` |
+| Flat setup, every mode, SS | 0 ps | +48.7 ps (func) | +36.1 ps (func) | `runs/flat_timing.txt` |
+| Flat hold, every mode, FF | 0 ps | +10.2 ps (func and shift) | +8.7 ps (func and shift) | `runs/flat_timing.txt` |
 | Port budgets (tri_ 450/400 ps, rast_ 400/500 ps, apb_ 2.0 ns) | met | met in every mode and corner | met in every mode and corner | sign-off `sdc` and `slack` |
 | Crossings and asynchronous inputs | one core period | 1.0 ns | 0.909 ns | sign-off `exceptions` |
-| Clock insertion, flat, late derate | 595 ps or less | 352.7 ps on clk | 361.5 ps on clk | `runs/clock_tree.txt` |
-| Clock skew, flat | 100 ps or less | 24.5 ps on clk | 21.2 ps on clk | `runs/clock_tree.txt` |
-| Partition clk pins | 240 ps or less, within 10 ps | 137.0 ps, within 2.5 ps | 144.0 ps, within 1.7 ps | `runs/clock_tree.txt` |
+| Clock insertion, flat, late derate | 595 ps or less | 352.6 ps on clk | 361.5 ps on clk | `runs/clock_tree.txt` |
+| Clock skew, flat | 100 ps or less | 24.4 ps on clk | 21.2 ps on clk | `runs/clock_tree.txt` |
+| Partition clk pins | 240 ps or less, within 10 ps | 136.9 ps, within 2.4 ps | 144.0 ps, within 1.7 ps | `runs/clock_tree.txt` |
 | Insertion inside a partition | 300 ps or less, skew 60 ps | 198.9 ps, skew 20.6 ps | 200.4 ps, skew 16.7 ps | `runs/clock_tree.txt` |
-| Remap copies and loop registers | 20 ps of skew or less | 11.7 ps | 9.6 ps | `runs/clock_tree.txt` |
-| Top registers inside the partitions' clock window | none outside | none outside 312.5 to 335.9 ps | none outside 324.1 to 344.3 ps | `runs/clock_tree.txt` |
+| Remap copies and loop registers | 20 ps of skew or less | 11.6 ps | 9.6 ps | `runs/clock_tree.txt` |
+| Top registers inside the partitions' clock window | none outside | none outside 312.5 to 335.8 ps | none outside 324.1 to 344.3 ps | `runs/clock_tree.txt` |
 | Starting utilization, partition and spine | 54%, 52% | 54.1%, 52.0% | 54.1%, 52.2% | `runs/floorplan.txt` |
 | Channels between partitions | 12 um or less | 8.09 um | 8.09 um | `runs/floorplan.txt` |
-| SLVT share of cells | 35% or less | 3.5% (top alone 8.5%) | 4.3% (top alone 5.3%) | `runs/slvt.txt` |
+| SLVT share of cells | 35% or less | 3.6% (top alone 8.5%) | 4.3% (top alone 5.2%) | `runs/slvt.txt` |
 | Static IR drop, partition | 0.5% (its share) | 0.39% | 0.42% | sign-off |
 | Static IR drop, top | 1.9% (its share) | VDD 0.57%, VDDP 1.42%, VSS 1.60% | VDD 0.55%, VDDP 1.56%, VSS 1.75% | sign-off |
 | Power, 16-way phase, whole unit | none | 246.2 mW | 269.4 mW | sign-off `power` |
@@ -73,9 +73,10 @@ the 1.0 GHz grade and in [runs/1100mhz/](runs/1100mhz/) for the other.
 | Pins, pin order, outline against release 1.1's top | unchanged | | 0 changes | sign-off `frozen`, `vpmc_1100mhz` |
 | Sustained rate, `bench_rate_pct` | 100 or more | 105.35 | 105.35 | bench, `+test=workload` |
 | Four-state reset and power-down of the final netlists | no unknown | RESET PASS, POWER PASS | RESET PASS, POWER PASS | `make tb-reset-netlist tb-power-netlist` |
+| Hand-off views read back against sign-off | within 2 ps | within 0.005 ps | within 0.005 ps | `make views-check` |
 | DRC and LVS | no error beyond a stock block's | 0 at both levels | 0 at both levels | sign-off `drc` and `lvs` |
-| Cells, partition | 26,000 estimated | 22,626 synthesized, 25,795 placed | 22,572 synthesized, 25,804 placed | sign-off |
-| Cells, top | 12,000 estimated | 12,593 synthesized, 16,195 placed | 12,729 synthesized, 15,383 placed | sign-off |
+| Cells, partition | 26,000 estimated | 22,626 synthesized, 25,795 placed | 22,572 synthesized, 25,805 placed | sign-off |
+| Cells, top | 12,000 estimated | 12,593 synthesized, 16,285 placed | 12,729 synthesized, 15,535 placed | sign-off |
 
 The power of the 16-way multicast phase counts each SRAM at its Liberty power
 plus the requirement's estimate, which the 1.1 GHz grade scales by 1.1 with
@@ -132,7 +133,16 @@ rounds of changes, and the four configurations gave SIGNOFF PASS:
 
 The bound's figures are each level's worst end over every mode, flat.
 Run 023, the clean rebuild of commit 7e58448, gave the same figures and
-SIGNOFF PASS for all nine configurations; see its record.
+SIGNOFF PASS for all nine configurations, but its read-back of the 1.0 GHz
+partition's views found setup at SS 2.01 ps better than sign-off, against a
+limit of 2 ps. The views' constraints had been written in the layout tool,
+where the constraints' helper measures the mean clock arrival by a method of
+its own and so picked another register to count the port budgets from, one
+whose late arrival is 2.05 ps earlier. They are now written in OpenROAD as
+sign-off's timer reads the layout (`flow/view_sdc.tcl`), and name sign-off's
+registers. Run 024, the clean rebuild of commit aad9b21, gave the same
+layouts, figures and verdicts, and every slack of the views of both levels
+and grades read back within 0.005 ps of sign-off.
 
 ## Release 1.3
 
@@ -156,8 +166,8 @@ released final DEF stay as they are.
   reading of output budgets (open item `output_budget_reference`).
 - `make crosstalk-bound` times both grades flat with every coupling
   capacitance counted twice for setup and none for hold. Coupling is half of
-  the net capacitance, and the bound is missed by up to 9.3 ps of setup and
-  16.1 ps of hold (open item `crosstalk_bound`).
+  the net capacitance, and release 1.3's layouts miss the bound by up to
+  9.3 ps of setup and 16.1 ps of hold; release 1.4's ECO repairs them.
 - `make power-table` lists internal, switching, leakage, clock, sequential,
   combinational and macro power from each level's sign-off run.
 
@@ -197,11 +207,12 @@ intent, so the chip takes either grade in the same place. What differs:
 `make views` writes each grade's hand-off views to `build/handoff/1000mhz/`
 and `build/handoff/1100mhz/`. Known weaknesses of the grade:
 
-- Hold at FF is thinner than in release 1.1: +5.2 ps at the top and +4.0 ps
-  flat on the `tri_data` inputs, which the grade's flow pads to its 10 ps
-  margin before routing, against release 1.1's +13.2 ps after its ECO.
-- The grade misses the crosstalk bound by 8.2 ps of setup in a partition and
-  16.1 ps of hold at the top (run 020), as the 1.0 GHz grade does by less.
+- Hold at FF is thinner than at 1.0 GHz: +9.0 ps at the top and +8.7 ps
+  flat in the shipped layouts (run 024), against +13.9 ps and +10.2 ps. The
+  grade's released top had +5.2 ps before release 1.4's crosstalk ECO padded
+  it.
+- The crosstalk ECO's hold buffers at the top's port paths took its setup at
+  SS from +74.0 to +45.8 ps; the grade carries no setup goal.
 
 ![Routed partition and top of the 1.1 GHz grade](doc/images/final_1100mhz.png)
 
@@ -249,7 +260,8 @@ and for the ECO's top on the same build. Known weaknesses:
 - Two mutants survive: bit 6 of a local index, which cannot be reached with
   64 vertices in a batch, and a write-queue reset that the reset sequence
   drains first.
-- The crosstalk bound is missed (release 1.3, above).
+- Release 1.1's top misses the crosstalk bound (release 1.3, above);
+  release 1.4 ships it after an ECO that repairs it.
 
 Release 1.0 (commit 687bb78, run 013) stays buildable: `make gds-top` and
 `make signoff-top` still build and sign off its top, whose final DEF runs 015
@@ -276,8 +288,8 @@ and detailed placement with its constraint, macro and supply checks, the
 floorplan and scan plan check with its damaged-layout test, equivalence of the
 placed partition netlist with the RTL, sign-off's early checks on both
 levels, and for the 1.1 GHz grade a check that its generated constraints are
-current and sign-off's lock and design checks at both levels. It took 19
-minutes on a fresh clone beside a release build.
+current and sign-off's lock and design checks at both levels. It took 11
+minutes on a fresh clone of commit aad9b21, beside the start of run 024.
 
 `make signoff` runs both grades side by side, the 1.1 GHz grade in
 `build/1100mhz/` with its output in `build/signoff-1100mhz.log`; sign-off
@@ -300,71 +312,8 @@ power-intent check, each of which must fail on its bad input
 (`make checks-damage` runs those of the other checks). The 1.1 GHz grade's
 tables go to `runs/1100mhz/`, and the run ends with the power table of both
 grades. `make si-table`, run after it, writes the sign-off figures before and
-after the repair to `runs/si_signoff.txt`.
-`make views` builds the hand-off views of release 1.1: the top's
-GDS with its partitions, the LEF abstracts, Liberty at three corners,
-netlists, SPEF and SDC of both levels, listed in
-[doc/integration.rst](doc/integration.rst) with the UPF, the ECO and the note
-on the SRAM power estimates. `signoff run --release` passed for the partition
-and for the ECO's top on the same build. Known weaknesses:
-
-- Power and IR drop rest on the SRAM estimates and typical-only macro models.
-- The hold padding put 584 SLVT buffers into the top, 535 of them on scan
-  links that the functional constraints time too; the top's SLVT share rose
-  from 5.0% to 8.5%.
-- Flat hold, +10.2 ps, is set by a scan link inside a partition, which
-  release 1.1 does not touch.
-- Release 1.1's record gave flat setup as +26.2 ps in poff (run 015), where
-  sign-off read +62.6 ps. The layout tool's timer added a delay of its own
-  for inputs that switch together; the flat checks turn it off since run 017,
-  and flat timing now agrees with sign-off on that path.
-- Two mutants survive: bit 6 of a local index, which cannot be reached with
-  64 vertices in a batch, and a write-queue reset that the reset sequence
-  drains first.
-- The crosstalk bound is missed (release 1.3, above).
-
-Release 1.0 (commit 687bb78, run 013) stays buildable: `make gds-top` and
-`make signoff-top` still build and sign off its top, whose final DEF runs 015
-and 019 rebuilt with the checksum that run 013's sign-off names.
-
-## Using the repository
-
-You need the sign-off command `signoff` (the project's sign-off; only its
-SIGNOFF PASS counts as signed off), Verilator, Yosys, KLayout, OpenROAD (for
-pictures), ImageMagick, GNU make, Tcl and Python 3, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. Synthesis, place and route,
-four-state simulation and equivalence run on the tools that
-[tools/README.rst](tools/README.rst) lists; every command line that names them
-is in `tools/`.
-
-The test command, which CI runs through `.ci/run`, is:
-
-    make ci
-
-It runs sign-off's lock, design and bench checks at both levels with coverage
-and mutants at the top, the bench on the RTL with the ECO's patch, the model's
-self-test and the four-state reset and power benches on the RTL, synthesis and the partition's layout through scan stitching
-and detailed placement with its constraint, macro and supply checks, the
-floorplan and scan plan check with its damaged-layout test, equivalence of the
-placed partition netlist with the RTL, sign-off's early checks on both
-levels, and for the 1.1 GHz grade a check that its generated constraints are
-current and sign-off's lock and design checks at both levels. It took 19
-minutes on a fresh clone beside a release build.
-
-`make signoff` rebuilds both levels from the RTL to GDS and runs each level's
-whole sign-off, then applies the ECO to the top and signs it off, then runs
-the project's own checks on release 1.1 (scan shift through every chain, flat
-clock insertion and skew, flat timing in every mode and corner, the SLVT
-share, the ECO's two paths before and after), the four-state benches on the
-final netlists, the partition model against flat timing, the crosstalk
-bound, the read-back of the hand-off views and the check of the power intent
-against the final netlists. In the 1.0 GHz grade it also runs the damage
-tests of the ECO's cell list, the model check, the crosstalk bound, the
-power bench, the read-back and the power-intent check, each of which must
-fail on its bad input (`make checks-damage` runs those of the other checks). It
-then does the same for the 1.1 GHz grade in `build/1100mhz/`, whose tables go
-to `runs/1100mhz/`, and ends with the power table of both grades. It took
-143 minutes in run 023, with 8 threads.
+after the repair to `runs/si_signoff.txt`. It took 157
+minutes in run 024, with 8 threads (143 in run 023).
 `make views` builds the hand-off views of both grades, and `make views-check`
 reads each back. `make signoff-1100mhz` and `make layout-1100mhz` build the
 1.1 GHz grade alone, and `GRADE=1100mhz` takes any other target to it, such as
