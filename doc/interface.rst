@@ -36,7 +36,8 @@ Triangle input
 
 A word is accepted in every cycle in which ``tri_valid`` and ``tri_ready`` are
 both high. ``tri_ready`` does not depend on ``tri_valid`` in the same cycle, and
-you may hold or change ``tri_data`` freely while ``tri_ready`` is low.
+you may hold or change ``tri_data`` freely while ``tri_ready`` is low, and
+``tri_valid`` may fall before the word is accepted.
 
 Triangle word
 ~~~~~~~~~~~~~
@@ -121,10 +122,11 @@ Raster ports
      - Bit k: the rasterizer takes port k's word in this cycle
 
 A word moves in every cycle in which ``rast_valid[k]`` and ``rast_ready[k]`` are
-both high. Once ``rast_valid[k]`` is high, it and the port's data stay unchanged
-until the word moves. Each port can move one word in every cycle. While
-``rast_valid[k]`` is low the port's data carries no word, but it is never
-unknown: it is zero after a core reset and otherwise holds a word already sent.
+both high. Once ``rast_valid[k]`` is high, it, ``rast_last[k]`` and the port's
+data stay unchanged until the word moves. Each port can move one word in every
+cycle. While ``rast_valid[k]`` is low the port's data carries no word, but it is
+never unknown: it is zero after a core reset and otherwise holds the last word
+that the port sent.
 
 Batch format
 ~~~~~~~~~~~~
@@ -214,7 +216,7 @@ APB ports
    * - ``presetn``
      - in
      - 1
-     - APB reset, asynchronous assertion
+     - APB reset, asynchronous, synchronized inside
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1 each
@@ -277,7 +279,8 @@ Register map
      - RO
      - none
      - Bit 0 store empty, bit 1 clamps open, bit 2 ``pwr_off_ack``, bit 3
-       meshlet open, bit 4 every partition idle
+       meshlet open, bit 4 every partition idle. Bit 4 reads 0 while the
+       clamps are closed
    * - 0x010
      - ``ERROR``
      - RW1C
@@ -317,8 +320,12 @@ in between may see either value.
 
 ``CONTROL.CLOSE_MESHLET`` with no meshlet open does nothing. With a meshlet open,
 the meshlet ends as if its last accepted triangle had carried ``last``, and
-``ERROR.CLOSED`` is set. A triangle accepted in the same cycle as the command
-takes effect belongs to the closed meshlet. When that triangle ends the meshlet
+``ERROR.CLOSED`` is set. While the store is full, the command waits for a free
+entry, so it can take effect after the write's ``apb_pready``, but always before
+the next triangle is accepted. STATUS bit 3, ``ERROR.CLOSED`` and
+``MESHLET_COUNT`` change when it takes effect, and a second write of 1 while it
+waits adds nothing. A triangle accepted in the same cycle as the command takes
+effect belongs to the closed meshlet. When that triangle ends the meshlet
 itself, by ``last`` or as its 256th, the command finds no meshlet open and
 ``ERROR.CLOSED`` stays clear.
 
@@ -347,13 +354,15 @@ must be on again before ``pwr_off_req`` falls.
 
 Power-down
   After ``pwr_off_req`` rises, the unit accepts triangles until no meshlet is
-  open, then drops ``tri_ready``. A meshlet that is open at that point keeps the
-  input open until its end arrives, or until software closes it with
-  ``CONTROL.CLOSE_MESHLET``. There is no time-out, because a meshlet may pause
-  for any number of cycles. The unit then drains the store and the partitions,
-  closes the clamps, asserts the partition reset, stops the partition clock, and
-  raises ``pwr_off_ack``. Every batch of the accepted triangles has left the
-  partitions by then. Words still in the raster FIFOs leave as usual.
+  open, then drops ``tri_ready``. A triangle that starts a new meshlet can still
+  be accepted up to 3 clk cycles after ``pwr_off_req`` rises. A meshlet that is
+  open at that point keeps the input open until its end arrives, or until
+  software closes it with ``CONTROL.CLOSE_MESHLET``. There is no time-out,
+  because a meshlet may pause for any number of cycles. The unit then drains the
+  store and the partitions, closes the clamps, asserts the partition reset,
+  stops the partition clock, and raises ``pwr_off_ack``. Every batch of the
+  accepted triangles has left the partitions by then. Words still in the raster
+  FIFOs leave as usual.
 
 Power-up
   When ``pwr_off_req`` falls, the partition clock runs with the partition reset
@@ -363,8 +372,11 @@ Power-up
 Withdrawn request
   A request that falls before the clamps have closed returns the unit to normal
   operation with no other effect. A request that falls after the clamps have
-  closed but before ``pwr_off_ack`` has risen completes as a power-up, and
-  ``pwr_off_ack`` does not rise.
+  closed but before ``pwr_off_ack`` has risen completes as a power-up.
+  ``pwr_off_ack`` does not rise, unless the request fell less than 2 clk cycles
+  before it would have; it then falls again with the power-up. After you lower
+  ``pwr_off_req``, keep it low for at least 3 clk cycles and until
+  ``pwr_off_ack`` is low before you raise it again.
 
 While the partitions are off, ``tri_ready`` is low, the registers work, and the
 raster ports show only what the raster FIFOs still hold.
@@ -373,7 +385,8 @@ Resets
 ------
 
 ``rst_n`` (core) and ``presetn`` (APB) are asynchronous inputs. Each is
-synchronized to its own clock and acts synchronously.
+synchronized to its own clock, so it acts synchronously at the third edge of
+that clock after it changes, and only while that clock runs.
 
 Core reset alone
   While the synchronized ``rst_n`` is low, ``tri_ready`` and ``rast_valid`` are
@@ -386,14 +399,14 @@ Core reset alone
   lost. An APB access waits with ``apb_pready`` low until the core reset has
   ended and then completes normally. A read whose data had already been taken on
   the ``clk`` side before the reset returns that data. The first triangle can be
-  accepted once ``tri_ready`` rises, 10 to 20 cycles after the reset ends.
+  accepted once ``tri_ready`` rises, 10 to 20 clk cycles after ``rst_n`` rises.
 
 APB reset alone
   While the synchronized ``presetn`` is low, ``apb_pready`` and ``apb_pslverr``
   are low and the bridge returns to idle. An access in progress is either done
   once or not done at all, and no other register changes. The ``clk`` domain
-  keeps running. An access whose setup phase is in the first ``pclk`` cycle
-  after ``presetn`` rises completes normally.
+  keeps running. An access whose setup phase is sampled at the first rising
+  ``pclk`` edge after ``presetn`` rises completes normally.
 
 Power-on
   The request synchronizer of the register crossing is not reset, so that a core

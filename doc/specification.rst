@@ -276,11 +276,12 @@ realistic vertex reuse. It prints
 
    \mathrm{rate\_pct} = 100 \, \frac{C_\mathrm{rate} + 64}{C_\mathrm{run}}
 
-where C_run counts the cycles from the first accepted triangle to the phase's
-last raster word, and C_rate sums over the phase's triangles one cycle plus the
-further remap words of the busiest partition. The 64 cycles cover the last
-triangle's own way through the unit. The goal is at least 100. Such a run has
-about 70 meshlets, so a lost cycle per meshlet fails it.
+where C_run counts the cycles, both included, from the one in which the first
+triangle is accepted to the one in which the phase's last raster word moves, and
+C_rate sums over the phase's triangles one cycle plus the further remap words of
+the busiest partition. The 64 cycles cover the last triangle's own way through
+the unit. The goal is at least 100. Such a run has about 70 meshlets, so a lost
+cycle per meshlet fails it.
 
 The raster ports have margin at fourfold multicast. A batch of 32 triangles
 with 32 vertices takes 1 + 4 + 16 = 21 words, about 0.66 word per record, so

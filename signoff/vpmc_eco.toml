@@ -187,13 +187,13 @@ reason = "the power controller's request is an asynchronous pin"
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage1"]
-reason = "the core reset is asserted asynchronously and released through its synchronizer"
+reason = "the core reset is asserted and released through its two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset_sync.stage1"]
-reason = "the APB reset is asserted asynchronously and released through its synchronizer"
+reason = "the APB reset is asserted and released through its two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
