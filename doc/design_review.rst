@@ -225,5 +225,60 @@ fixed at its cause and judged by the run that the last column names.
        and ``scan_out`` have 20 bits
      - Plan check and shift simulation through every chain, run 012 (passes)
 
+Release 1.5 lets a raster port hold a second granted batch queued behind the
+one that it carries (*Specification of the viewport-array multicast unit*,
+section Batch transfer). A reading of the requirements and of the changed
+Batch transfer rules, which had no part in the change, worked short batches,
+late grants, stalled ports, credit shortage, resets and power-down through the
+rules cycle by cycle and found four cases (Q).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Read literally, the rule that starts the queued batch's credits one
+       cycle after the carried batch's last credit lets the queued batch's
+       second word reach the top in the cycle in which its held header is
+       written, so the header is lost
+     - medium
+     - The rule states two cycles after the carried batch's last credit when
+       the header went with the grant, one cycle otherwise, and that the
+       header's credit needs two free credits, as the RTL does
+     - The RTL's assertion that a held header never meets another word, in
+       every bench run (passes)
+   * - Q2
+     - The rules still said that a granted viewport gets a credit for each
+       free FIFO entry, which a queued viewport and a carried batch past its
+       length do not, so a checker written from them flags correct RTL
+     - low
+     - The credit rule states the one credit a cycle, and no more credits than
+       the header's words
+     - Interface text
+   * - Q3
+     - With batches of 3 words a port idles a cycle after every other batch,
+       because the queued slot opens only when the carried batch's last word
+       is in, and four ports need four grants every 3 cycles where the
+       allocator gives one a cycle
+     - medium
+     - None in this release: both need a deeper queue and a second grant a
+       cycle. The limits are stated in the specification
+     - ``+test=short_batches``, 3,286 cycles against 2,864 (fails, listed in
+       ``signoff/pending``)
+   * - Q4
+     - A batch queued behind a port whose rasterizer stalls waits for that
+       port, while another port can fall idle
+     - medium
+     - None: offering the queued slot only near the carried batch's end
+       raised ``+test=short_batches`` from 3,286 to 5,617 cycles, so the slot
+       stays open behind every busy port. Listed in the integration notes'
+       Known weaknesses
+     - None
+
 Later work that changes the architecture gets the same review, and its cases
 are added to these tables.

@@ -593,9 +593,10 @@ The transfer of one viewport's batch follows these rules:
 2. The top raises ``bat_grant[k]`` when it gives a raster port to the viewport,
    and holds it until it has received the word with ``bat_last[k]``. It drops it
    in the next cycle, and keeps it low for at least one cycle.
-3. While it holds the grant, the top sends a ``bat_credit[k]`` pulse for each
-   free entry of the port's raster FIFO, and none after it has received the last
-   word.
+3. While it holds the grant, the top sends at most one ``bat_credit[k]`` pulse
+   a cycle, each for a free entry of the port's raster FIFO. Once it has the
+   batch's header, it sends no more credits than the batch has words, and none
+   after it has received the last word.
 4. The viewport counts credits only while it sees ``bat_grant[k]`` high, and
    clears its count in every cycle in which it sees the grant low. It sends one
    word for each credit, and nothing after its last word until it has seen the
@@ -606,9 +607,20 @@ The transfer of one viewport's batch follows these rules:
    sees the grant high, and is cleared with the count.
 6. A viewport's next batch is granted only after its previous batch's last word
    has left the raster port, unless both go to the same port.
+7. A port carries one batch into its FIFO at a time, and can hold one more
+   granted batch, of another viewport, queued behind it. The queued viewport
+   gets one credit with its grant when the port has two credits free, so that
+   its header is sent at once and waits in the top. Its further credits start
+   once the carried batch holds a credit for each of its words: at least two
+   cycles after the carried batch's last credit when the header went with the
+   grant, at least one cycle after it otherwise. The queued header enters the
+   FIFO in the cycle after the carried batch's last word, and the queued
+   batch's words follow it.
 
 Each raster FIFO holds 8 words, which covers the credit round trip of about 5
-cycles, so a granted port can carry one word in every cycle.
+cycles, so a granted port carries one word in every cycle, also from one batch
+to the next when the next is another viewport's and was queued at least 4
+cycles before the carried batch's last word.
 
 While ``rst_n`` of the partition is low, every partition output is low, the
 input FIFO is empty and the partition accepts no entry.

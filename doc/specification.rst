@@ -46,6 +46,14 @@ RTL freeze
   (*Integration notes*, section Crosstalk ECO of release 1.4), with the RTL,
   the patch, the constraints, the outline, the pins and the clock tree as
   they were.
+  Release 1.5 changes the top's function in one place: each raster port can
+  hold a second granted batch behind the one it carries, so that it takes
+  the next batch without a gap (section `Batch transfer`_). The change is a
+  second patch on the top's RTL in ``eco/``, and a third adds the workload's
+  16-way rate check to the bench, with ``rtl/`` and ``tb/`` as frozen. Both
+  grades' tops are laid out again from the patched RTL against the shipped
+  partitions, with release 1.1's pins and outline, and every bump stands on
+  one array of 50 um pitch.
   The outline at freeze is a die of 306.45 x 187.38 um (57,423 um\ :sup:`2`),
   partitions of 133.38 x 89.64 um, a spine of 39.69 um and channels of
   8.09 um, derived as `Outline`_ shows from 54% in the partitions and 52% in
@@ -219,6 +227,38 @@ review*, S3). The rules are given in *Interface of the viewport-array multicast
 unit*, section Batch transfer. The credit round trip is about 5 cycles, and each
 raster FIFO has 8 words, so a granted port can carry one word in every cycle.
 
+Between two batches the round trip would leave the port idle for 4 cycles: the
+next grant could only follow the last word's arrival, and the next header would
+come back 5 cycles after it. Each port therefore holds a second granted batch
+queued behind the one that it carries. The queued viewport gets one credit with
+its grant, and its header waits in the viewport's capture register in the top.
+The header tells the length of the carried batch, so the top stops that
+batch's credits at its last word and then starts the queued batch's. The
+queued header enters the FIFO right after the last word of the carried batch,
+and the queued batch's next words follow it, so the port moves a word in every
+cycle while batches of other viewports wait. Only the lengths of 3 and 4 words
+are decoded in the cycle in which a header arrives, because the credits sent
+before it can cover no longer batch; a longer length is taken from a register
+a cycle later.
+
+Three cases still leave a port idle:
+
+- A viewport's next batch on the same port cannot be queued, because the
+  viewport must see its grant low between two batches. It follows after
+  4 idle cycles, as before.
+- The queued slot opens only when the carried batch's last word is in, and
+  its header then needs 4 cycles. A batch of 3 words is shorter than that, so
+  the batch after it can start a cycle late.
+- The allocator grants one batch per cycle. Four ports that carry batches of
+  3 words need four grants every 3 cycles, so together they move at most
+  3 words per cycle.
+
+Batches of 4 words or more therefore keep every port busy. The bench's
+``short_batches`` test holds batches of 3 and 4 words to the full rate and
+fails (*Integration notes*, section Known weaknesses). A batch that is queued
+behind a port whose rasterizer stalls also waits for that port, even if
+another port falls idle.
+
 Memories
 --------
 
@@ -289,6 +329,15 @@ four records per triangle load the four ports to about 66%. At 16-way multicast
 the same count gives about 10.5 words per triangle, so the ports carry one
 triangle every 2.6 cycles. That second phase of the workload gives the activity
 for power and is not part of the rate.
+
+A third phase holds the ports to one word per cycle at 16-way multicast. It
+sends 60 meshlets of 32 triangles, each the strip (i, i+1, i+2) for i = 0 to
+29 followed by (0, 2, 4) and (1, 3, 5), all with mask 0xFFFF, so that every
+viewport closes one batch of 21 words per meshlet. The phase fails when C_run,
+counted as above, exceeds 2.625 cycles per triangle plus the same 64 cycles
+(5,104 cycles for its 1,920 triangles), or when a port stays idle for more than
+64 cycles with its ready high while a closed batch of a viewport that no port
+carries waits.
 
 Clocks, resets and modes
 ------------------------
