@@ -40,36 +40,35 @@ SIGNOFF_OUT = build/signoff
 PART_RUN = $(PART)$(grade_suffix)
 TOP_RUN = $(TOP)$(grade_suffix)
 
-# The released top. Release 1.1 is release 1.0's routed top with the logic
-# ECO of eco/ applied, in a folder of its own; another grade lays out the RTL
-# with that patch from the start. Views, pictures and the project's checks
-# take the top from the released top's folder and sign-off run.
-RELEASE_TOP = $(if $(GRADE),$(TOP),vpmc_eco)
-RELEASE_RUN = $(if $(GRADE),$(TOP_RUN),vpmc_eco)
+# The released top: each grade lays out the RTL with the patches of eco/
+# from the start, against the shipped partition. Views, pictures and the
+# project's checks take the top from its folder and sign-off run.
+RELEASE_TOP = $(TOP)
+RELEASE_RUN = $(TOP_RUN)
 RELEASE_TOP_DIR = $(BUILD)/$(RELEASE_TOP)
 
-# The shipped layouts. Release 1.4 ships each grade's released partition and
-# top after the crosstalk ECO of flow/si_eco.mk, in folders of their own
-# (LEVEL_si); views, pictures and the project's checks take them and their
-# sign-off runs. The released layouts above stay as they are, and the ECO
-# starts from them.
+# The shipped layouts. Each grade ships its partition after the crosstalk ECO
+# of flow/si_eco.mk, and its top laid out against that partition and then
+# repaired by the same ECO, each in a folder of its own (LEVEL_si); views,
+# pictures and the project's checks take them and their sign-off runs.
 SHIP_PART_RUN = $(PART_RUN)_si
 SHIP_TOP_RUN = $(TOP_RUN)_si
 level_dir = $(BUILD)/$(1)_si
 SHIP_PART_VIEW_FOLDER = $(call level_dir,vpmc_part)/views
 SHIP_PART_VIEWS = $(call part_views,$(SHIP_PART_VIEW_FOLDER))
 
-# Another grade's top takes the ports, pins and pin order of release 1.1's top
-# from this DEF, and its sign-off configuration compares them with it
-RELEASE_1_1_DEF = build/vpmc_eco/final/vpmc.def
+# Both grades' tops take the ports, pins and pin order of release 1.1's top
+# from this extract of its DEF, and their sign-off configurations compare them
+# with it
+PIN_REFERENCE_DEF = flow/pins_release_1_1.def
 
-# Patched copy of the RTL that the released top's netlist comes from
+# Patched copy of the RTL and testbench that the tops and the benches read
 ECO_RTL_DIR = $(BUILD)/eco
 
 .PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
 	plan-part plan-top plan-fault ci ci-part bench-top bench-part equiv-part equiv-top early-part early-top \
 	inspect images versions route-part route-top final-part final-top gds-part gds-top views-part \
-	signoff-part signoff-top signoff-eco signoff bench-eco FORCE
+	signoff-part signoff-top signoff eco-rtl FORCE
 all: gds-part views-part gds-top
 
 # Content stamps
@@ -118,9 +117,9 @@ $(BUILD)/vpmc_part/synth/vpmc_part.v: $(HASH)/vpmc_part.rtl \
 	$(SYNTH_LOG_CHECK) $(@D)/synth.log
 
 # The partition stays a black box in the top, which reads it as a hardened block.
-# Another grade's top starts from the RTL with the ECO's patch.
-TOP_SYNTH_RTL = $(if $(GRADE),$(addprefix $(ECO_RTL_DIR)/,$(TOP_RTL)),$(TOP_RTL))
-$(BUILD)/vpmc/synth/vpmc.v: $(HASH)/vpmc.rtl $(if $(GRADE),$(ECO_RTL_DIR)/rtl.sha256) \
+# The top starts from the RTL with the patches of eco/.
+TOP_SYNTH_RTL = $(addprefix $(ECO_RTL_DIR)/,$(TOP_RTL))
+$(BUILD)/vpmc/synth/vpmc.v: $(HASH)/vpmc.rtl $(ECO_RTL_DIR)/rtl.sha256 \
 		$(call stamp,$(TOP_RTL) $(SYNTH_INPUTS) $(firstword $(vpmc_SDC)))
 	@mkdir -p $(@D)
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_RTL="$(TOP_SYNTH_RTL)" SYNTH_BLACKBOX=$(PART) \
@@ -162,25 +161,22 @@ $(foreach stage,cts $(TREE_STAGES),$(eval $(stage)_INPUTS = flow/measure.tcl flo
 # Scan shift gets its own hold repair after the tree
 shift_hold_ENV += MODE_SDC=$(filter %/shift.sdc,$($(1)_SDC))
 
-# The top places its pins after its power grid, or copies release 1.1's in
-# another grade
-vpmc_pdn_INPUTS = flow/pins_vpmc.tcl $(if $(GRADE),$(RELEASE_1_1_DEF))
-pdn_ENV = $(if $(GRADE),PIN_REFERENCE_DEF=$(RELEASE_1_1_DEF))
+# The top copies release 1.1's pins after its power grid
+vpmc_pdn_INPUTS = flow/pins_vpmc.tcl $(PIN_REFERENCE_DEF)
+pdn_ENV = PIN_REFERENCE_DEF=$(PIN_REFERENCE_DEF)
 
 # Each level's own outline and macros
 vpmc_part_floorplan_INPUTS = flow/floorplan_vpmc_part.tcl
 vpmc_floorplan_INPUTS = flow/floorplan_vpmc.tcl
 
 # Folders of the partition's two timing models, described with their rule
-# below. A layout of the top reads release 1.2's model in the grades whose
-# layouts are released, and the sign-off model in any other.
+# below, and of the shipped partition's sign-off model, which a layout of the
+# top reads
 CORNERS = slow typical fast
 part_views = $(foreach corner,$(CORNERS),$(1)/vpmc_part_$(corner).lib) $(1)/vpmc_part.lef $(1)/vpmc_part_clock.tcl
 PART_VIEW_FOLDER = $(BUILD)/vpmc_part/views
 PART_LAYOUT_VIEW_FOLDER = $(BUILD)/vpmc_part/layout_views
-RELEASED_GRADES = 1000mhz 1100mhz
-released_layout = $(filter $(or $(GRADE),1000mhz),$(RELEASED_GRADES))
-FLOW_PART_VIEW_FOLDER = $(if $(released_layout),$(PART_LAYOUT_VIEW_FOLDER),$(PART_VIEW_FOLDER))
+FLOW_PART_VIEW_FOLDER = $(BUILD)/vpmc_part_si/views
 FLOW_PART_VIEWS = $(call part_views,$(FLOW_PART_VIEW_FOLDER))
 
 # Extra inputs of a level's floorplan
@@ -212,9 +208,9 @@ $(BUILD)/%/final/final.log: $(call stamp,flow/final.tcl flow/measure.tcl flow/bu
 # their own layouts; the register files and SRAMs have none
 CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 vpmc_part_GDS_CELLS = $(CELL_GDS)
-vpmc_GDS_CELLS = $(CELL_GDS) $(abspath $(BUILD)/vpmc_part/final/vpmc_part.gds)
+vpmc_GDS_CELLS = $(CELL_GDS) $(abspath $(BUILD)/vpmc_part_si/final/vpmc_part.gds)
 vpmc_part_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
-# The top's GDS takes the partition's abstract from the views that its layout read
+# The top's GDS takes the shipped partition's abstract, which its layout read
 vpmc_LEFS = $(vpmc_part_LEFS) $(abspath $(FLOW_PART_VIEW_FOLDER)/vpmc_part.lef)
 $(BUILD)/%/final/gds.log: $(call stamp,flow/stream.py) $(BUILD)/%/final/final.log
 	klayout -zz -r flow/stream.py -rd def=$(BUILD)/$*/final/$*.def -rd out=$(BUILD)/$*/final/$*.gds \
@@ -222,7 +218,7 @@ $(BUILD)/%/final/gds.log: $(call stamp,flow/stream.py) $(BUILD)/%/final/final.lo
 		-rd empty='^fake' 2>&1 | tee $@.partial
 	mv $@.partial $@
 
-$(BUILD)/vpmc/final/gds.log: $(BUILD)/vpmc_part/final/gds.log
+$(BUILD)/vpmc/final/gds.log: $(BUILD)/vpmc_part_si/final/gds.log
 
 # Placed timing and utilization, once for each mode
 mode_of = $(basename $(notdir $(1)))
@@ -261,13 +257,12 @@ $(BUILD)/vpmc_part/reports/plan_fault.log: $(call stamp,tests/faults/plan_damage
 #   derates: 5% on cells and wires and 10% on the register files. Its setup
 #   and hold checks carry them once, late data against early clock for setup
 #   and the reverse for hold. The timer writes the clock-to-output arcs
-#   without derates, and the top's own 5% cell derate scales them once.
-#   Sign-off, the hand-off and the layouts of any grade not yet released read
-#   it.
+#   without derates, and the top's own 5% cell derate scales them once. The
+#   shipped partition's model (flow/si_eco.mk) is written the same way, and
+#   the top's layout, its sign-off and the hand-off read that one.
 # - Release 1.2's model (layout_views/), whose constraints have no derates
-#   at all, with the abstract and the clock insertion window. The released
-#   layouts were built with it and a rebuild of them reads it, so that their
-#   DEFs stay as released.
+#   at all, with the abstract and the clock insertion window. The model
+#   check's damage test reads it as a model whose checks carry no derate.
 PART_VIEWS = $(call part_views,$(PART_VIEW_FOLDER))
 PART_LAYOUT_VIEWS = $(call part_views,$(PART_LAYOUT_VIEW_FOLDER))
 PART_VIEW_INPUTS = $(call stamp,flow/abstract.tcl flow/measure.tcl $(FLOW_COMMON) $(vpmc_part_SDC)) $(BUILD)/vpmc_part/clock_trim.odb
@@ -301,7 +296,7 @@ floorplan-part: $(BUILD)/vpmc_part/pdn.odb
 floorplan-top: $(BUILD)/vpmc/pdn.odb
 place-part: $(BUILD)/vpmc_part/reports/placed.rpt
 place-top: $(BUILD)/vpmc/reports/placed.rpt
-abstract-part: $(PART_VIEWS) $(FLOW_PART_VIEWS)
+abstract-part: $(PART_VIEWS) $(PART_LAYOUT_VIEWS)
 plan-part: $(BUILD)/vpmc_part/reports/plan_floorplan.rpt $(BUILD)/vpmc_part/reports/plan_placed.rpt
 plan-top: $(BUILD)/vpmc/reports/plan_floorplan.rpt $(BUILD)/vpmc/reports/plan_placed.rpt
 plan-fault: $(BUILD)/vpmc_part/reports/plan_fault.log
@@ -314,7 +309,7 @@ final-part: $(BUILD)/vpmc_part/final/final.log
 final-top: $(BUILD)/vpmc/final/final.log
 gds-part: $(BUILD)/vpmc_part/final/gds.log
 gds-top: $(BUILD)/vpmc/final/gds.log
-views-part: $(PART_VIEWS) $(FLOW_PART_VIEWS)
+views-part: $(PART_VIEWS) $(PART_LAYOUT_VIEWS)
 
 # Whole sign-off of each level, the partition first since the top's run needs
 # its verdict; SIGNOFF_FLAGS=--record renews runs/signoff.csv. The runs of
@@ -324,50 +319,25 @@ SIGNOFF_LOCK = build/signoff.lock
 SIGNOFF_RUN = mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run
 signoff-part: gds-part
 	$(SIGNOFF_RUN) signoff/$(PART_RUN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
-signoff-top: gds-top views-part $(if $(GRADE),$(RELEASE_1_1_DEF))
+signoff-top: gds-top views-part si-views-part
 	$(SIGNOFF_RUN) signoff/$(TOP_RUN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
-# Release 1.1's top: the ECO on the released top, which pads hold on the
-# parasitics of the top's own sign-off run
-signoff-eco: eco views-part
-	$(SIGNOFF_RUN) signoff/vpmc_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-ifneq ($(GRADE),)
-$(RELEASE_1_1_DEF):
-	@echo "signoff: $@ is missing; the $(GRADE) grade's top is held to release 1.1's pins, from make eco"; exit 1
-endif
-
-# Another grade's top keeps release 1.1's pins, so beside the 1.0 GHz grade's
-# run it waits for that top's layout, or for the mark of its failure
-RELEASE_1_1_DONE = build/vpmc_eco/final/final.log
-RELEASE_1_1_FAILED = build/signoff-eco.failed
-.PHONY: wait-release-1-1
-wait-release-1-1:
-	@for minute in $$(seq 1 300); do \
-	    test -f $(RELEASE_1_1_DONE) && exit 0; \
-	    test -f $(RELEASE_1_1_FAILED) && { echo "signoff: release 1.1's top failed, so the $(GRADE) grade's top cannot start"; exit 1; }; \
-	    sleep 60; \
-	done; echo "signoff: no layout of release 1.1's top after 300 minutes"; exit 1
-
-# Each grade: the shipped partition and top (release 1.1's for the 1.0 GHz
-# grade), release 1.4's crosstalk ECO of both, each signed off, the classes
-# of what moved under the bound before the ECO, then the project's checks,
-# benches, views and power intent on the repaired layouts, which are the ones
-# shipped. The 1.0 GHz grade starts every other grade's run beside its own,
-# with its output in build/signoff-GRADE.log, and waits for it before the
-# power table. Only the 1.0 GHz grade runs the damage tests, which fail each
-# check once on a bad input.
+# Each grade: the partition, its crosstalk ECO, the top laid out against the
+# repaired partition and the same ECO of the top, each signed off, the
+# classes of what moved under the bound before the ECO, then the project's
+# checks, benches, views and power intent on the repaired layouts, which are
+# the ones shipped. The 1.0 GHz grade starts every other grade's run beside
+# its own, with its output in build/signoff-GRADE.log, and waits for it
+# before the power table. Only the 1.0 GHz grade runs the damage tests, which
+# fail each check once on a bad input.
 signoff:
 	status=0; \
-	$(if $(GRADE),,mkdir -p build; rm -f $(RELEASE_1_1_FAILED); \
+	$(if $(GRADE),,mkdir -p build; \
 	$(foreach grade,$(GRADES),{ $(MAKE) GRADE=$(grade) signoff > build/signoff-$(grade).log 2>&1; \
 	    echo $$? > build/signoff-$(grade).status; } & )) \
 	$(MAKE) signoff-part || status=1; \
-	$(if $(GRADE),$(MAKE) signoff-part-si || status=1; $(MAKE) wait-release-1-1 || status=1;) \
+	$(MAKE) signoff-part-si || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(if $(GRADE),,$(MAKE) eco || { status=1; touch $(RELEASE_1_1_FAILED); }; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) eco-except-damage || status=1; \
-	$(MAKE) signoff-part-si || status=1;) \
 	$(MAKE) signoff-top-si || status=1; \
 	$(MAKE) si-grid-check || status=1; \
 	$(if $(GRADE),,$(MAKE) si-grid-damage || status=1; \
@@ -384,7 +354,8 @@ signoff:
 	$(MAKE) -j 4 views-check-grade || status=1; \
 	$(if $(GRADE),,$(MAKE) views-damage || status=1;) \
 	$(MAKE) upf-check || status=1; \
-	$(if $(GRADE),,$(MAKE) upf-damage || status=1;) \
+	$(if $(GRADE),,$(MAKE) upf-damage || status=1; \
+	$(MAKE) tb-short-batches || status=1;) \
 	$(if $(GRADE),,wait; \
 	$(foreach grade,$(GRADES),echo "signoff: the $(grade) grade's run (build/signoff-$(grade).log):"; \
 	    cat build/signoff-$(grade).log; test "$$(cat build/signoff-$(grade).status 2>/dev/null)" = 0 || status=1;) \
@@ -401,7 +372,7 @@ $(addprefix layout-,$(GRADES)): layout-%:
 # Continuous integration: the partition through placement with its checks,
 # plan and equivalence, and the sign-off command's early checks of each level,
 # on the partition's placed design and on the top's netlist
-ci: ci-part equiv-part plan-part plan-fault early-part early-top bench-top bench-part bench-eco tb-model tb-reset tb-power ci-grades ci-si
+ci: ci-part equiv-part plan-part plan-fault early-part early-top bench-top bench-part tb-model tb-reset tb-power ci-grades ci-si
 
 # The configurations of release 1.4's repaired layouts are current and read
 .PHONY: ci-si
@@ -422,15 +393,27 @@ ci-grades: grades-check
 # never empty a whole sign-off run's folder
 PARTIAL = build/signoff-partial
 
-# Sign-off's function checks on the RTL: the bench at both levels, and coverage
-# and mutants over the whole RTL at the top
-bench-top:
+# Sign-off's function checks on the patched RTL and bench: the bench at both
+# levels, and coverage and mutants over the whole RTL at the top
+bench-top: eco-rtl
 	signoff run signoff/vpmc.toml --only lock,design,bench,coverage,mutants --out $(PARTIAL)/vpmc-bench
-bench-part:
+bench-part: eco-rtl
 	signoff run signoff/vpmc_part.toml --only lock,design,bench --out $(PARTIAL)/vpmc_part-bench
-# The locked bench on the RTL with the ECO's patch, unchanged
-bench-eco: eco-rtl
-	signoff run signoff/vpmc_eco.toml --only lock,design,bench --out $(PARTIAL)/vpmc_eco-bench
+# The bench's short-batch run on the patched RTL and bench, outside the
+# sign-off's runs: every port must move one word per cycle with batches of 3
+# and 4 words, which the allocator's one grant per cycle does not allow
+# (signoff/pending, short_batch_rate)
+SHORT_BATCH_BUILD = $(BUILD)/short_batches
+SHORT_BATCH_RTL = $(addprefix $(ECO_RTL_DIR)/,$(sort $(wildcard rtl/macros/*.sv)) $(TOP_RTL)) $(wildcard sim/*.sv)
+.PHONY: tb-short-batches
+tb-short-batches: eco-rtl
+	mkdir -p $(SHORT_BATCH_BUILD)
+	$(TB_VERILATOR) --top-module vpmc_tb -Mdir $(SHORT_BATCH_BUILD)/bench $(SHORT_BATCH_RTL) \
+	    $(addprefix $(ECO_RTL_DIR)/tb/,vpmc_model_pkg.sv vpmc_stimulus_pkg.sv vpmc_tb.sv) > $(SHORT_BATCH_BUILD)/build.log 2>&1
+	$(SHORT_BATCH_BUILD)/bench/Vvpmc_tb +test=short_batches +period_ns=1 > $(SHORT_BATCH_BUILD)/run.log 2>&1; \
+	grep '^FIGURE\|ERROR' $(SHORT_BATCH_BUILD)/run.log; \
+	test "$$(grep -v '^- ' $(SHORT_BATCH_BUILD)/run.log | tail -n 1)" = "BENCH PASS"
+
 early-part: $(BUILD)/vpmc_part/reports/checks.rpt
 	signoff run signoff/vpmc_part.toml --early $(BUILD)/vpmc_part/scan_stitch.def --out $(PARTIAL)/vpmc_part-early
 early-top: $(BUILD)/vpmc/synth/vpmc.v
@@ -461,6 +444,30 @@ versions:
 # Run a script on a checkpoint, such as make inspect LEVEL=vpmc_part STAGE=resize SCRIPT=my.tcl
 inspect:
 	$(call on_checkpoint,$(LEVEL),$(STAGE),$(SCRIPT),inspect)
-include flow/eco.mk
+
+# Patched copy of the RTL and testbench
+# The patches in eco/ apply, in the order of their names, to a copy of rtl/
+# and tb/ in the build folder; the copy is renewed only when its content
+# changes. eco/raster_ready.patch is release 1.1's logic change of the raster
+# ports, eco/xbar_batch_overlap.patch lets a port take its next batch without
+# a gap, and eco/multicast_rate_check.patch holds the bench to that rate.
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+$(ECO_RTL_DIR)/rtl.sha256: FORCE
+	@rm -rf $(ECO_RTL_DIR)/patched && mkdir -p $(ECO_RTL_DIR)/patched
+	@cp -r rtl tb $(ECO_RTL_DIR)/patched/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 --batch --forward --quiet -d $(ECO_RTL_DIR)/patched -i $(abspath $$patch) || exit 1; \
+	done
+	@find $(ECO_RTL_DIR)/patched -name '*.orig' -delete
+	@(cd $(ECO_RTL_DIR)/patched && find rtl tb -type f | LC_ALL=C sort | xargs sha256sum) > $(ECO_RTL_DIR)/patched.sha256
+	@if cmp -s $(ECO_RTL_DIR)/patched.sha256 $@ && test -d $(ECO_RTL_DIR)/rtl && test -d $(ECO_RTL_DIR)/tb; then \
+	    rm -rf $(ECO_RTL_DIR)/patched $(ECO_RTL_DIR)/patched.sha256; \
+	else \
+	    rm -rf $(ECO_RTL_DIR)/rtl $(ECO_RTL_DIR)/tb && mv $(ECO_RTL_DIR)/patched/rtl $(ECO_RTL_DIR)/patched/tb $(ECO_RTL_DIR)/ \
+	        && rmdir $(ECO_RTL_DIR)/patched; \
+	    mv $(ECO_RTL_DIR)/patched.sha256 $@; echo "eco: patched RTL and bench in $(ECO_RTL_DIR)"; \
+	fi
+eco-rtl: $(ECO_RTL_DIR)/rtl.sha256
+
 include flow/si_eco.mk
 include flow/views.mk

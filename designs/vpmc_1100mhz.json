@@ -16,7 +16,7 @@
   ],
   "bench": {
     "top": "vpmc_tb",
-    "files": ["tb/vpmc_model_pkg.sv", "tb/vpmc_stimulus_pkg.sv", "tb/vpmc_tb.sv"],
+    "files": ["build/1100mhz/eco/tb/vpmc_model_pkg.sv", "build/1100mhz/eco/tb/vpmc_stimulus_pkg.sv", "build/1100mhz/eco/tb/vpmc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

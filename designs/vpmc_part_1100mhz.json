@@ -15,12 +15,12 @@
   "bench": {
     "top": "vpmc_tb",
     "files": [
-      "rtl/common/vpmc_clamp_cell.sv",
-      "rtl/common/vpmc_ram_256x64.sv",
-      "rtl/top/*.sv",
-      "tb/vpmc_model_pkg.sv",
-      "tb/vpmc_stimulus_pkg.sv",
-      "tb/vpmc_tb.sv"
+      "build/1100mhz/eco/rtl/common/vpmc_clamp_cell.sv",
+      "build/1100mhz/eco/rtl/common/vpmc_ram_256x64.sv",
+      "build/1100mhz/eco/rtl/top/*.sv",
+      "build/1100mhz/eco/tb/vpmc_model_pkg.sv",
+      "build/1100mhz/eco/tb/vpmc_stimulus_pkg.sv",
+      "build/1100mhz/eco/tb/vpmc_tb.sv"
     ],
     "instance": "dut.u_part0",
     "inc": [],

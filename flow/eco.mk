@@ -1,5 +1,9 @@
 # Release 1.1: the logic ECO on the released top
 #
+# Not part of the build since release 1.5, whose tops are laid out from the
+# patched RTL. The rules run at commit 11d3753, where the Makefile includes
+# this file (make eco).
+#
 # The patches in eco/ apply to a copy of the RTL in the build folder. Synthesis
 # of the patched copy gives the new netlist, whose changed cones are copied
 # into the released top's routed database; the partition is not touched.

@@ -28,7 +28,7 @@ set own_macro_area [expr {$macro_area - 4 * $part_width * $part_height}]
 set north_y [snap [expr {$part_height + $channel_height}] $pin_track_step]
 set die_height [expr {ceil(($north_y + $part_height) / $row_height - 1e-6) * $row_height}]
 # The spine holds the top's cells at the starting utilization, unless the
-# settings fix its width, as a speed grade's do to keep the outline
+# settings fix its width to keep an outline
 if {[info exists fixed_spine_width]} {
     set spine_width $fixed_spine_width
 } else {

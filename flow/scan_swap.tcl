@@ -112,9 +112,16 @@ foreach inst [$block getInsts] {
 set own_area [expr {($spine_right - $spine_left) * double([$core dy]) / ($dbu * $dbu)}]
 set utilization [expr {($cell_area + $own_macro_area) / $own_area}]
 set target [expr {$level eq "vpmc" ? $spine_utilization : $core_utilization}]
+# Stop on a floorplan that missed its own sizing. A spine of fixed width takes
+# whatever the netlist needs, so there the plan check judges the figure.
 if {abs($utilization - $target) > $utilization_tolerance} {
-    error [format "scan swap: utilization %.1f%% is not within %.1f points of %.1f%%" \
+    set message [format "scan swap: utilization %.1f%% is not within %.1f points of %.1f%%" \
         [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] [expr {100 * $target}]]
+    if {$level eq "vpmc" && [info exists fixed_spine_width]} {
+        puts "$message, on a spine of fixed width"
+    } else {
+        error $message
+    }
 }
 puts [format "scan swap: utilization %.1f%% over %.1f um2" [expr {100 * $utilization}] $own_area]
 

@@ -13,7 +13,7 @@ si_dir = $(BUILD)/$(1)_si
 
 # The shipped layouts and their sign-off runs
 SHIPPED_PART_RUN = $(PART_RUN)
-SHIPPED_TOP_RUN = $(if $(GRADE),$(TOP_RUN),vpmc_eco)
+SHIPPED_TOP_RUN = $(TOP_RUN)
 SI_START_vpmc_part = $(BUILD)/vpmc_part/final/vpmc_part.odb
 SI_START_vpmc = $(BUILD)/$(RELEASE_TOP)/final/vpmc.odb
 SI_SPEF_vpmc_part = $(SIGNOFF_OUT)/$(SHIPPED_PART_RUN)/parasitics/SS.spef

@@ -2,6 +2,10 @@
 
 # Floorplan
 set spine_utilization 0.52
+# Every grade keeps release 1.1's spine of 39.69 um, and so its die of
+# 306.45 x 187.38 um and its pins, whatever its netlist's area; the spine was
+# sized at the starting utilization from release 1.0's netlist.
+set fixed_spine_width 39.690
 set channel_height 8.1
 set pin_track_step 0.192
 set sram_master fakeram_256x64

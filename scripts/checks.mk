@@ -124,45 +124,7 @@ flat-timing: $(FLAT_RUNS)
 	@mkdir -p $(dir $(TIMING_REPORT))
 	tclsh scripts/timing_table.tcl $(TIMING_REPORT) $(patsubst flat-%,$(FLAT_FOLDER)/%.txt,$(FLAT_RUNS))
 
-# Slack of the two paths that the ECO of release 1.1 aimed at, in release
-# 1.0's top and in the ECO's, with the partition that both were laid out
-# with (release 1.0's, not release 1.4's repair of it), at the top alone
-# (partitions as timing views)
-# in the modes that time them, and flat in the functional mode. The top alone
-# is timed in OpenROAD on the sign-off's database, with the read-back's copies
-# of the flop libraries, as sign-off times it; flat timing runs in the layout
-# tool with the kit's libraries, as the flat check does.
-ECO_PATH_PAIRS = rast_ready[1] u_xbar.g_port[1].u_fifo.stored[2]$$_SDFF_PP0_/D tri_data[44] u_tri_in.word[44]$$_DFFE_PP_/D
-ECO_PATHS_REPORT ?= $(RUNS)/eco_paths.txt
-ECO_PATH_FOLDER = $(CHECKS)/eco_paths
-ECO_PATH_RUNS = $(if $(GRADE),,$(foreach release,vpmc $(RELEASE_TOP),$(foreach corner,slow fast,\
-	$(foreach mode,func poff,eco-path-$(release)-top-$(mode)-$(corner)) eco-path-$(release)-flat-func-$(corner))))
 spef_corner = $(if $(filter slow,$(1)),SS,FF)
-
-# The flop library copies are named in flow/views.mk, which the Makefile reads
-# after this file, so they come through its target view-liberty.
-$(ECO_PATH_RUNS): eco-path-%: scripts/eco_paths.tcl view-liberty
-	@mkdir -p $(ECO_PATH_FOLDER)
-	$(eval eco_words := $(subst -, ,$*))
-	@CORNER=$(word 4,$(eco_words)) MODE_SDC=constraints/vpmc/$(word 3,$(eco_words)).sdc VIEW=$(word 2,$(eco_words)) \
-	CELL_LIBS="$(if $(filter flat,$(word 2,$(eco_words))),$(LIBS_$(call upper,$(word 4,$(eco_words)))),$(call view_cell_libs,$(word 4,$(eco_words))))" \
-	MACROS="$(MACROS)" PART_VIEW_DIR=$(PART_VIEW_FOLDER) \
-	TOP_NETLIST=$(SIGNOFF_OUT)/$(word 1,$(eco_words))/layout/final.v TOP_DB=$(SIGNOFF_OUT)/$(word 1,$(eco_words))/layout/final.odb \
-	TOP_SPEF=$(SIGNOFF_OUT)/$(word 1,$(eco_words))/parasitics/$(call spef_corner,$(word 4,$(eco_words))).spef \
-	PART_NETLIST=$(SIGNOFF_OUT)/$(PART_RUN)/layout/final.v \
-	PART_SPEF=$(SIGNOFF_OUT)/$(PART_RUN)/parasitics/$(call spef_corner,$(word 4,$(eco_words))).spef \
-	PATHS='$(ECO_PATH_PAIRS)' RESULT=$(ECO_PATH_FOLDER)/$*.txt \
-	$(if $(filter flat,$(word 2,$(eco_words))),$(PNR),openroad -no_init -no_splash -threads 1 -exit) scripts/eco_paths.tcl > $(ECO_PATH_FOLDER)/$*.log 2>&1; status=$$?; grep '^eco paths:\|rror' $(ECO_PATH_FOLDER)/$*.log; exit $$status
-
-eco-paths: $(ECO_PATH_RUNS)
-	@mkdir -p $(dir $(ECO_PATHS_REPORT))
-	{ echo "Written by make eco-paths (scripts/eco_paths.tcl): slack in ps of the paths that the ECO aimed at"; \
-	  echo "release mode corner view kind start end slack"; \
-	  for run in $(ECO_PATH_RUNS); do \
-	    release=$$(echo $$run | cut -d- -f3); \
-	    sed "s/^/$$release /" $(ECO_PATH_FOLDER)/$${run#eco-path-}.txt; \
-	  done; } > $(ECO_PATHS_REPORT)
-	@cat $(ECO_PATHS_REPORT)
 
 # Slack across each partition pin, at the top alone with the partitions'
 # timing views and flat, on the same layouts: setup at the slow corner and
@@ -347,10 +309,9 @@ crosstalk-damage: $(DAMAGE)/no_coupling.spef
 	grep -F "coupling: FAIL top-slow: $< holds no coupling capacitance" $(DAMAGE)/crosstalk.log
 	@echo "crosstalk-damage: the crosstalk bound fails on parasitics without coupling capacitance"
 
-.PHONY: power-table model-damage crosstalk-damage crosstalk-bound $(XTALK_RUNS) model-check $(BOUNDARY_RUNS) path-classes scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks eco-paths $(ECO_PATH_RUNS) \
+.PHONY: power-table model-damage crosstalk-damage crosstalk-bound $(XTALK_RUNS) model-check $(BOUNDARY_RUNS) path-classes scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks \
 	scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage checks-damage
-# The paths of release 1.1's ECO are timed in the 1.0 GHz grade only
-checks: scan-sim-part scan-sim-top clock-check flat-timing slvt-check plan-table $(if $(GRADE),,eco-paths)
+checks: scan-sim-part scan-sim-top clock-check flat-timing slvt-check plan-table
 checks-damage: scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage
 
 # Classes of what moves under the crosstalk bound on the shipped layouts:
@@ -391,7 +352,7 @@ SI_TABLE_REPORT ?= runs/si_signoff.txt
 .PHONY: si-table
 si-table:
 	python3 scripts/si_table.py --runs $(SIGNOFF_OUT) --pair "1.0 GHz partition" $(PART) $(PART)_si \
-	    --pair "1.0 GHz top" vpmc_eco $(TOP)_si \
+	    --pair "1.0 GHz top" $(TOP) $(TOP)_si \
 	    $(foreach grade,$(GRADES),--pair "$(grade) partition" $(PART)_$(grade) $(PART)_$(grade)_si \
 	    --pair "$(grade) top" $(TOP)_$(grade) $(TOP)_$(grade)_si) \
 	    --output $(SI_TABLE_REPORT)

@@ -23,8 +23,8 @@ CONFIGS = {
     "vpmc_part_si": ("vpmc_part", "build/vpmc_part/final/vpmc_part.def", [
         ("build/vpmc_part/final/", "build/vpmc_part_si/final/"),
     ], False),
-    "vpmc_si": ("vpmc_eco", "build/vpmc_eco/final/vpmc.def", [
-        ("build/vpmc_eco/final/", "build/vpmc_si/final/"),
+    "vpmc_si": ("vpmc", "build/vpmc/final/vpmc.def", [
+        ("build/vpmc/final/", "build/vpmc_si/final/"),
         ("build/vpmc_part/views/", "build/vpmc_part_si/views/"),
         ("build/vpmc_part/final/", "build/vpmc_part_si/final/"),
         ("build/signoff/vpmc_part/report.json", "build/signoff/vpmc_part_si/report.json"),

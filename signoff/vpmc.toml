@@ -1,10 +1,27 @@
 include = "signoff/vpmc.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 
 [files]
 synth = "build/vpmc/synth/vpmc.v"
 def = "build/vpmc/final/vpmc.def"
 gds = "build/vpmc/final/vpmc.gds"
+
+# The top is laid out from the patched RTL against the shipped partition, and
+# keeps release 1.1's ports, pin shapes, pin order and outline, so that the
+# chip takes it in the same place
+[frozen]
+start = "flow/pins_release_1_1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top is pin-compatible with release 1.1's top"
+
+# Targets of release 1.1 at the top, beyond the specification's limits
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
 
 # Port bits that the design leaves unread
 [[allow]]
@@ -156,9 +173,10 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "vpmc_part"
-lef = "build/vpmc_part/views/vpmc_part.lef"
-gds = "build/vpmc_part/final/vpmc_part.gds"
-lib = { slow = "build/vpmc_part/views/vpmc_part_slow.lib", typical = "build/vpmc_part/views/vpmc_part_typical.lib", fast = "build/vpmc_part/views/vpmc_part_fast.lib" }
+lef = "build/vpmc_part_si/views/vpmc_part.lef"
+gds = "build/vpmc_part_si/final/vpmc_part.gds"
+lib = { slow = "build/vpmc_part_si/views/vpmc_part_slow.lib", typical = "build/vpmc_part_si/views/vpmc_part_typical.lib", fast = "build/vpmc_part_si/views/vpmc_part_fast.lib" }
+report = "build/signoff/vpmc_part_si/report.json"
 
 # Scan ports outside shift, held to half a core cycle so that no path through them goes untimed
 [[timing.port]]
@@ -173,9 +191,11 @@ name = "pwr_off_ack"
 modes = ["func", "poff"]
 output_ns = [0.0, 0.5]
 
-# Faults special to this design, each planted in a copy of the project
+# Faults special to this design, each planted in a copy of the project; the
+# copy's patched RTL is made again from the damaged RTL before the bench
 [[fault]]
 patch = "tests/faults/remap_write_mask.patch"
+build = "make eco-rtl"
 fails = "bench"
 
 [[fault]]
@@ -186,8 +206,10 @@ says = "POWER FAIL"
 
 [[fault]]
 patch = "tests/faults/remap_mask_other_viewport.patch"
+build = "make eco-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/valid_close_keeps_corner.patch"
+build = "make eco-rtl"
 fails = "bench"

@@ -1,8 +1,8 @@
 include = "signoff/vpmc_1100mhz.limits.toml"
 design = "designs/vpmc_1100mhz.json"
 
-# The 1.1 GHz grade's top: release 1.1's RTL, the ECO's patch included, laid
-# out at a core period of 909 ps on release 1.1's floorplan
+# The 1.1 GHz grade's top: the patched RTL laid out at a core period of 909 ps
+# on release 1.1's floorplan, against the grade's shipped partition
 [files]
 synth = "build/1100mhz/vpmc/synth/vpmc.v"
 def = "build/1100mhz/vpmc/final/vpmc.def"
@@ -11,7 +11,7 @@ gds = "build/1100mhz/vpmc/final/vpmc.gds"
 # The chip takes either grade in the same place, so the grade keeps release
 # 1.1's ports, pin shapes, pin order and outline
 [frozen]
-start = "build/vpmc_eco/final/vpmc.def"
+start = "flow/pins_release_1_1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.1 GHz grade is pin-compatible with release 1.1's top"
 
@@ -165,10 +165,10 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "vpmc_part"
-lef = "build/1100mhz/vpmc_part/views/vpmc_part.lef"
-gds = "build/1100mhz/vpmc_part/final/vpmc_part.gds"
-lib = { slow = "build/1100mhz/vpmc_part/views/vpmc_part_slow.lib", typical = "build/1100mhz/vpmc_part/views/vpmc_part_typical.lib", fast = "build/1100mhz/vpmc_part/views/vpmc_part_fast.lib" }
-report = "build/signoff/vpmc_part_1100mhz/report.json"
+lef = "build/1100mhz/vpmc_part_si/views/vpmc_part.lef"
+gds = "build/1100mhz/vpmc_part_si/final/vpmc_part.gds"
+lib = { slow = "build/1100mhz/vpmc_part_si/views/vpmc_part_slow.lib", typical = "build/1100mhz/vpmc_part_si/views/vpmc_part_typical.lib", fast = "build/1100mhz/vpmc_part_si/views/vpmc_part_fast.lib" }
+report = "build/signoff/vpmc_part_1100mhz_si/report.json"
 
 # Scan ports outside shift, held to half a core cycle so that no path through them goes untimed
 [[timing.port]]
