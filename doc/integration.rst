@@ -173,9 +173,15 @@ Every signal pin sits on the die edge:
      - M4, M6
      - 89.7 to 97.6
 
-Each rail has its own bumps, 50 um apart, with 16 um pads on M9 over straps of
-its own rail. The supply pins of the abstract are thin and lie at the die
-edge, so take the bump positions from this table:
+Every bump of the three rails stands on one square array of 50 um pitch,
+6 columns by 4 rows, centred on the die (x = 28.225 + 50i, y = 18.69 + 50j),
+so no two bumps are closer than 50 um. Each rail has its own bumps, with
+16 um pads on M9 over straps of the pad's own rail. Each partition's VDDP and
+VSS take one bump in the column 11.5 um from the partition's centre and one in
+the column 38.5 um away, in opposite rows; the columns at the spine's edges
+take VDD at both ends of the spine and VSS in the middle rows. The supply pins
+of the abstract are thin and lie at the die edge, so take the bump positions
+from this table:
 
 .. list-table::
    :header-rows: 1
@@ -185,17 +191,29 @@ edge, so take the bump positions from this table:
      - Columns, x (um)
      - Rows, y (um)
    * - VDDP
-     - 24
-     - 8.20, 58.20, 108.20, 198.25, 248.25, 298.25
-     - 18.69, 68.69, 118.69, 168.69
+     - 4
+     - 78.225, 228.225
+     - 18.69, 168.69
+   * - VDDP
+     - 4
+     - 28.225, 278.225
+     - 68.69, 118.69
    * - VSS
-     - 24
-     - 33.20, 83.20, 133.20, 173.25, 223.25, 273.25
-     - 18.69, 68.69, 118.69, 168.69
+     - 4
+     - 28.225, 278.225
+     - 18.69, 168.69
+   * - VSS
+     - 8
+     - 78.225, 128.225, 178.225, 228.225
+     - 68.69, 118.69
    * - VDD
-     - 3
-     - 153.23
-     - 43.69, 93.69, 143.69
+     - 4
+     - 128.225, 178.225
+     - 18.69, 168.69
+
+``make bump-check`` computes the map from the layout settings and fails on
+two bumps closer than the pitch, a bump off the array, a pad off the die or a
+supply net without bumps.
 
 Clocks
 ------

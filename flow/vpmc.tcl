@@ -25,12 +25,44 @@ set bump_strap_width 1.8
 set bump_strap_spacing 1.0
 set macro_strap_pitch 1.08
 
-# Bumps of each rail, and the feed points on the straps under each pad
+# Bumps
+# The chip's bump plan puts every bump of the unit on one square array of
+# 50 um pitch, made for the unit's outline and centred on it, so the bumps stay
+# where they are whatever the netlist. Each pad is 16 um square on M9, fed at
+# four points along each strap of its rail under it.
+set bump_outline {306.45 187.38}
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_edge_clearance 0.2
 set bump_layer M9
 set bump_feed_offsets {-6.0 -2.0 2.0 6.0}
+
+# Rail of each bump, one row a line from the south, columns from the west
+# Each partition draws its whole current on its vertical centre line, which
+# lies 11.5 um from the second column and 38.5 um from the first. Its VDDP
+# and VSS each take one bump in each of those columns, in opposite rows, so
+# both rails see the same distances. The third column reaches 2.8 um into the
+# spine: VDD takes it at both ends of the spine, and VSS in the middle rows,
+# where it collects the spine's return and the partitions' far share.
+set bump_rails {
+    {VSS  VDDP VDD VDD VDDP VSS }
+    {VDDP VSS  VSS VSS VSS  VDDP}
+    {VDDP VSS  VSS VSS VSS  VDDP}
+    {VSS  VDDP VDD VDD VDDP VSS }
+}
+
+# Place the array, centred on the outline, as a list of rail, x and y
+set bump_origin_x [expr {([lindex $bump_outline 0] - ([llength [lindex $bump_rails 0]] - 1) * $bump_pitch) / 2}]
+set bump_origin_y [expr {([lindex $bump_outline 1] - ([llength $bump_rails] - 1) * $bump_pitch) / 2}]
+set bumps {}
+set bump_y $bump_origin_y
+foreach row $bump_rails {
+    set bump_x $bump_origin_x
+    foreach rail $row {
+        lappend bumps [list $rail $bump_x $bump_y]
+        set bump_x [expr {$bump_x + $bump_pitch}]
+    }
+    set bump_y [expr {$bump_y + $bump_pitch}]
+}
 
 # Routing layers
 set min_routing_layer M2

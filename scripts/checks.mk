@@ -283,6 +283,20 @@ plan-table-damage: $(DAMAGE)/plan_floorplan.rpt
 	grep -E '^vpmc_part +utilization +61.0% +FAIL' $(DAMAGE)/floorplan.txt
 	@echo "plan-table-damage: the table fails on a utilization that the plan check failed"
 
+# Bump map of the top from its settings, without a layout: every bump on one
+# array at the pitch, no two closer, every pad on the die, and bumps for each
+# supply net of the power intent. The check must fail on a bump moved 25 um.
+BUMP_SETTINGS = flow/vpmc.tcl $(call grade_settings,vpmc)
+bump-check:
+	tclsh scripts/bump_check.tcl upf/vpmc.upf $(BUMP_SETTINGS)
+
+bump-check-damage:
+	@mkdir -p $(DAMAGE)
+	{ cat flow/vpmc.tcl; echo 'lset bumps 0 1 [expr {[lindex $$bumps 0 1] + 25.0}]'; } > $(DAMAGE)/vpmc_bump_moved.tcl
+	! tclsh scripts/bump_check.tcl upf/vpmc.upf $(DAMAGE)/vpmc_bump_moved.tcl > $(DAMAGE)/bump_check.log 2>&1
+	grep -F 'are 25.000 um apart, under the 50.0 um pitch' $(DAMAGE)/bump_check.log
+	@echo "bump-check-damage: the bump check fails on a bump moved 25 um"
+
 # The model check must fail on release 1.2's model, whose checks carry no
 # derate, with the flat tables of the last model check
 MODEL_DAMAGE = $(DAMAGE)/model
@@ -309,7 +323,7 @@ crosstalk-damage: $(DAMAGE)/no_coupling.spef
 	grep -F "coupling: FAIL top-slow: $< holds no coupling capacitance" $(DAMAGE)/crosstalk.log
 	@echo "crosstalk-damage: the crosstalk bound fails on parasitics without coupling capacitance"
 
-.PHONY: power-table model-damage crosstalk-damage crosstalk-bound $(XTALK_RUNS) model-check $(BOUNDARY_RUNS) path-classes scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks \
+.PHONY: bump-check bump-check-damage power-table model-damage crosstalk-damage crosstalk-bound $(XTALK_RUNS) model-check $(BOUNDARY_RUNS) path-classes scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks \
 	scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage checks-damage
 checks: scan-sim-part scan-sim-top clock-check flat-timing slvt-check plan-table
 checks-damage: scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage

@@ -90,61 +90,34 @@ from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 macro_mw.fakeram_256x64 = 2.0
 sources.VDDP = [
-    ["M9", 12.200, 12.690], ["M9", 12.200, 16.690], ["M9", 12.200, 20.690], ["M9", 12.200, 24.690], ["M9", 6.600, 12.690], ["M9", 6.600, 16.690], ["M9", 6.600, 20.690], ["M9", 6.600, 24.690], ["M9", 1.000, 12.690], ["M9", 1.000, 16.690], ["M9", 1.000, 20.690], ["M9", 1.000, 24.690],
-    ["M9", 297.270, 12.690], ["M9", 297.270, 16.690], ["M9", 297.270, 20.690], ["M9", 297.270, 24.690], ["M9", 291.670, 12.690], ["M9", 291.670, 16.690], ["M9", 291.670, 20.690], ["M9", 291.670, 24.690],
-    ["M9", 62.600, 12.690], ["M9", 62.600, 16.690], ["M9", 62.600, 20.690], ["M9", 62.600, 24.690], ["M9", 57.000, 12.690], ["M9", 57.000, 16.690], ["M9", 57.000, 20.690], ["M9", 57.000, 24.690], ["M9", 51.400, 12.690], ["M9", 51.400, 16.690], ["M9", 51.400, 20.690], ["M9", 51.400, 24.690],
-    ["M9", 252.470, 12.690], ["M9", 252.470, 16.690], ["M9", 252.470, 20.690], ["M9", 252.470, 24.690], ["M9", 246.870, 12.690], ["M9", 246.870, 16.690], ["M9", 246.870, 20.690], ["M9", 246.870, 24.690], ["M9", 241.270, 12.690], ["M9", 241.270, 16.690], ["M9", 241.270, 20.690], ["M9", 241.270, 24.690],
-    ["M9", 113.000, 12.690], ["M9", 113.000, 16.690], ["M9", 113.000, 20.690], ["M9", 113.000, 24.690], ["M9", 107.400, 12.690], ["M9", 107.400, 16.690], ["M9", 107.400, 20.690], ["M9", 107.400, 24.690], ["M9", 101.800, 12.690], ["M9", 101.800, 16.690], ["M9", 101.800, 20.690], ["M9", 101.800, 24.690],
-    ["M9", 202.070, 12.690], ["M9", 202.070, 16.690], ["M9", 202.070, 20.690], ["M9", 202.070, 24.690], ["M9", 196.470, 12.690], ["M9", 196.470, 16.690], ["M9", 196.470, 20.690], ["M9", 196.470, 24.690], ["M9", 190.870, 12.690], ["M9", 190.870, 16.690], ["M9", 190.870, 20.690], ["M9", 190.870, 24.690],
-    ["M9", 12.200, 62.690], ["M9", 12.200, 66.690], ["M9", 12.200, 70.690], ["M9", 12.200, 74.690], ["M9", 6.600, 62.690], ["M9", 6.600, 66.690], ["M9", 6.600, 70.690], ["M9", 6.600, 74.690], ["M9", 1.000, 62.690], ["M9", 1.000, 66.690], ["M9", 1.000, 70.690], ["M9", 1.000, 74.690],
-    ["M9", 297.270, 62.690], ["M9", 297.270, 66.690], ["M9", 297.270, 70.690], ["M9", 297.270, 74.690], ["M9", 291.670, 62.690], ["M9", 291.670, 66.690], ["M9", 291.670, 70.690], ["M9", 291.670, 74.690],
-    ["M9", 62.600, 62.690], ["M9", 62.600, 66.690], ["M9", 62.600, 70.690], ["M9", 62.600, 74.690], ["M9", 57.000, 62.690], ["M9", 57.000, 66.690], ["M9", 57.000, 70.690], ["M9", 57.000, 74.690], ["M9", 51.400, 62.690], ["M9", 51.400, 66.690], ["M9", 51.400, 70.690], ["M9", 51.400, 74.690],
-    ["M9", 252.470, 62.690], ["M9", 252.470, 66.690], ["M9", 252.470, 70.690], ["M9", 252.470, 74.690], ["M9", 246.870, 62.690], ["M9", 246.870, 66.690], ["M9", 246.870, 70.690], ["M9", 246.870, 74.690], ["M9", 241.270, 62.690], ["M9", 241.270, 66.690], ["M9", 241.270, 70.690], ["M9", 241.270, 74.690],
-    ["M9", 113.000, 62.690], ["M9", 113.000, 66.690], ["M9", 113.000, 70.690], ["M9", 113.000, 74.690], ["M9", 107.400, 62.690], ["M9", 107.400, 66.690], ["M9", 107.400, 70.690], ["M9", 107.400, 74.690], ["M9", 101.800, 62.690], ["M9", 101.800, 66.690], ["M9", 101.800, 70.690], ["M9", 101.800, 74.690],
-    ["M9", 202.070, 62.690], ["M9", 202.070, 66.690], ["M9", 202.070, 70.690], ["M9", 202.070, 74.690], ["M9", 196.470, 62.690], ["M9", 196.470, 66.690], ["M9", 196.470, 70.690], ["M9", 196.470, 74.690], ["M9", 190.870, 62.690], ["M9", 190.870, 66.690], ["M9", 190.870, 70.690], ["M9", 190.870, 74.690],
-    ["M9", 12.200, 112.690], ["M9", 12.200, 116.690], ["M9", 12.200, 120.690], ["M9", 12.200, 124.690], ["M9", 6.600, 112.690], ["M9", 6.600, 116.690], ["M9", 6.600, 120.690], ["M9", 6.600, 124.690], ["M9", 1.000, 112.690], ["M9", 1.000, 116.690], ["M9", 1.000, 120.690], ["M9", 1.000, 124.690],
-    ["M9", 297.270, 112.690], ["M9", 297.270, 116.690], ["M9", 297.270, 120.690], ["M9", 297.270, 124.690], ["M9", 291.670, 112.690], ["M9", 291.670, 116.690], ["M9", 291.670, 120.690], ["M9", 291.670, 124.690],
-    ["M9", 62.600, 112.690], ["M9", 62.600, 116.690], ["M9", 62.600, 120.690], ["M9", 62.600, 124.690], ["M9", 57.000, 112.690], ["M9", 57.000, 116.690], ["M9", 57.000, 120.690], ["M9", 57.000, 124.690], ["M9", 51.400, 112.690], ["M9", 51.400, 116.690], ["M9", 51.400, 120.690], ["M9", 51.400, 124.690],
-    ["M9", 252.470, 112.690], ["M9", 252.470, 116.690], ["M9", 252.470, 120.690], ["M9", 252.470, 124.690], ["M9", 246.870, 112.690], ["M9", 246.870, 116.690], ["M9", 246.870, 120.690], ["M9", 246.870, 124.690], ["M9", 241.270, 112.690], ["M9", 241.270, 116.690], ["M9", 241.270, 120.690], ["M9", 241.270, 124.690],
-    ["M9", 113.000, 112.690], ["M9", 113.000, 116.690], ["M9", 113.000, 120.690], ["M9", 113.000, 124.690], ["M9", 107.400, 112.690], ["M9", 107.400, 116.690], ["M9", 107.400, 120.690], ["M9", 107.400, 124.690], ["M9", 101.800, 112.690], ["M9", 101.800, 116.690], ["M9", 101.800, 120.690], ["M9", 101.800, 124.690],
-    ["M9", 202.070, 112.690], ["M9", 202.070, 116.690], ["M9", 202.070, 120.690], ["M9", 202.070, 124.690], ["M9", 196.470, 112.690], ["M9", 196.470, 116.690], ["M9", 196.470, 120.690], ["M9", 196.470, 124.690], ["M9", 190.870, 112.690], ["M9", 190.870, 116.690], ["M9", 190.870, 120.690], ["M9", 190.870, 124.690],
-    ["M9", 12.200, 162.690], ["M9", 12.200, 166.690], ["M9", 12.200, 170.690], ["M9", 12.200, 174.690], ["M9", 6.600, 162.690], ["M9", 6.600, 166.690], ["M9", 6.600, 170.690], ["M9", 6.600, 174.690], ["M9", 1.000, 162.690], ["M9", 1.000, 166.690], ["M9", 1.000, 170.690], ["M9", 1.000, 174.690],
-    ["M9", 297.270, 162.690], ["M9", 297.270, 166.690], ["M9", 297.270, 170.690], ["M9", 297.270, 174.690], ["M9", 291.670, 162.690], ["M9", 291.670, 166.690], ["M9", 291.670, 170.690], ["M9", 291.670, 174.690],
-    ["M9", 62.600, 162.690], ["M9", 62.600, 166.690], ["M9", 62.600, 170.690], ["M9", 62.600, 174.690], ["M9", 57.000, 162.690], ["M9", 57.000, 166.690], ["M9", 57.000, 170.690], ["M9", 57.000, 174.690], ["M9", 51.400, 162.690], ["M9", 51.400, 166.690], ["M9", 51.400, 170.690], ["M9", 51.400, 174.690],
-    ["M9", 252.470, 162.690], ["M9", 252.470, 166.690], ["M9", 252.470, 170.690], ["M9", 252.470, 174.690], ["M9", 246.870, 162.690], ["M9", 246.870, 166.690], ["M9", 246.870, 170.690], ["M9", 246.870, 174.690], ["M9", 241.270, 162.690], ["M9", 241.270, 166.690], ["M9", 241.270, 170.690], ["M9", 241.270, 174.690],
-    ["M9", 113.000, 162.690], ["M9", 113.000, 166.690], ["M9", 113.000, 170.690], ["M9", 113.000, 174.690], ["M9", 107.400, 162.690], ["M9", 107.400, 166.690], ["M9", 107.400, 170.690], ["M9", 107.400, 174.690], ["M9", 101.800, 162.690], ["M9", 101.800, 166.690], ["M9", 101.800, 170.690], ["M9", 101.800, 174.690],
-    ["M9", 202.070, 162.690], ["M9", 202.070, 166.690], ["M9", 202.070, 170.690], ["M9", 202.070, 174.690], ["M9", 196.470, 162.690], ["M9", 196.470, 166.690], ["M9", 196.470, 170.690], ["M9", 196.470, 174.690], ["M9", 190.870, 162.690], ["M9", 190.870, 166.690], ["M9", 190.870, 170.690], ["M9", 190.870, 174.690],
+    ["M9", 71.225, 12.690], ["M9", 71.225, 16.690], ["M9", 71.225, 20.690], ["M9", 71.225, 24.690], ["M9", 74.025, 12.690], ["M9", 74.025, 16.690], ["M9", 74.025, 20.690], ["M9", 74.025, 24.690], ["M9", 76.825, 12.690], ["M9", 76.825, 16.690], ["M9", 76.825, 20.690], ["M9", 76.825, 24.690], ["M9", 79.625, 12.690], ["M9", 79.625, 16.690], ["M9", 79.625, 20.690], ["M9", 79.625, 24.690], ["M9", 82.425, 12.690], ["M9", 82.425, 16.690], ["M9", 82.425, 20.690], ["M9", 82.425, 24.690], ["M9", 85.225, 12.690], ["M9", 85.225, 16.690], ["M9", 85.225, 20.690], ["M9", 85.225, 24.690],
+    ["M9", 221.225, 12.690], ["M9", 221.225, 16.690], ["M9", 221.225, 20.690], ["M9", 221.225, 24.690], ["M9", 224.025, 12.690], ["M9", 224.025, 16.690], ["M9", 224.025, 20.690], ["M9", 224.025, 24.690], ["M9", 226.825, 12.690], ["M9", 226.825, 16.690], ["M9", 226.825, 20.690], ["M9", 226.825, 24.690], ["M9", 229.625, 12.690], ["M9", 229.625, 16.690], ["M9", 229.625, 20.690], ["M9", 229.625, 24.690], ["M9", 232.425, 12.690], ["M9", 232.425, 16.690], ["M9", 232.425, 20.690], ["M9", 232.425, 24.690], ["M9", 235.225, 12.690], ["M9", 235.225, 16.690], ["M9", 235.225, 20.690], ["M9", 235.225, 24.690],
+    ["M9", 21.225, 62.690], ["M9", 21.225, 66.690], ["M9", 21.225, 70.690], ["M9", 21.225, 74.690], ["M9", 24.025, 62.690], ["M9", 24.025, 66.690], ["M9", 24.025, 70.690], ["M9", 24.025, 74.690], ["M9", 26.825, 62.690], ["M9", 26.825, 66.690], ["M9", 26.825, 70.690], ["M9", 26.825, 74.690], ["M9", 29.625, 62.690], ["M9", 29.625, 66.690], ["M9", 29.625, 70.690], ["M9", 29.625, 74.690], ["M9", 32.425, 62.690], ["M9", 32.425, 66.690], ["M9", 32.425, 70.690], ["M9", 32.425, 74.690], ["M9", 35.225, 62.690], ["M9", 35.225, 66.690], ["M9", 35.225, 70.690], ["M9", 35.225, 74.690],
+    ["M9", 271.225, 62.690], ["M9", 271.225, 66.690], ["M9", 271.225, 70.690], ["M9", 271.225, 74.690], ["M9", 274.025, 62.690], ["M9", 274.025, 66.690], ["M9", 274.025, 70.690], ["M9", 274.025, 74.690], ["M9", 276.825, 62.690], ["M9", 276.825, 66.690], ["M9", 276.825, 70.690], ["M9", 276.825, 74.690], ["M9", 279.625, 62.690], ["M9", 279.625, 66.690], ["M9", 279.625, 70.690], ["M9", 279.625, 74.690], ["M9", 282.425, 62.690], ["M9", 282.425, 66.690], ["M9", 282.425, 70.690], ["M9", 282.425, 74.690], ["M9", 285.225, 62.690], ["M9", 285.225, 66.690], ["M9", 285.225, 70.690], ["M9", 285.225, 74.690],
+    ["M9", 21.225, 112.690], ["M9", 21.225, 116.690], ["M9", 21.225, 120.690], ["M9", 21.225, 124.690], ["M9", 24.025, 112.690], ["M9", 24.025, 116.690], ["M9", 24.025, 120.690], ["M9", 24.025, 124.690], ["M9", 26.825, 112.690], ["M9", 26.825, 116.690], ["M9", 26.825, 120.690], ["M9", 26.825, 124.690], ["M9", 29.625, 112.690], ["M9", 29.625, 116.690], ["M9", 29.625, 120.690], ["M9", 29.625, 124.690], ["M9", 32.425, 112.690], ["M9", 32.425, 116.690], ["M9", 32.425, 120.690], ["M9", 32.425, 124.690], ["M9", 35.225, 112.690], ["M9", 35.225, 116.690], ["M9", 35.225, 120.690], ["M9", 35.225, 124.690],
+    ["M9", 271.225, 112.690], ["M9", 271.225, 116.690], ["M9", 271.225, 120.690], ["M9", 271.225, 124.690], ["M9", 274.025, 112.690], ["M9", 274.025, 116.690], ["M9", 274.025, 120.690], ["M9", 274.025, 124.690], ["M9", 276.825, 112.690], ["M9", 276.825, 116.690], ["M9", 276.825, 120.690], ["M9", 276.825, 124.690], ["M9", 279.625, 112.690], ["M9", 279.625, 116.690], ["M9", 279.625, 120.690], ["M9", 279.625, 124.690], ["M9", 282.425, 112.690], ["M9", 282.425, 116.690], ["M9", 282.425, 120.690], ["M9", 282.425, 124.690], ["M9", 285.225, 112.690], ["M9", 285.225, 116.690], ["M9", 285.225, 120.690], ["M9", 285.225, 124.690],
+    ["M9", 71.225, 162.690], ["M9", 71.225, 166.690], ["M9", 71.225, 170.690], ["M9", 71.225, 174.690], ["M9", 74.025, 162.690], ["M9", 74.025, 166.690], ["M9", 74.025, 170.690], ["M9", 74.025, 174.690], ["M9", 76.825, 162.690], ["M9", 76.825, 166.690], ["M9", 76.825, 170.690], ["M9", 76.825, 174.690], ["M9", 79.625, 162.690], ["M9", 79.625, 166.690], ["M9", 79.625, 170.690], ["M9", 79.625, 174.690], ["M9", 82.425, 162.690], ["M9", 82.425, 166.690], ["M9", 82.425, 170.690], ["M9", 82.425, 174.690], ["M9", 85.225, 162.690], ["M9", 85.225, 166.690], ["M9", 85.225, 170.690], ["M9", 85.225, 174.690],
+    ["M9", 221.225, 162.690], ["M9", 221.225, 166.690], ["M9", 221.225, 170.690], ["M9", 221.225, 174.690], ["M9", 224.025, 162.690], ["M9", 224.025, 166.690], ["M9", 224.025, 170.690], ["M9", 224.025, 174.690], ["M9", 226.825, 162.690], ["M9", 226.825, 166.690], ["M9", 226.825, 170.690], ["M9", 226.825, 174.690], ["M9", 229.625, 162.690], ["M9", 229.625, 166.690], ["M9", 229.625, 170.690], ["M9", 229.625, 174.690], ["M9", 232.425, 162.690], ["M9", 232.425, 166.690], ["M9", 232.425, 170.690], ["M9", 232.425, 174.690], ["M9", 235.225, 162.690], ["M9", 235.225, 166.690], ["M9", 235.225, 170.690], ["M9", 235.225, 174.690],
 ]
 sources.VSS = [
-    ["M9", 37.400, 12.690], ["M9", 37.400, 16.690], ["M9", 37.400, 20.690], ["M9", 37.400, 24.690], ["M9", 31.800, 12.690], ["M9", 31.800, 16.690], ["M9", 31.800, 20.690], ["M9", 31.800, 24.690], ["M9", 26.200, 12.690], ["M9", 26.200, 16.690], ["M9", 26.200, 20.690], ["M9", 26.200, 24.690],
-    ["M9", 277.670, 12.690], ["M9", 277.670, 16.690], ["M9", 277.670, 20.690], ["M9", 277.670, 24.690], ["M9", 272.070, 12.690], ["M9", 272.070, 16.690], ["M9", 272.070, 20.690], ["M9", 272.070, 24.690], ["M9", 266.470, 12.690], ["M9", 266.470, 16.690], ["M9", 266.470, 20.690], ["M9", 266.470, 24.690],
-    ["M9", 87.800, 12.690], ["M9", 87.800, 16.690], ["M9", 87.800, 20.690], ["M9", 87.800, 24.690], ["M9", 82.200, 12.690], ["M9", 82.200, 16.690], ["M9", 82.200, 20.690], ["M9", 82.200, 24.690], ["M9", 76.600, 12.690], ["M9", 76.600, 16.690], ["M9", 76.600, 20.690], ["M9", 76.600, 24.690],
-    ["M9", 227.270, 12.690], ["M9", 227.270, 16.690], ["M9", 227.270, 20.690], ["M9", 227.270, 24.690], ["M9", 221.670, 12.690], ["M9", 221.670, 16.690], ["M9", 221.670, 20.690], ["M9", 221.670, 24.690], ["M9", 216.070, 12.690], ["M9", 216.070, 16.690], ["M9", 216.070, 20.690], ["M9", 216.070, 24.690],
-    ["M9", 137.180, 12.690], ["M9", 137.180, 16.690], ["M9", 137.180, 20.690], ["M9", 137.180, 24.690], ["M9", 127.000, 12.690], ["M9", 127.000, 16.690], ["M9", 127.000, 20.690], ["M9", 127.000, 24.690],
-    ["M9", 176.870, 12.690], ["M9", 176.870, 16.690], ["M9", 176.870, 20.690], ["M9", 176.870, 24.690], ["M9", 170.780, 12.690], ["M9", 170.780, 16.690], ["M9", 170.780, 20.690], ["M9", 170.780, 24.690], ["M9", 165.180, 12.690], ["M9", 165.180, 16.690], ["M9", 165.180, 20.690], ["M9", 165.180, 24.690],
-    ["M9", 37.400, 62.690], ["M9", 37.400, 66.690], ["M9", 37.400, 70.690], ["M9", 37.400, 74.690], ["M9", 31.800, 62.690], ["M9", 31.800, 66.690], ["M9", 31.800, 70.690], ["M9", 31.800, 74.690], ["M9", 26.200, 62.690], ["M9", 26.200, 66.690], ["M9", 26.200, 70.690], ["M9", 26.200, 74.690],
-    ["M9", 277.670, 62.690], ["M9", 277.670, 66.690], ["M9", 277.670, 70.690], ["M9", 277.670, 74.690], ["M9", 272.070, 62.690], ["M9", 272.070, 66.690], ["M9", 272.070, 70.690], ["M9", 272.070, 74.690], ["M9", 266.470, 62.690], ["M9", 266.470, 66.690], ["M9", 266.470, 70.690], ["M9", 266.470, 74.690],
-    ["M9", 87.800, 62.690], ["M9", 87.800, 66.690], ["M9", 87.800, 70.690], ["M9", 87.800, 74.690], ["M9", 82.200, 62.690], ["M9", 82.200, 66.690], ["M9", 82.200, 70.690], ["M9", 82.200, 74.690], ["M9", 76.600, 62.690], ["M9", 76.600, 66.690], ["M9", 76.600, 70.690], ["M9", 76.600, 74.690],
-    ["M9", 227.270, 62.690], ["M9", 227.270, 66.690], ["M9", 227.270, 70.690], ["M9", 227.270, 74.690], ["M9", 221.670, 62.690], ["M9", 221.670, 66.690], ["M9", 221.670, 70.690], ["M9", 221.670, 74.690], ["M9", 216.070, 62.690], ["M9", 216.070, 66.690], ["M9", 216.070, 70.690], ["M9", 216.070, 74.690],
-    ["M9", 137.180, 62.690], ["M9", 137.180, 66.690], ["M9", 137.180, 70.690], ["M9", 137.180, 74.690], ["M9", 127.000, 62.690], ["M9", 127.000, 66.690], ["M9", 127.000, 70.690], ["M9", 127.000, 74.690],
-    ["M9", 176.870, 62.690], ["M9", 176.870, 66.690], ["M9", 176.870, 70.690], ["M9", 176.870, 74.690], ["M9", 170.780, 62.690], ["M9", 170.780, 66.690], ["M9", 170.780, 70.690], ["M9", 170.780, 74.690], ["M9", 165.180, 62.690], ["M9", 165.180, 66.690], ["M9", 165.180, 70.690], ["M9", 165.180, 74.690],
-    ["M9", 37.400, 112.690], ["M9", 37.400, 116.690], ["M9", 37.400, 120.690], ["M9", 37.400, 124.690], ["M9", 31.800, 112.690], ["M9", 31.800, 116.690], ["M9", 31.800, 120.690], ["M9", 31.800, 124.690], ["M9", 26.200, 112.690], ["M9", 26.200, 116.690], ["M9", 26.200, 120.690], ["M9", 26.200, 124.690],
-    ["M9", 277.670, 112.690], ["M9", 277.670, 116.690], ["M9", 277.670, 120.690], ["M9", 277.670, 124.690], ["M9", 272.070, 112.690], ["M9", 272.070, 116.690], ["M9", 272.070, 120.690], ["M9", 272.070, 124.690], ["M9", 266.470, 112.690], ["M9", 266.470, 116.690], ["M9", 266.470, 120.690], ["M9", 266.470, 124.690],
-    ["M9", 87.800, 112.690], ["M9", 87.800, 116.690], ["M9", 87.800, 120.690], ["M9", 87.800, 124.690], ["M9", 82.200, 112.690], ["M9", 82.200, 116.690], ["M9", 82.200, 120.690], ["M9", 82.200, 124.690], ["M9", 76.600, 112.690], ["M9", 76.600, 116.690], ["M9", 76.600, 120.690], ["M9", 76.600, 124.690],
-    ["M9", 227.270, 112.690], ["M9", 227.270, 116.690], ["M9", 227.270, 120.690], ["M9", 227.270, 124.690], ["M9", 221.670, 112.690], ["M9", 221.670, 116.690], ["M9", 221.670, 120.690], ["M9", 221.670, 124.690], ["M9", 216.070, 112.690], ["M9", 216.070, 116.690], ["M9", 216.070, 120.690], ["M9", 216.070, 124.690],
-    ["M9", 137.180, 112.690], ["M9", 137.180, 116.690], ["M9", 137.180, 120.690], ["M9", 137.180, 124.690], ["M9", 127.000, 112.690], ["M9", 127.000, 116.690], ["M9", 127.000, 120.690], ["M9", 127.000, 124.690],
-    ["M9", 176.870, 112.690], ["M9", 176.870, 116.690], ["M9", 176.870, 120.690], ["M9", 176.870, 124.690], ["M9", 170.780, 112.690], ["M9", 170.780, 116.690], ["M9", 170.780, 120.690], ["M9", 170.780, 124.690], ["M9", 165.180, 112.690], ["M9", 165.180, 116.690], ["M9", 165.180, 120.690], ["M9", 165.180, 124.690],
-    ["M9", 37.400, 162.690], ["M9", 37.400, 166.690], ["M9", 37.400, 170.690], ["M9", 37.400, 174.690], ["M9", 31.800, 162.690], ["M9", 31.800, 166.690], ["M9", 31.800, 170.690], ["M9", 31.800, 174.690], ["M9", 26.200, 162.690], ["M9", 26.200, 166.690], ["M9", 26.200, 170.690], ["M9", 26.200, 174.690],
-    ["M9", 277.670, 162.690], ["M9", 277.670, 166.690], ["M9", 277.670, 170.690], ["M9", 277.670, 174.690], ["M9", 272.070, 162.690], ["M9", 272.070, 166.690], ["M9", 272.070, 170.690], ["M9", 272.070, 174.690], ["M9", 266.470, 162.690], ["M9", 266.470, 166.690], ["M9", 266.470, 170.690], ["M9", 266.470, 174.690],
-    ["M9", 87.800, 162.690], ["M9", 87.800, 166.690], ["M9", 87.800, 170.690], ["M9", 87.800, 174.690], ["M9", 82.200, 162.690], ["M9", 82.200, 166.690], ["M9", 82.200, 170.690], ["M9", 82.200, 174.690], ["M9", 76.600, 162.690], ["M9", 76.600, 166.690], ["M9", 76.600, 170.690], ["M9", 76.600, 174.690],
-    ["M9", 227.270, 162.690], ["M9", 227.270, 166.690], ["M9", 227.270, 170.690], ["M9", 227.270, 174.690], ["M9", 221.670, 162.690], ["M9", 221.670, 166.690], ["M9", 221.670, 170.690], ["M9", 221.670, 174.690], ["M9", 216.070, 162.690], ["M9", 216.070, 166.690], ["M9", 216.070, 170.690], ["M9", 216.070, 174.690],
-    ["M9", 137.180, 162.690], ["M9", 137.180, 166.690], ["M9", 137.180, 170.690], ["M9", 137.180, 174.690], ["M9", 127.000, 162.690], ["M9", 127.000, 166.690], ["M9", 127.000, 170.690], ["M9", 127.000, 174.690],
-    ["M9", 176.870, 162.690], ["M9", 176.870, 166.690], ["M9", 176.870, 170.690], ["M9", 176.870, 174.690], ["M9", 170.780, 162.690], ["M9", 170.780, 166.690], ["M9", 170.780, 170.690], ["M9", 170.780, 174.690], ["M9", 165.180, 162.690], ["M9", 165.180, 166.690], ["M9", 165.180, 170.690], ["M9", 165.180, 174.690],
+    ["M9", 21.225, 12.690], ["M9", 21.225, 16.690], ["M9", 21.225, 20.690], ["M9", 21.225, 24.690], ["M9", 24.025, 12.690], ["M9", 24.025, 16.690], ["M9", 24.025, 20.690], ["M9", 24.025, 24.690], ["M9", 26.825, 12.690], ["M9", 26.825, 16.690], ["M9", 26.825, 20.690], ["M9", 26.825, 24.690], ["M9", 29.625, 12.690], ["M9", 29.625, 16.690], ["M9", 29.625, 20.690], ["M9", 29.625, 24.690], ["M9", 32.425, 12.690], ["M9", 32.425, 16.690], ["M9", 32.425, 20.690], ["M9", 32.425, 24.690], ["M9", 35.225, 12.690], ["M9", 35.225, 16.690], ["M9", 35.225, 20.690], ["M9", 35.225, 24.690],
+    ["M9", 271.225, 12.690], ["M9", 271.225, 16.690], ["M9", 271.225, 20.690], ["M9", 271.225, 24.690], ["M9", 274.025, 12.690], ["M9", 274.025, 16.690], ["M9", 274.025, 20.690], ["M9", 274.025, 24.690], ["M9", 276.825, 12.690], ["M9", 276.825, 16.690], ["M9", 276.825, 20.690], ["M9", 276.825, 24.690], ["M9", 279.625, 12.690], ["M9", 279.625, 16.690], ["M9", 279.625, 20.690], ["M9", 279.625, 24.690], ["M9", 282.425, 12.690], ["M9", 282.425, 16.690], ["M9", 282.425, 20.690], ["M9", 282.425, 24.690], ["M9", 285.225, 12.690], ["M9", 285.225, 16.690], ["M9", 285.225, 20.690], ["M9", 285.225, 24.690],
+    ["M9", 71.225, 62.690], ["M9", 71.225, 66.690], ["M9", 71.225, 70.690], ["M9", 71.225, 74.690], ["M9", 74.025, 62.690], ["M9", 74.025, 66.690], ["M9", 74.025, 70.690], ["M9", 74.025, 74.690], ["M9", 76.825, 62.690], ["M9", 76.825, 66.690], ["M9", 76.825, 70.690], ["M9", 76.825, 74.690], ["M9", 79.625, 62.690], ["M9", 79.625, 66.690], ["M9", 79.625, 70.690], ["M9", 79.625, 74.690], ["M9", 82.425, 62.690], ["M9", 82.425, 66.690], ["M9", 82.425, 70.690], ["M9", 82.425, 74.690], ["M9", 85.225, 62.690], ["M9", 85.225, 66.690], ["M9", 85.225, 70.690], ["M9", 85.225, 74.690],
+    ["M9", 121.225, 62.690], ["M9", 121.225, 66.690], ["M9", 121.225, 70.690], ["M9", 121.225, 74.690], ["M9", 124.025, 62.690], ["M9", 124.025, 66.690], ["M9", 124.025, 70.690], ["M9", 124.025, 74.690], ["M9", 126.825, 62.690], ["M9", 126.825, 66.690], ["M9", 126.825, 70.690], ["M9", 126.825, 74.690], ["M9", 129.625, 62.690], ["M9", 129.625, 66.690], ["M9", 129.625, 70.690], ["M9", 129.625, 74.690], ["M9", 132.425, 62.690], ["M9", 132.425, 66.690], ["M9", 132.425, 70.690], ["M9", 132.425, 74.690], ["M9", 135.225, 62.690], ["M9", 135.225, 66.690], ["M9", 135.225, 70.690], ["M9", 135.225, 74.690],
+    ["M9", 171.225, 62.690], ["M9", 171.225, 66.690], ["M9", 171.225, 70.690], ["M9", 171.225, 74.690], ["M9", 174.025, 62.690], ["M9", 174.025, 66.690], ["M9", 174.025, 70.690], ["M9", 174.025, 74.690], ["M9", 176.825, 62.690], ["M9", 176.825, 66.690], ["M9", 176.825, 70.690], ["M9", 176.825, 74.690], ["M9", 179.625, 62.690], ["M9", 179.625, 66.690], ["M9", 179.625, 70.690], ["M9", 179.625, 74.690], ["M9", 182.425, 62.690], ["M9", 182.425, 66.690], ["M9", 182.425, 70.690], ["M9", 182.425, 74.690], ["M9", 185.225, 62.690], ["M9", 185.225, 66.690], ["M9", 185.225, 70.690], ["M9", 185.225, 74.690],
+    ["M9", 221.225, 62.690], ["M9", 221.225, 66.690], ["M9", 221.225, 70.690], ["M9", 221.225, 74.690], ["M9", 224.025, 62.690], ["M9", 224.025, 66.690], ["M9", 224.025, 70.690], ["M9", 224.025, 74.690], ["M9", 226.825, 62.690], ["M9", 226.825, 66.690], ["M9", 226.825, 70.690], ["M9", 226.825, 74.690], ["M9", 229.625, 62.690], ["M9", 229.625, 66.690], ["M9", 229.625, 70.690], ["M9", 229.625, 74.690], ["M9", 232.425, 62.690], ["M9", 232.425, 66.690], ["M9", 232.425, 70.690], ["M9", 232.425, 74.690], ["M9", 235.225, 62.690], ["M9", 235.225, 66.690], ["M9", 235.225, 70.690], ["M9", 235.225, 74.690],
+    ["M9", 71.225, 112.690], ["M9", 71.225, 116.690], ["M9", 71.225, 120.690], ["M9", 71.225, 124.690], ["M9", 74.025, 112.690], ["M9", 74.025, 116.690], ["M9", 74.025, 120.690], ["M9", 74.025, 124.690], ["M9", 76.825, 112.690], ["M9", 76.825, 116.690], ["M9", 76.825, 120.690], ["M9", 76.825, 124.690], ["M9", 79.625, 112.690], ["M9", 79.625, 116.690], ["M9", 79.625, 120.690], ["M9", 79.625, 124.690], ["M9", 82.425, 112.690], ["M9", 82.425, 116.690], ["M9", 82.425, 120.690], ["M9", 82.425, 124.690], ["M9", 85.225, 112.690], ["M9", 85.225, 116.690], ["M9", 85.225, 120.690], ["M9", 85.225, 124.690],
+    ["M9", 121.225, 112.690], ["M9", 121.225, 116.690], ["M9", 121.225, 120.690], ["M9", 121.225, 124.690], ["M9", 124.025, 112.690], ["M9", 124.025, 116.690], ["M9", 124.025, 120.690], ["M9", 124.025, 124.690], ["M9", 126.825, 112.690], ["M9", 126.825, 116.690], ["M9", 126.825, 120.690], ["M9", 126.825, 124.690], ["M9", 129.625, 112.690], ["M9", 129.625, 116.690], ["M9", 129.625, 120.690], ["M9", 129.625, 124.690], ["M9", 132.425, 112.690], ["M9", 132.425, 116.690], ["M9", 132.425, 120.690], ["M9", 132.425, 124.690], ["M9", 135.225, 112.690], ["M9", 135.225, 116.690], ["M9", 135.225, 120.690], ["M9", 135.225, 124.690],
+    ["M9", 171.225, 112.690], ["M9", 171.225, 116.690], ["M9", 171.225, 120.690], ["M9", 171.225, 124.690], ["M9", 174.025, 112.690], ["M9", 174.025, 116.690], ["M9", 174.025, 120.690], ["M9", 174.025, 124.690], ["M9", 176.825, 112.690], ["M9", 176.825, 116.690], ["M9", 176.825, 120.690], ["M9", 176.825, 124.690], ["M9", 179.625, 112.690], ["M9", 179.625, 116.690], ["M9", 179.625, 120.690], ["M9", 179.625, 124.690], ["M9", 182.425, 112.690], ["M9", 182.425, 116.690], ["M9", 182.425, 120.690], ["M9", 182.425, 124.690], ["M9", 185.225, 112.690], ["M9", 185.225, 116.690], ["M9", 185.225, 120.690], ["M9", 185.225, 124.690],
+    ["M9", 221.225, 112.690], ["M9", 221.225, 116.690], ["M9", 221.225, 120.690], ["M9", 221.225, 124.690], ["M9", 224.025, 112.690], ["M9", 224.025, 116.690], ["M9", 224.025, 120.690], ["M9", 224.025, 124.690], ["M9", 226.825, 112.690], ["M9", 226.825, 116.690], ["M9", 226.825, 120.690], ["M9", 226.825, 124.690], ["M9", 229.625, 112.690], ["M9", 229.625, 116.690], ["M9", 229.625, 120.690], ["M9", 229.625, 124.690], ["M9", 232.425, 112.690], ["M9", 232.425, 116.690], ["M9", 232.425, 120.690], ["M9", 232.425, 124.690], ["M9", 235.225, 112.690], ["M9", 235.225, 116.690], ["M9", 235.225, 120.690], ["M9", 235.225, 124.690],
+    ["M9", 21.225, 162.690], ["M9", 21.225, 166.690], ["M9", 21.225, 170.690], ["M9", 21.225, 174.690], ["M9", 24.025, 162.690], ["M9", 24.025, 166.690], ["M9", 24.025, 170.690], ["M9", 24.025, 174.690], ["M9", 26.825, 162.690], ["M9", 26.825, 166.690], ["M9", 26.825, 170.690], ["M9", 26.825, 174.690], ["M9", 29.625, 162.690], ["M9", 29.625, 166.690], ["M9", 29.625, 170.690], ["M9", 29.625, 174.690], ["M9", 32.425, 162.690], ["M9", 32.425, 166.690], ["M9", 32.425, 170.690], ["M9", 32.425, 174.690], ["M9", 35.225, 162.690], ["M9", 35.225, 166.690], ["M9", 35.225, 170.690], ["M9", 35.225, 174.690],
+    ["M9", 271.225, 162.690], ["M9", 271.225, 166.690], ["M9", 271.225, 170.690], ["M9", 271.225, 174.690], ["M9", 274.025, 162.690], ["M9", 274.025, 166.690], ["M9", 274.025, 170.690], ["M9", 274.025, 174.690], ["M9", 276.825, 162.690], ["M9", 276.825, 166.690], ["M9", 276.825, 170.690], ["M9", 276.825, 174.690], ["M9", 279.625, 162.690], ["M9", 279.625, 166.690], ["M9", 279.625, 170.690], ["M9", 279.625, 174.690], ["M9", 282.425, 162.690], ["M9", 282.425, 166.690], ["M9", 282.425, 170.690], ["M9", 282.425, 174.690], ["M9", 285.225, 162.690], ["M9", 285.225, 166.690], ["M9", 285.225, 170.690], ["M9", 285.225, 174.690],
 ]
 sources.VDD = [
-    ["M9", 156.780, 37.690], ["M9", 156.780, 41.690], ["M9", 156.780, 45.690], ["M9", 156.780, 49.690], ["M9", 151.180, 37.690], ["M9", 151.180, 41.690], ["M9", 151.180, 45.690], ["M9", 151.180, 49.690], ["M9", 145.580, 37.690], ["M9", 145.580, 41.690], ["M9", 145.580, 45.690], ["M9", 145.580, 49.690],
-    ["M9", 156.780, 87.690], ["M9", 156.780, 91.690], ["M9", 156.780, 95.690], ["M9", 156.780, 99.690], ["M9", 151.180, 87.690], ["M9", 151.180, 91.690], ["M9", 151.180, 95.690], ["M9", 151.180, 99.690], ["M9", 145.580, 87.690], ["M9", 145.580, 91.690], ["M9", 145.580, 95.690], ["M9", 145.580, 99.690],
-    ["M9", 156.780, 137.690], ["M9", 156.780, 141.690], ["M9", 156.780, 145.690], ["M9", 156.780, 149.690], ["M9", 151.180, 137.690], ["M9", 151.180, 141.690], ["M9", 151.180, 145.690], ["M9", 151.180, 149.690], ["M9", 145.580, 137.690], ["M9", 145.580, 141.690], ["M9", 145.580, 145.690], ["M9", 145.580, 149.690],
+    ["M9", 121.225, 12.690], ["M9", 121.225, 16.690], ["M9", 121.225, 20.690], ["M9", 121.225, 24.690], ["M9", 124.025, 12.690], ["M9", 124.025, 16.690], ["M9", 124.025, 20.690], ["M9", 124.025, 24.690], ["M9", 126.825, 12.690], ["M9", 126.825, 16.690], ["M9", 126.825, 20.690], ["M9", 126.825, 24.690], ["M9", 129.625, 12.690], ["M9", 129.625, 16.690], ["M9", 129.625, 20.690], ["M9", 129.625, 24.690], ["M9", 132.425, 12.690], ["M9", 132.425, 16.690], ["M9", 132.425, 20.690], ["M9", 132.425, 24.690], ["M9", 135.225, 12.690], ["M9", 135.225, 16.690], ["M9", 135.225, 20.690], ["M9", 135.225, 24.690],
+    ["M9", 171.225, 12.690], ["M9", 171.225, 16.690], ["M9", 171.225, 20.690], ["M9", 171.225, 24.690], ["M9", 174.025, 12.690], ["M9", 174.025, 16.690], ["M9", 174.025, 20.690], ["M9", 174.025, 24.690], ["M9", 176.825, 12.690], ["M9", 176.825, 16.690], ["M9", 176.825, 20.690], ["M9", 176.825, 24.690], ["M9", 179.625, 12.690], ["M9", 179.625, 16.690], ["M9", 179.625, 20.690], ["M9", 179.625, 24.690], ["M9", 182.425, 12.690], ["M9", 182.425, 16.690], ["M9", 182.425, 20.690], ["M9", 182.425, 24.690], ["M9", 185.225, 12.690], ["M9", 185.225, 16.690], ["M9", 185.225, 20.690], ["M9", 185.225, 24.690],
+    ["M9", 121.225, 162.690], ["M9", 121.225, 166.690], ["M9", 121.225, 170.690], ["M9", 121.225, 174.690], ["M9", 124.025, 162.690], ["M9", 124.025, 166.690], ["M9", 124.025, 170.690], ["M9", 124.025, 174.690], ["M9", 126.825, 162.690], ["M9", 126.825, 166.690], ["M9", 126.825, 170.690], ["M9", 126.825, 174.690], ["M9", 129.625, 162.690], ["M9", 129.625, 166.690], ["M9", 129.625, 170.690], ["M9", 129.625, 174.690], ["M9", 132.425, 162.690], ["M9", 132.425, 166.690], ["M9", 132.425, 170.690], ["M9", 132.425, 174.690], ["M9", 135.225, 162.690], ["M9", 135.225, 166.690], ["M9", 135.225, 170.690], ["M9", 135.225, 174.690],
+    ["M9", 171.225, 162.690], ["M9", 171.225, 166.690], ["M9", 171.225, 170.690], ["M9", 171.225, 174.690], ["M9", 174.025, 162.690], ["M9", 174.025, 166.690], ["M9", 174.025, 170.690], ["M9", 174.025, 174.690], ["M9", 176.825, 162.690], ["M9", 176.825, 166.690], ["M9", 176.825, 170.690], ["M9", 176.825, 174.690], ["M9", 179.625, 162.690], ["M9", 179.625, 166.690], ["M9", 179.625, 170.690], ["M9", 179.625, 174.690], ["M9", 182.425, 162.690], ["M9", 182.425, 166.690], ["M9", 182.425, 170.690], ["M9", 182.425, 174.690], ["M9", 185.225, 162.690], ["M9", 185.225, 166.690], ["M9", 185.225, 170.690], ["M9", 185.225, 174.690],
 ]
 
 [[mode]]
