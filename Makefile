@@ -317,7 +317,7 @@ views-part: $(PART_VIEWS) $(PART_LAYOUT_VIEWS)
 # of the machine's memory and threads, and each renews the same record.
 SIGNOFF_LOCK = build/signoff.lock
 SIGNOFF_RUN = mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run
-signoff-part: gds-part
+signoff-part: gds-part eco-rtl
 	$(SIGNOFF_RUN) signoff/$(PART_RUN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top: gds-top views-part si-views-part
 	$(SIGNOFF_RUN) signoff/$(TOP_RUN).toml -j $(THREADS) $(SIGNOFF_FLAGS)

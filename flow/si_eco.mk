@@ -157,7 +157,7 @@ si-configs-damage:
 # Sign-off of the repaired layouts, the partition first since the top's run
 # needs its verdict
 .PHONY: signoff-part-si signoff-top-si
-signoff-part-si: si-gds-part si-views-part
+signoff-part-si: si-gds-part si-views-part eco-rtl
 	$(SIGNOFF_RUN) signoff/$(SI_PART_RUN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top-si: si-gds-top si-views-part
 	$(SIGNOFF_RUN) signoff/$(SI_TOP_RUN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
