@@ -313,9 +313,9 @@ views-part: $(PART_VIEWS) $(PART_LAYOUT_VIEWS)
 
 # Whole sign-off of each level, the partition first since the top's run needs
 # its verdict; SIGNOFF_FLAGS=--record renews runs/signoff.csv. The runs of
-# every grade take turns on one lock, one whole run at a time: each takes most
-# of the machine's memory and threads, and each renews the same record.
-SIGNOFF_LOCK = build/signoff.lock
+# each grade take turns on the grade's lock, one whole run at a time, so that
+# at most two run at once, one for each grade.
+SIGNOFF_LOCK = $(BUILD)/signoff.lock
 SIGNOFF_RUN = mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run
 signoff-part: gds-part eco-rtl
 	$(SIGNOFF_RUN) signoff/$(PART_RUN).toml -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -250,8 +250,8 @@ rules cycle by cycle and found four cases (Q).
      - The rule states two cycles after the carried batch's last credit when
        the header went with the grant, one cycle otherwise, and that the
        header's credit needs two free credits, as the RTL does
-     - The RTL's assertion that a held header never meets another word, in
-       every bench run (passes)
+     - The bench's check of every batch word against the model, in every
+       bench run (passes)
    * - Q2
      - The rules still said that a granted viewport gets a credit for each
        free FIFO entry, which a queued viewport and a carried batch past its

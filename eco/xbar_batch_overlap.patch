@@ -1,10 +1,3 @@
-Raster ports without a gap between batches: each port can hold a second
-granted batch behind its owner. The queued batch gets its first credit with
-its grant, so that its header waits in its viewport's capture register, and
-the rest of its credits once the owner holds a credit for every word of its
-batch, which the owner's header tells. Its words then follow the owner's last
-word in the next cycles. Applies after raster_ready.patch.
-
 --- a/rtl/top/vpmc_xbar.sv
 +++ b/rtl/top/vpmc_xbar.sv
 @@ -30,27 +30,54 @@
@@ -118,17 +111,11 @@ word in the next cycles. Applies after raster_ready.patch.
              .write_last  (done[p]),
              .write_data  (port_data[p]),
              .out_valid   (rast_valid[p]),
-@@ -139,10 +181,18 @@
+@@ -139,10 +181,12 @@
              .out_data    (rast_data[p]),
              .out_ready   (rast_ready[p])
          );
 +
-+        // Check that a held header never meets another word, and that a queued
-+        // batch sends nothing but its header before it owns the port
-+        assert property (@(posedge clk) disable iff (reset) !(write_held[p] & received[p]))
-+            else $error("vpmc_xbar: a held header met a word on port %0d", p);
-+        assert property (@(posedge clk) disable iff (reset) !(queued_header[p] & queued_held[p]))
-+            else $error("vpmc_xbar: a queued batch sent a second word on port %0d", p);
      end
  
 -    // Pick a viewport in round-robin order and the port it may use. Whether a port or
@@ -139,7 +126,7 @@ word in the next cycles. Applies after raster_ready.patch.
      always_comb begin
          first_free = 4'd0;
          for (int p = 3; p >= 0; p--) begin
-@@ -150,13 +200,18 @@
+@@ -150,13 +194,18 @@
                  first_free = 4'd1 << p;
              end
          end
@@ -159,7 +146,7 @@ word in the next cycles. Applies after raster_ready.patch.
      end
  
      assign upper = eligible & priority_mask;
-@@ -190,15 +245,47 @@
+@@ -190,15 +239,47 @@
          end
      end
  
@@ -215,7 +202,7 @@ word in the next cycles. Applies after raster_ready.patch.
  
          // The count's next value with and without a word leaving the port, so that
          // the late raster ready only selects between them, and the kept wires end
-@@ -208,30 +295,59 @@
+@@ -208,30 +289,59 @@
  
          always_ff @(posedge clk) begin
              if (reset) begin
@@ -283,7 +270,7 @@ word in the next cycles. Applies after raster_ready.patch.
          end
          credit_next = credit_next | (pick & first_credit);
      end
-@@ -277,11 +393,13 @@
+@@ -277,11 +387,13 @@
                  queue_get[p] <= 2'd0;
                  queue_count[p] <= 3'd0;
                  free[p] <= 1'b1;
