@@ -24,6 +24,7 @@ set si_hold_port_target 4.0
 if {$level eq "vpmc"} {
     set si_setup_target 6.0
     set si_setup_block_target 30.0
+    set si_hold_target $si_top_hold_target
     set si_hold_port_target 18.0
 }
 

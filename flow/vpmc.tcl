@@ -111,6 +111,12 @@ set hold_margin 10.0
 # routing, on the partitions' batch outputs and the scan links of the crossbar.
 set hold_padding 0
 
+# Crosstalk ECO
+# The top carries release 1.1's goal of 10 ps of hold at FF, which its own
+# flow leaves short (about 6 ps), so the ECO pads the top's hold to 12 ps,
+# with the picosecond that a round's next extraction loses and one to spare.
+set si_top_hold_target 12.0
+
 # Clock tree
 # The builder balances the partitions' clk pins against the top's registers
 # with the partitions' own insertion from their timing views.
