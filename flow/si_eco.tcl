@@ -36,12 +36,21 @@ proc si_is_block_end {path} {
     set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
     expr {$master ne "NULL" && [$master isBlock]}
 }
+proc si_is_port_end {path} {
+    get_property [get_property $path endpoint] is_port
+}
 proc si_setup_ends {} {
-    global si_setup_target si_setup_block_target
-    set limit [expr {max($si_setup_target, $si_setup_block_target)}]
+    global si_setup_target si_setup_block_target si_setup_port_target
+    set limit [expr {max($si_setup_target, $si_setup_block_target, $si_setup_port_target)}]
     set ends {}
     foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit -sort_by_slack] {
-        set target [expr {[si_is_block_end $path] ? $si_setup_block_target : $si_setup_target}]
+        if {[si_is_port_end $path]} {
+            set target $si_setup_port_target
+        } elseif {[si_is_block_end $path]} {
+            set target $si_setup_block_target
+        } else {
+            set target $si_setup_target
+        }
         if {[get_property $path slack] < $target} {
             lappend ends $path
         }
@@ -280,7 +289,7 @@ if {[info exists ::env(SI_PNR_SETTINGS)] && $::env(SI_PNR_SETTINGS) ne ""} {
     source $::env(SI_PNR_SETTINGS)
 }
 if {[llength [si_setup_ends]]} {
-    repair_timing -setup -setup_margin [expr {max($si_setup_target, $si_setup_block_target)}] -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    repair_timing -setup -setup_margin [expr {max($si_setup_target, $si_setup_block_target, $si_setup_port_target)}] -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
         -skip_last_gasp {*}$si_repair_options
 }
 set setup_buffers 0

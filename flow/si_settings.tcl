@@ -17,13 +17,20 @@ set si_hold_coupling 0.0
 #   the partitions' registers together, which came 12.3 ps earlier than the
 #   top's own on release 1.3's 1.0 GHz top, so hold from an input port reads
 #   worse flat.
+# - A path to one of the top's output ports reads better alone than flat,
+#   because alone the port's budget counts from its reference register's
+#   late clock arrival (output_budget_reference in signoff/pending): in run
+#   025 the 1.1 GHz top's path to rast_data[152] read +18.6 ps alone under
+#   the bound and -3.1 ps flat.
 set si_setup_target 4.0
 set si_setup_block_target 4.0
+set si_setup_port_target 4.0
 set si_hold_target 4.0
 set si_hold_port_target 4.0
 if {$level eq "vpmc"} {
     set si_setup_target 6.0
     set si_setup_block_target 30.0
+    set si_setup_port_target 30.0
     set si_hold_target $si_top_hold_target
     set si_hold_port_target 18.0
 }
