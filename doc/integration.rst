@@ -12,9 +12,9 @@ Speed grades
 ------------
 
 The unit comes in two speed grades, and each is delivered as its own set of
-views. Both grades have the same RTL function (release 1.1's, with the ECO's
-patch), the same outline, pins, pin order, bumps and power intent, so the chip
-takes either grade in the same place with the same UPF and the same bump map.
+views. Both grades have the same RTL function (with the patches of ``eco/``),
+the same outline, pins, pin order, bumps and power intent, so the chip takes
+either grade in the same place with the same UPF and the same bump map.
 Choose the grade by the memory fabric clock of the GPU's bin: ``clk`` is the
 fabric clock divided by two, so that the crossings into the L2 stay
 ratio-synchronous.
@@ -30,16 +30,19 @@ ratio-synchronous.
    * - 1.0 GHz
      - 2.0 GHz
      - 1.0 ns
-     - release 1.0's partition and the ECO's top of release 1.1, each after
-       the crosstalk ECO of release 1.4
+     - release 1.0's partition after the crosstalk ECO of release 1.4, and
+       release 1.5's top, laid out against it and repaired by the same ECO
      - ``build/handoff/1000mhz/``
    * - 1.1 GHz
      - 2.2 GHz
      - 0.909 ns
-     - both levels laid out again at 909 ps on release 1.1's floorplan, with
-       the top's pins copied from release 1.1's top, each after the
-       crosstalk ECO of release 1.4
+     - the grade's partition of release 1.2 after the crosstalk ECO, and
+       release 1.5's top at 909 ps, laid out against it and repaired by the
+       same ECO
      - ``build/handoff/1100mhz/``
+
+Both tops are laid out on release 1.1's floorplan, with release 1.1's pins
+copied from ``flow/pins_release_1_1.def``.
 
 The port budgets below are absolute, so they are the same for both grades,
 as are the APB clock, the shift clock and the clock tree's limits. The 1.1 GHz
@@ -53,9 +56,9 @@ Hand-off views
 
 ``make views`` builds every view below for both grades, and copies each
 grade's views with their checksums into its hand-off folder. It takes the
-repaired layouts of release 1.4 (section `Crosstalk ECO of release 1.4`_):
-for the 1.0 GHz grade the partition in ``build/vpmc_part_si/`` and release
-1.1's top in ``build/vpmc_si/``. It lists them with their checksums in
+repaired layouts (section `Crosstalk ECO of release 1.4`_): for the
+1.0 GHz grade the partition in ``build/vpmc_part_si/`` and the top in
+``build/vpmc_si/``. It lists them with their checksums in
 ``build/views/views.txt``, and builds the layouts first where they are
 missing. In the table, ``LEVEL/`` stands for ``vpmc_si/`` with the files
 named ``vpmc*`` and for ``vpmc_part_si/`` with the files named
@@ -106,8 +109,8 @@ named ``vpmc*`` and for ``vpmc_part_si/`` with the files named
 SPEF, the partitions' Liberty and the written SDC are timed in OpenSTA in each
 mode and corner, and every worst setup and hold slack must come within 2 ps of
 the sign-off run of the same layout. Each LEF and Liberty view is then read in
-the layout tool against its netlist, and every port must be a pin. In run 024
-every slack of both levels and both grades read back within 0.005 ps of
+the layout tool against its netlist, and every port must be a pin. In run 025
+every slack of both levels and both grades read back within 0.01 ps of
 sign-off's. Run 023 had missed by 0.01 ps: its SDC files were written in the
 layout tool, where the constraints' helper picked another register to count
 the port budgets from, and the 1.0 GHz partition read setup at SS 2.01 ps
@@ -397,50 +400,35 @@ Each rail comes from its own bumps at 50 um pitch, on M8 and M9, with VDD over
 the spine and VDDP over the partitions. The unit's signals use M1 to M7, and
 its M8 and M9 carry only the two rails.
 
-Measured in release 1.1's run (run 015), on the 16-way multicast phase of
-the workload run, at 1.25 times its power:
+Measured in release 1.5's run (run 025), on the 16-way multicast phase of
+the workload run, from the bumps of section `Die, pins and bumps`_:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Measured
+     - 1.0 GHz
+     - 1.1 GHz, SRAM estimates scaled by 1.1
      - Limit
    * - Power of the unit
-     - 246.2 mW, of which each partition 57.9 mW
+     - 248.5 mW, of which each partition 58.3 mW
+     - 272.1 mW, of which each partition 63.8 mW
      - none
-   * - Static drop inside a partition
-     - 0.39%
+   * - Static drop inside a partition, VDDP and VSS
+     - 0.39%, 0.37%
+     - 0.42%, 0.40%
      - 0.5%, its share
    * - Static drop at the top, VDD, VDDP, VSS
-     - 0.57%, 1.42%, 1.60%
+     - 1.45%, 1.60%, 1.61%
+     - 1.83%, 1.75%, 1.76%
      - 1.9% each, its share
-   * - Both levels together, worst rail
-     - 1.97%, VSS (1.60% at the top and 0.37% in a partition)
+   * - Both levels together at 1.25 times the power, worst rail
+     - 2.49%, VDDP
+     - 2.72%, VDDP
      - 3%
 
-The 1.1 GHz grade, measured in run 019 on its workload run at a period of
-909 ps, with the SRAM estimates below scaled by 1.1 with the clock:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Measured
-     - Limit
-   * - Power of the unit
-     - 269.4 mW, of which each partition 63.4 mW
-     - none
-   * - Static drop inside a partition
-     - 0.42%
-     - 0.5%, its share
-   * - Static drop at the top, VDD, VDDP, VSS
-     - 0.55%, 1.56%, 1.75%
-     - 1.9% each, its share
-   * - Both levels together, worst rail
-     - 2.17%, VSS (1.75% at the top and 0.42% in a partition)
-     - 3%
-
+The drop of both levels together adds the partition's own drop to the
+top's on the same rail, and a static drop scales with the currents.
 All these figures rest on the SRAM estimates below, so they are estimates.
 
 Power by kind and by group
@@ -637,56 +625,25 @@ A full load takes 1,826 shift cycles, set by the partition chains.
 ECO of release 1.1
 ------------------
 
-Release 1.1 is release 1.0's routed top with one logic ECO; the partition is
-release 1.0's. ``rtl/``, the testbench, the constraints and release 1.0's flow
-are unchanged, and ``make`` still rebuilds release 1.0's databases exactly.
-The ECO took the late ``rast_ready`` off the adder chains of the raster FIFOs'
-fill counts and the crossbar's credit counts, and padded the top's hold paths
-to the release's 10 ps target. Its record is run 014 in ``runs/``.
-
-The patch
-  ``eco/raster_ready.patch`` changes ``vpmc_rast_fifo`` and ``vpmc_xbar``: each
-  count's next value is computed for both levels of the ready, and the ready
-  chooses. Ports, registers and their behaviour in every cycle are unchanged.
-  ``make eco-rtl`` applies the patch to a copy of ``rtl/`` in
-  ``build/eco/rtl/``; ``make bench-eco`` runs the bench on that copy.
-
-The stage
-  ``make eco`` synthesizes the patched copy with release 1.0's script, writes
-  the new cones of the registers that the patch rewrites (``eco_registers`` in
-  ``flow/vpmc_eco.tcl``) and copies them into the released top's routed
-  database by register and port name. It sweeps the gates that then drive
-  nothing, repairs the new gates for setup with every released cell held,
-  pads the paths under 14 ps of hold on release 1.0's sign-off parasitics,
-  places the new cells around the locked released ones and routes the touched
-  nets. A second pass pads again on the routed ECO's own extraction. The final
-  stage and the GDS, with the partitions' layouts, follow as in release 1.0,
-  in ``build/vpmc_eco/``. The hold padding needs the top's sign-off parasitics,
-  so ``make signoff-top`` runs first; ``make signoff`` runs both in order.
-
-Its configuration
-  ``signoff/vpmc_eco.toml`` includes the locked top limits, reads the patched
-  RTL (``eco/design.json``) and the new netlist, and holds the result to
-  release 1.0's final DEF: ports, pin shapes, pin order, outline, clock tree
-  and the place of every cell, except the 131 swept gates, whose list
-  ``make eco`` checks against the ECO's reports. Its goals are setup +30 ps
-  and hold +10 ps at the top in every mode.
-
-To carry the ECO onto another build of the same top, give ``make eco`` that
-build's ``build/vpmc/final/vpmc.odb`` and its sign-off parasitics. A build
-whose registers lack one of the names in ``eco_registers`` stops the stage
-with an error, and a change of function anywhere fails the sign-off's
-equivalence check.
+Release 1.1 was release 1.0's routed top with one logic ECO: the late
+``rast_ready`` chose between precomputed next values of the raster FIFOs'
+fill counts and the crossbar's credit counts, where it had fed their adder
+chains. Its patch, ``eco/raster_ready.patch``, stays in the RTL that both
+grades' tops are laid out from, and ``make eco-rtl`` applies it, with the
+patches of release 1.5, to a copy of ``rtl/`` and ``tb/`` in
+``build/eco/``. The ECO stage on release 1.0's routed top (``flow/eco.mk``,
+``signoff/vpmc_eco.toml``) is no longer part of the build; ``make eco``
+runs it at commit 11d3753. Its record is run 014 in ``runs/``.
 
 Crosstalk ECO of release 1.4
 ----------------------------
 
-Release 1.4 ships each grade's released partition and top after an ECO on
-their routed databases that repairs them against the crosstalk bound
-(section `Crosstalk bound`_). Function, RTL, the patch, constraints,
-outline, pins, bumps, power intent and the clock tree stay as they are, and
-``make`` still rebuilds the five released DEFs exactly. Its record is run
-022 in ``runs/``.
+Each grade ships its partition and top after an ECO on their routed
+databases that repairs them against the crosstalk bound (section
+`Crosstalk bound`_). The ECO changes only sizes and buffers, and holds
+function, ports, pins, outline, the clock tree and the supply layers to its
+start. Its record is run 022 in ``runs/``, and release 1.5's tops get the
+same ECO (run 025).
 
 The stage
   ``make si-part`` and ``make si-top`` (``flow/si_eco.mk``) repair each
@@ -712,13 +669,13 @@ Its configurations
 Sign-off
 --------
 
-Release 1.4 was rebuilt from an empty build folder by
-``make signoff SIGNOFF_FLAGS=--record`` (run 024 in ``runs/``), which builds
-and signs off both grades side by side: each grade's released partition and
-top (for the 1.0 GHz grade release 1.0's top and release 1.1's ECO of it),
-each top with the partitions' sign-off model, and then the crosstalk ECO of
-each grade's partition and top, the layouts that release 1.4 ships. It
-rebuilt the five released final DEFs with their checksums:
+Release 1.5 was rebuilt from an empty build folder by
+``make signoff SIGNOFF_FLAGS=--record`` (run 025 in ``runs/``), which builds
+and signs off both grades side by side: each grade's partition and its
+crosstalk ECO, the top laid out against the repaired partition's sign-off
+model, and the top's crosstalk ECO, the layouts that release 1.5 ships. It
+rebuilt the four partition DEFs of release 1.4 with their checksums
+(c6dcc45d and eb1d9996 at 1.0 GHz, 06cd9c55 and ce587a2b at 1.1 GHz).
 
 .. list-table::
    :header-rows: 1
@@ -727,51 +684,55 @@ rebuilt the five released final DEFs with their checksums:
      - Verdict
      - Setup slack, SS
      - Hold slack, FF
-   * - ``vpmc_part``, released
+   * - ``vpmc_part``
      - SIGNOFF PASS, 28 checks
      - +29.1 ps
      - +10.2 ps
-   * - ``vpmc``, release 1.0
-     - SIGNOFF PASS, 30 checks
-     - +15.5 ps
-     - +5.3 ps
-   * - ``vpmc_eco``, release 1.1
-     - SIGNOFF PASS, 31 checks, goals included
-     - +62.6 ps
-     - +13.2 ps
    * - ``vpmc_part_si``, shipped
      - SIGNOFF PASS, 29 checks
      - +29.0 ps
      - +10.2 ps
+   * - ``vpmc``, before the crosstalk ECO
+     - SIGNOFF FAIL, 30 checks passed, release 1.1's hold goal missed
+     - +93.7 ps
+     - +6.6 ps
    * - ``vpmc_si``, shipped
      - SIGNOFF PASS, 31 checks, goals included
-     - +64.6 ps
-     - +13.9 ps
-   * - ``vpmc_part_1100mhz``, released
+     - +93.7 ps
+     - +11.4 ps
+   * - ``vpmc_part_1100mhz``
      - SIGNOFF PASS, 28 checks
      - +35.3 ps
      - +8.6 ps
-   * - ``vpmc_1100mhz``, released
-     - SIGNOFF PASS, 31 checks, pins frozen to release 1.1's top
-     - +74.0 ps
-     - +5.2 ps
    * - ``vpmc_part_1100mhz_si``, shipped
      - SIGNOFF PASS, 29 checks
      - +36.1 ps
      - +8.6 ps
+   * - ``vpmc_1100mhz``, before the crosstalk ECO
+     - SIGNOFF PASS, 31 checks
+     - +66.7 ps
+     - +4.1 ps
    * - ``vpmc_1100mhz_si``, shipped
      - SIGNOFF PASS, 31 checks
-     - +45.8 ps
-     - +9.0 ps
+     - +44.8 ps
+     - +8.3 ps
 
-``signoff run --release`` passed for the four shipped configurations on the
-same build. The project's own checks passed on the shipped layouts of both
-grades: the scan shift through every chain, flat clock insertion, skew and
-the top's window, flat timing in every mode and corner, the SLVT share, the
-four-state reset and power-down benches on the final netlists, the model
-check, the crosstalk bound, the view read-back and the power-intent check.
-Flat timing reads setup +48.7 ps and hold +10.2 ps at 1.0 GHz, and setup
-+36.1 ps and hold +8.7 ps in the 1.1 GHz grade.
+The 1.1 GHz top's crosstalk ECO, its sign-off and its checks ran a second
+time on the same build, with the ECO's setup target for paths to the top's
+output ports (commit 3a358f7), after its first pass missed the crosstalk
+bound by 3.1 ps; the table gives the second pass, and the 1.0 GHz top's ECO
+gave the same DEF again. ``signoff run --release`` was not run on this
+build. The project's own checks passed on the shipped layouts of both
+grades: the scan shift through every chain, flat clock insertion and skew,
+flat timing in every mode and corner, the SLVT share, the bump map, the
+four-state reset and power-down benches on the final netlists, the crosstalk
+bound, the view read-back (within 0.01 ps of sign-off) and the power-intent
+check. These did not: the plan check of the top in both grades (starting
+utilization 53.8% and 54.0%), the 1.0 GHz grade's clock window (eight top
+registers up to 0.4 ps outside it), the bench's short-batch run, and the
+model check's rows to the ``scan_out`` ports, each listed in
+``signoff/pending``. Flat timing reads setup +48.7 ps and hold +10.2 ps at
+1.0 GHz, and setup +36.1 ps and hold +8.3 ps in the 1.1 GHz grade.
 
 Partition model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -781,15 +742,15 @@ specification, section Timing models of the partition). ``make model-check``
 times every partition pin of a grade's shipped top at the top alone, as
 sign-off does, and flat on the same layout, setup at SS and hold at FF in
 every mode, and holds the top alone to at most 2 ps better than flat on the
-50 worst paths of each mode and check. In run 024, on the shipped layouts of
-release 1.4:
+50 worst paths of each mode and check. In run 025, on the shipped layouts of
+release 1.5:
 
 - On every other path across a partition pin the top alone reads at most
-  1.14 ps better than flat at 1.0 GHz and 1.80 ps at 1.1 GHz, both in hold;
+  1.15 ps better than flat at 1.0 GHz and 2.00 ps at 1.1 GHz, both in hold;
   in setup it reads worse than flat. Release 1.2's views read setup up to
   18.9 ps better (run 020).
 - The paths from the partitions' ``scan_out`` pins to the top's ``scan_out``
-  ports in ``shift`` read 34.1 ps (1.0 GHz) and 39.2 ps (1.1 GHz) better at
+  ports in ``shift`` read 34.6 ps (1.0 GHz) and 38.6 ps (1.1 GHz) better at
   the top alone. The sign-off
   timer counts an output's budget from its reference register's late clock
   arrival with no common-path credit, where flat timing takes the early
@@ -846,31 +807,44 @@ views, the views carry no crosstalk delay.
 Known weaknesses
 ----------------
 
-Figures of the shipped layouts, from run 024:
+Figures of the shipped layouts, from run 025:
 
 - Power and static drop rest on the SRAM estimates and on typical-only macro
   models, and the drop analysis at the top feeds each partition's current
   along its centre line, so these figures are estimates on the high side.
-- Hold slack at the fast corner is +13.9 ps at the top and +10.2 ps in the
+  On the bump array the top's drop leaves little margin in the 1.1 GHz
+  grade: VDD 1.83% against 1.9%.
+- Hold slack at the fast corner is +11.4 ps at the top and +10.2 ps in the
   partition at 1.0 GHz, on 8 ps of uncertainty. Flat timing finds +10.2 ps,
-  on a scan link inside a partition. The 1.1 GHz grade has less: +9.0 ps at
-  the top, +8.6 ps in the partition and +8.7 ps flat.
+  on a scan link inside a partition. The 1.1 GHz grade has less: +8.3 ps at
+  the top and flat, and +8.6 ps in the partition.
 - In the 1.1 GHz grade, the crosstalk ECO's hold buffers at the top's port
-  paths took its setup at SS from +74.0 to +45.8 ps. The ECO holds setup at
+  paths took its setup at SS from +66.7 to +44.8 ps. The ECO holds setup at
   the top only to the bound's target, and the figure stays above release
   1.1's goal of +30 ps, which the grade does not carry.
 - The sign-off timer reads an output port's budget from its reference
   register's late clock arrival for setup, with no common-path credit: the
-  top's ``scan_out`` ports in ``shift`` read 34.1 ps (1.0 GHz) and 39.2 ps
+  top's ``scan_out`` ports in ``shift`` read 34.6 ps (1.0 GHz) and 38.6 ps
   (1.1 GHz) better than flat (``output_budget_reference``, see `Partition
   model against flat timing`_). Flat timing passes them with 5.5 ns of
-  slack.
-- The release 1.1 ECO's hold padding put 584 SLVT buffers into the top, and
-  its SLVT share rose from 5.0% to 8.5%, within the limit of 35%.
+  slack. The crosstalk ECO, which times the top alone in the same way, gives
+  paths to the top's output ports a target of 30 ps for that reason.
 - The shipped layouts meet the crosstalk bound with little to spare: setup
-  +4.15 ps and hold +4.83 ps at 1.0 GHz, +4.46 ps and +4.51 ps at 1.1 GHz.
+  +4.15 ps and hold +7.51 ps at 1.0 GHz, +4.46 ps and +4.08 ps at 1.1 GHz.
   The bound is a worst case, not a noise analysis; none beyond it is run,
   and the router's repair against noise is off, since sign-off times
   without it.
 - The register files and SRAMs are the kit's abstracts without a layout, so
   the GDS holds no macro contents.
+- Batches shorter than 4 words do not keep every raster port busy. The
+  allocator grants one batch a cycle, and a port holds one queued batch, so
+  the bench's ``short_batches`` run of 3- and 4-word batches at 16-way
+  multicast takes 3,286 cycles where one word per cycle on each port needs
+  2,864 (``short_batch_rate`` in ``signoff/pending``).
+- A viewport's next batch on the same port still follows after 4 idle
+  cycles, because the viewport must see its grant low between two batches.
+- A batch queued behind a port whose rasterizer stalls waits for that port,
+  even when another port falls idle.
+- The spine keeps release 1.1's width, and so the die and the pins, so the
+  queued batch's logic raised its starting utilization to 53.8% (1.0 GHz)
+  and 54.0% (1.1 GHz), against 52% within 1.5 points (``top_utilization``).

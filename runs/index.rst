@@ -389,6 +389,46 @@ aside. A dash marks a figure that the run's last stage does not give.
      - 0
      - 0
      - 2,751
+   * - 025
+     - f672816
+     - partition
+     - crosstalk ECO, clean rebuild, sign-off PASS, release 1.5
+     - +29
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,778
+   * - 025
+     - f672816
+     - top
+     - new layout and crosstalk ECO, clean rebuild, sign-off PASS, release 1.5
+     - +94
+     - 0
+     - +11
+     - 0
+     - 0
+     - 2,903
+   * - 025
+     - f672816
+     - partition, 1.1 GHz
+     - crosstalk ECO, clean rebuild, sign-off PASS, release 1.5
+     - +36
+     - 0
+     - +9
+     - 0
+     - 0
+     - 4,775
+   * - 025
+     - 3a358f7
+     - top, 1.1 GHz
+     - new layout and crosstalk ECO, sign-off PASS, release 1.5
+     - +45
+     - 0
+     - +8
+     - 0
+     - 0
+     - 2,895
 
 Records:
 
@@ -419,3 +459,4 @@ Records:
    022-crosstalk-eco
    023-release
    024-release
+   025-release

@@ -17,88 +17,127 @@ The picture shows the routed partition (left), with its three remap copies at
 the north edge, its four batch macros at the south edge and its signal wires
 on M2 to M6, and the routed top (right), whose four partitions, drawn as
 their abstracts, stand 2x2 around the spine with the two triangle-store SRAMs
-at its north end. These are the 1.0 GHz layouts that release 1.4 ships: the
-partition and release 1.1's top, each after the crosstalk ECO. `make images`
-draws it from their routed DEFs (run 024).
+at its north end. These are the 1.0 GHz layouts that release 1.5 ships: the
+partition and the top, each after the crosstalk ECO. `make images` draws it
+from their routed DEFs (run 025).
 
-**Status.** This is release 1.4, built from commit aad9b21 (run 024): release
-1.3 with each grade's shipped partition and top repaired against the
-crosstalk bound by an ECO on their routed databases. A clean rebuild from an
-empty build folder gave SIGNOFF PASS for all nine configurations, among them
-`vpmc_part_si`, `vpmc_si`, `vpmc_part_1100mhz_si` and `vpmc_1100mhz_si`,
-which also passed `signoff run --release`; the five released DEFs kept their
-checksums, the crosstalk bound passed at every level and mode of both grades,
-and every project check and bench passed, the read-back of the hand-off views
-among them (within 0.005 ps of sign-off). One `tool:` row stands in
-`signoff/pending`: the sign-off timer reads the top's `scan_out` budgets in
-shift 34 to 39 ps better than flat timing. The RTL in `rtl/` is frozen; the
-ECO's change is a patch in `eco/`, see the specification's freeze note.
+**Status.** This is release 1.5, built from commit f672816, with the 1.1 GHz
+top's crosstalk ECO run again at commit 3a358f7 (run 025): each
+raster port takes the next waiting batch of another viewport without a gap,
+every bump stands on one array of 50 um pitch, and both grades' tops are laid
+out again from the patched RTL against release 1.4's partitions. A rebuild
+from an empty build folder gave SIGNOFF PASS for the four shipped
+configurations (`vpmc_part_si`, `vpmc_si`, `vpmc_part_1100mhz_si`,
+`vpmc_1100mhz_si`) and for the other three, and SIGNOFF FAIL for `vpmc`, the
+1.0 GHz top before its crosstalk ECO, on release 1.1's hold goal, which the
+ECO then meets. The unit is not signed off: `signoff/pending` lists the
+short batches that still leave ports idle (`short_batch_rate`), the top's
+starting utilization of 53.8% and 54.0% on release 1.1's die
+(`top_utilization`), eight top registers of the 1.0 GHz grade up to 0.4 ps
+outside the partitions' clock window (`clock_window`), that goal, and the
+`tool:` row on the sign-off timer's reading of the `scan_out` budgets. The
+RTL in `rtl/` and the bench in `tb/` are frozen; their changes are patches in
+`eco/`, see the specification's freeze note.
 
 ## Targets and results
 
-Figures come from run 024 in [runs/](runs/) (commit aad9b21), on the layouts
-that release 1.4 ships: in the 1.0 GHz column the partition and release
-1.1's top, in the 1.1 GHz column the grade's own, each after the crosstalk
-ECO. Timing is at SS, 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on
-the SRAMs (which have only a typical view), 30 ps of setup and 8 ps of hold
-uncertainty. The project's own tables are in [runs/](runs/) for the 1.0 GHz
-grade and in [runs/1100mhz/](runs/1100mhz/) for the other.
+Figures come from run 025 in [runs/](runs/) (commits f672816 and 3a358f7), on the layouts
+that release 1.5 ships, each after the crosstalk ECO. Timing is at SS,
+0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs (which have
+only a typical view), 30 ps of setup and 8 ps of hold uncertainty. The
+project's own tables are in [runs/](runs/) for the 1.0 GHz grade and in
+[runs/1100mhz/](runs/1100mhz/) for the other.
 
 | Target | Limit | 1.0 GHz | 1.1 GHz grade | Source |
 |---|---|---|---|---|
 | Core period | 1.0 ns or 0.909 ns | 1.0 ns | 0.909 ns | configurations |
+| Raster ports, 16-way, 21-word batches | 2.625 cycles a triangle + 64 (5,104 cycles) | 5,094 cycles | 5,094 cycles | bench, `+test=workload` phase 3 |
+| Raster ports, 16-way, 3- and 4-word batches | one word a cycle on each port (2,864 cycles) | 3,286 cycles, open | 3,286 cycles, open | `make tb-short-batches` |
 | Setup slack, partition | 0 ps or more | +29.0 ps | +36.1 ps | sign-off, `vpmc_part_si`, `vpmc_part_1100mhz_si` |
 | Hold slack, partition, at FF | 0 ps or more | +10.2 ps | +8.6 ps | sign-off |
-| Setup slack, top, func, poff and shift | 0 ps (release 1.1's goal +30 ps) | +64.6 ps | +45.8 ps | sign-off, `vpmc_si`, `vpmc_1100mhz_si` |
-| Hold slack, top, at FF | 0 ps (release 1.1's goal +10 ps) | +13.9 ps | +9.0 ps | sign-off |
-| Partition pins, top alone against flat, 50 worst paths a mode and check | at most 2 ps better | +1.14 ps (func and shift hold); +34.07 ps to the `scan_out` ports in shift, open | +1.80 ps (func and shift hold); +39.21 ps to the `scan_out` ports in shift, open | `runs/model_compare.txt` |
-| Crosstalk bound, flat: setup with couplings twice, hold without | 0 ps or more | setup +4.15 ps, hold +4.83 ps | setup +4.46 ps, hold +4.51 ps | `runs/crosstalk.txt` |
+| Setup slack, top, func, poff and shift | 0 ps (release 1.1's goal +30 ps) | +93.7 ps | +44.8 ps | sign-off, `vpmc_si`, `vpmc_1100mhz_si` |
+| Hold slack, top, at FF | 0 ps (release 1.1's goal +10 ps) | +11.4 ps | +8.3 ps | sign-off |
+| Partition pins, top alone against flat, 50 worst paths a mode and check | at most 2 ps better | +1.15 ps (func and shift hold); +34.57 ps to the `scan_out` ports in shift, open | +2.00 ps (func and shift hold); +38.56 ps to the `scan_out` ports in shift, open | `runs/model_compare.txt` |
+| Crosstalk bound, flat: setup with couplings twice, hold without | 0 ps or more | setup +4.15 ps, hold +7.51 ps | setup +4.46 ps, hold +4.08 ps | `runs/crosstalk.txt` |
 | Flat setup, every mode, SS | 0 ps | +48.7 ps (func) | +36.1 ps (func) | `runs/flat_timing.txt` |
-| Flat hold, every mode, FF | 0 ps | +10.2 ps (func and shift) | +8.7 ps (func and shift) | `runs/flat_timing.txt` |
+| Flat hold, every mode, FF | 0 ps | +10.2 ps (func and shift) | +8.3 ps (every mode) | `runs/flat_timing.txt` |
 | Port budgets (tri_ 450/400 ps, rast_ 400/500 ps, apb_ 2.0 ns) | met | met in every mode and corner | met in every mode and corner | sign-off `sdc` and `slack` |
 | Crossings and asynchronous inputs | one core period | 1.0 ns | 0.909 ns | sign-off `exceptions` |
-| Clock insertion, flat, late derate | 595 ps or less | 352.6 ps on clk | 361.5 ps on clk | `runs/clock_tree.txt` |
-| Clock skew, flat | 100 ps or less | 24.4 ps on clk | 21.2 ps on clk | `runs/clock_tree.txt` |
-| Partition clk pins | 240 ps or less, within 10 ps | 136.9 ps, within 2.4 ps | 144.0 ps, within 1.7 ps | `runs/clock_tree.txt` |
-| Insertion inside a partition | 300 ps or less, skew 60 ps | 198.9 ps, skew 20.6 ps | 200.4 ps, skew 16.7 ps | `runs/clock_tree.txt` |
+| Clock insertion, flat, late derate | 595 ps or less | 352.6 ps on clk | 385.4 ps on clk | `runs/clock_tree.txt` |
+| Clock skew, flat | 100 ps or less | 24.7 ps on clk | 23.0 ps on clk | `runs/clock_tree.txt` |
+| Partition clk pins | 240 ps or less, within 10 ps | 140.7 ps, within 2.2 ps | 166.8 ps, within 4.0 ps | `runs/clock_tree.txt` |
+| Insertion inside a partition | 300 ps or less, skew 60 ps | 195.1 ps, skew 20.6 ps | 200.1 ps, skew 16.7 ps | `runs/clock_tree.txt` |
 | Remap copies and loop registers | 20 ps of skew or less | 11.6 ps | 9.6 ps | `runs/clock_tree.txt` |
-| Top registers inside the partitions' clock window | none outside | none outside 312.5 to 335.8 ps | none outside 324.1 to 344.3 ps | `runs/clock_tree.txt` |
-| Starting utilization, partition and spine | 54%, 52% | 54.1%, 52.0% | 54.1%, 52.2% | `runs/floorplan.txt` |
-| Channels between partitions | 12 um or less | 8.09 um | 8.09 um | `runs/floorplan.txt` |
-| SLVT share of cells | 35% or less | 3.6% (top alone 8.5%) | 4.3% (top alone 5.2%) | `runs/slvt.txt` |
+| Top registers inside the partitions' clock window | none outside | 8 outside 312.7 to 335.8 ps, by up to 0.4 ps, open | none outside 345.2 to 367.0 ps | `runs/clock_tree.txt` |
+| Starting utilization, partition and spine | 54%, 52% | 54.1%, 53.8%, open | 54.1%, 54.0%, open | `make plan-part plan-top` |
+| Channels between partitions | 12 um or less | 8.09 um | 8.09 um | plan check |
+| Bumps, one array, each rail its own | no two closer than 50 um | 24 bumps, nearest 50.0 um | the same map | `make bump-check` |
+| SLVT share of cells | 35% or less | 3.2% (top alone 5.7%) | 4.4% (top alone 5.9%) | `runs/slvt.txt` |
 | Static IR drop, partition | 0.5% (its share) | 0.39% | 0.42% | sign-off |
-| Static IR drop, top | 1.9% (its share) | VDD 0.57%, VDDP 1.42%, VSS 1.60% | VDD 0.55%, VDDP 1.56%, VSS 1.75% | sign-off |
-| Power, 16-way phase, whole unit | none | 246.2 mW | 269.4 mW | sign-off `power` |
+| Static IR drop, top | 1.9% (its share) | VDD 1.45%, VDDP 1.60%, VSS 1.61% | VDD 1.83%, VDDP 1.75%, VSS 1.76% | sign-off |
+| Static IR drop, both levels at 1.25 times the power | 3% | 2.49% (VDDP) | 2.72% (VDDP) | sign-off, scaled |
+| Power, 16-way phase, whole unit | none | 248.5 mW | 272.1 mW | sign-off `power` |
 | Die area | 57,423 um2 top, 11,957 um2 partition | 57,423 um2, 11,956 um2 | 57,423 um2, 11,956 um2 | sign-off `goals` |
-| Pins, pin order, outline against release 1.1's top | unchanged | | 0 changes | sign-off `frozen`, `vpmc_1100mhz` |
+| Pins, pin order, outline against release 1.1's top | unchanged | 0 changes | 0 changes | sign-off `frozen`, `vpmc`, `vpmc_1100mhz` |
 | Sustained rate, `bench_rate_pct` | 100 or more | 105.35 | 105.35 | bench, `+test=workload` |
 | Four-state reset and power-down of the final netlists | no unknown | RESET PASS, POWER PASS | RESET PASS, POWER PASS | `make tb-reset-netlist tb-power-netlist` |
-| Hand-off views read back against sign-off | within 2 ps | within 0.005 ps | within 0.005 ps | `make views-check` |
+| Hand-off views read back against sign-off | within 2 ps | within 0.005 ps | within 0.01 ps | `make views-check` |
 | DRC and LVS | no error beyond a stock block's | 0 at both levels | 0 at both levels | sign-off `drc` and `lvs` |
 | Cells, partition | 26,000 estimated | 22,626 synthesized, 25,795 placed | 22,572 synthesized, 25,805 placed | sign-off |
-| Cells, top | 12,000 estimated | 12,593 synthesized, 16,285 placed | 12,729 synthesized, 15,535 placed | sign-off |
+| Cells, top | 12,000 estimated | 13,457 synthesized, 16,596 placed | 13,611 synthesized, 16,528 placed | sign-off |
 
 The power of the 16-way multicast phase counts each SRAM at its Liberty power
 plus the requirement's estimate, which the 1.1 GHz grade scales by 1.1 with
-the clock, so power and IR drop are estimates in both grades.
+the clock, so power and IR drop are estimates in both grades. The drop of both
+levels together adds the partition's own drop to the top's on the same rail
+and scales the sum by 1.25, since a static drop is linear in the currents.
 
-The ECO's two paths, in [runs/eco_paths.txt](runs/eco_paths.txt) from the same
-build:
+## Release 1.5
 
-| Path | Check | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| `rast_ready[1]` to the FIFO's fill count, top | setup, SS, func / poff | +15.9 / +15.5 ps | +256.5 / +255.8 ps |
-| the same, flat | setup, SS, func | +11.2 ps | +251.5 ps |
-| `tri_data[44]` to the triangle input, top | hold, FF, func / poff | +5.4 / +5.3 ps | +15.1 / +14.5 ps |
-| the same, flat | hold, FF, func | +2.9 ps | +12.5 ps |
+Release 1.5 mends two faults of release 1.4 in one change to the top, which
+is laid out again in both grades; the partitions are release 1.4's.
+
+- A raster port stayed idle for 4 cycles between two batches, because its
+  next grant waited for the last word's arrival: at 16-way multicast with
+  21-word batches a port took 25 cycles for 21 words. `eco/xbar_batch_overlap.patch`
+  lets each port hold a second granted batch of another viewport behind the
+  one it carries; the queued header is sent ahead and waits in the top, and
+  the carried batch's header tells when its credits end
+  (*Interface of the viewport-array multicast unit*, section Batch transfer).
+  The bench's new phase 3 of the workload, in `eco/multicast_rate_check.patch`,
+  holds that case to 2.625 cycles a triangle plus 64: 6,050 cycles before,
+  5,094 after, against 5,104. Batches of 3 and 4 words still lose time,
+  because the allocator grants one batch a cycle and a port holds one queued
+  batch; the bench's `short_batches` run takes 3,286 cycles against 2,864 and
+  stays a listed miss.
+- The bump map put bumps 25 um apart (51 bumps, 56 pairs under the pitch).
+  The 24 bumps now stand on one 6 x 4 array at 50 um, 4 for VDD, 8 for VDDP
+  and 12 for VSS, and M8 and M9 are drawn for it; M7 and below are as before.
+  `make bump-check` holds the map to the pitch in CI.
+- Both grades' tops are laid out from a copy of `rtl/` and `tb/` with the
+  patches of `eco/` (`make eco-rtl`), on release 1.1's spine, die and pins
+  (`flow/pins_release_1_1.def`), against the shipped partitions, and are then
+  repaired by release 1.4's crosstalk ECO. Release 1.1's ECO on release 1.0's
+  top leaves the build; `flow/eco.mk` runs at commit 11d3753.
+- The partitions' sign-off runs read the new bench, so their power and drop
+  come from the new activity.
+
+On the rebuild of commit f672816 (run 025), the four shipped configurations
+gave SIGNOFF PASS, the partitions' four DEFs kept release 1.4's checksums,
+and the project's checks passed but for the listed misses above. The 1.1 GHz
+top first missed the crosstalk bound by 3.1 ps on a path to `rast_data`,
+which the ECO read 21.7 ps better on the top alone than flat; with paths to
+the top's output ports given the ECO's 30 ps target (commit 3a358f7), its
+ECO, sign-off and checks were run again on the same build. Run 025 in
+[runs/](runs/) records the figures.
 
 ## Release 1.4
 
 Release 1.4 repairs each grade's shipped partition and top against the
 crosstalk bound by an ECO on their routed databases, and ships the repaired
 layouts. Function, RTL, the patch, constraints, outline, pins, bumps, power
-intent and the clock tree stay as they are, and make still rebuilds the five
-released DEFs of release 1.3 exactly; the ECO starts from them.
+intent and the clock tree stayed as they were, and make rebuilt the five
+released DEFs of release 1.3 exactly; the ECO started from them.
 
 - `make crosstalk-classes` sorts what moves under the bound on the shipped
   layouts. Weak drivers on long nets, a few long nets beside the scan and
@@ -184,8 +223,8 @@ figures at TT and FF moved, by 9 to 12 ps.
 The GPU's faster bin runs its memory fabric at 2.2 GHz, and `clk` is half the
 fabric clock so that the L2 crossings stay ratio-synchronous. The 1.1 GHz
 grade is the unit for that bin, at a core period of 909 ps. Both grades have
-the same function and RTL (release 1.1's, with the ECO's patch for the top),
-the same outline, ports, pin shapes, pin order and bump map, and the same power
+the same function and RTL (with the patches of `eco/` for the top), the same
+outline, ports, pin shapes, pin order and bump map, and the same power
 intent, so the chip takes either grade in the same place. What differs:
 
 - The core period, the bound on crossings and asynchronous inputs (one core
@@ -195,24 +234,22 @@ intent, so the chip takes either grade in the same place. What differs:
   1.0 GHz grade has 600 ps, so that each keeps 400 ps inside.
   `constraints/grades.py` derives these figures and writes the grade's
   constraints from the 1.0 GHz ones; the specification gives the derivation.
-- Both levels are synthesized and laid out again at 909 ps on release 1.1's
+- Both levels are synthesized and laid out at 909 ps on release 1.1's
   floorplan, with the top's pins copied from release 1.1's top and the
   settings of `flow/vpmc_part_1100mhz.tcl` and `flow/vpmc_1100mhz.tcl`.
-  Release 1.1's databases are unchanged, and make rebuilds its three final
-  DEFs with the checksums of run 015.
 - The grade is signed off with `signoff/vpmc_part_1100mhz.toml` and
   `signoff/vpmc_1100mhz.toml`, whose `[frozen]` table holds the top's ports,
-  pins, pin order and outline to release 1.1's top.
+  pins, pin order and outline to release 1.1's top, as the 1.0 GHz grade's
+  does.
 
 `make views` writes each grade's hand-off views to `build/handoff/1000mhz/`
 and `build/handoff/1100mhz/`. Known weaknesses of the grade:
 
-- Hold at FF is thinner than at 1.0 GHz: +9.0 ps at the top and +8.7 ps
-  flat in the shipped layouts (run 024), against +13.9 ps and +10.2 ps. The
-  grade's released top had +5.2 ps before release 1.4's crosstalk ECO padded
-  it.
+- Hold at FF is thinner than at 1.0 GHz: +8.3 ps at the top and flat in the
+  shipped layouts (run 025), against +11.4 ps and +10.2 ps. The grade's top
+  had +4.1 ps before the crosstalk ECO padded it.
 - The crosstalk ECO's hold buffers at the top's port paths took its setup at
-  SS from +74.0 to +45.8 ps; the grade carries no setup goal.
+  SS from +66.7 to +44.8 ps; the grade carries no setup goal.
 
 ![Routed partition and top of the 1.1 GHz grade](doc/images/final_1100mhz.png)
 
@@ -263,9 +300,9 @@ and for the ECO's top on the same build. Known weaknesses:
 - Release 1.1's top misses the crosstalk bound (release 1.3, above);
   release 1.4 ships it after an ECO that repairs it.
 
-Release 1.0 (commit 687bb78, run 013) stays buildable: `make gds-top` and
-`make signoff-top` still build and sign off its top, whose final DEF runs 015
-and 019 rebuilt with the checksum that run 013's sign-off names.
+Release 1.0's top (commit 687bb78, run 013) and release 1.1's ECO of it
+build at commit 11d3753 (`make gds-top`, `make eco`); since release 1.5 each
+grade's top is laid out from the patched RTL instead.
 
 ## Using the repository
 
@@ -281,45 +318,47 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design and bench checks at both levels with coverage
-and mutants at the top, the bench on the RTL with the ECO's patch, the model's
-self-test and the four-state reset and power benches on the RTL, synthesis and the partition's layout through scan stitching
+It runs sign-off's lock, design and bench checks at both levels on the RTL
+and bench with the patches of `eco/`, with coverage and mutants at the top,
+the bump map's check with its damage test, the model's self-test and the four-state reset and power benches on the RTL, synthesis and the partition's layout through scan stitching
 and detailed placement with its constraint, macro and supply checks, the
 floorplan and scan plan check with its damaged-layout test, equivalence of the
 placed partition netlist with the RTL, sign-off's early checks on both
 levels, and for the 1.1 GHz grade a check that its generated constraints are
-current and sign-off's lock and design checks at both levels. It took 11
-minutes on a fresh clone of commit aad9b21, beside the start of run 024.
+current and sign-off's lock and design checks at both levels. It took 13
+minutes with 4 threads on a fresh clone of commit bbd16e3, beside run 025.
 
 `make signoff` runs both grades side by side, the 1.1 GHz grade in
 `build/1100mhz/` with its output in `build/signoff-1100mhz.log`; sign-off
-runs take turns on one lock. Each grade rebuilds both levels from the RTL to
-GDS and signs each off (the 1.0 GHz grade also applies release 1.1's ECO to
-its top and signs that off), then repairs the shipped partition and top
-against the crosstalk bound (`make si-part`, `make si-top`, the layouts that
-release 1.4 ships, in `build/[GRADE/]LEVEL_si`), signs both off, holds their
-power wiring to the released layouts (`make si-grid-check`) and sorts what
-moved under the bound before the repair (`make crosstalk-classes`). It then
-runs the project's own checks on the shipped layouts (scan shift through
-every chain, flat clock insertion and skew, flat timing in every mode and
-corner, the SLVT share, release 1.1's two ECO paths), the four-state benches
+each grade's sign-off runs take turns on the grade's own lock. Each grade
+rebuilds its partition from the RTL to GDS, signs it off, repairs it against
+the crosstalk bound (`make si-part`) and signs that off, then lays out the
+top from the patched RTL against the repaired partition, signs it off,
+repairs it the same way (`make si-top`) and signs that off; the repaired
+layouts, in `build/[GRADE/]LEVEL_si`, are the ones shipped. It holds their
+power wiring to their starts (`make si-grid-check`) and sorts what moved
+under the bound before the repair (`make crosstalk-classes`). It then runs
+the project's own checks on the shipped layouts (scan shift through every
+chain, flat clock insertion and skew, flat timing in every mode and corner,
+the SLVT share, the floorplan and scan plan), the four-state benches
 on the final netlists, the partition model against flat timing, the
 crosstalk bound, the read-back of the hand-off views and the check of the
 power intent against the final netlists. The 1.0 GHz grade also runs the
-damage tests of the ECO's cell list, the grid and configuration checks, the
+bench's short-batch case (`make tb-short-batches`) and the damage tests of
+the grid and configuration checks, the
 model check, the crosstalk bound, the power bench, the read-back and the
 power-intent check, each of which must fail on its bad input
 (`make checks-damage` runs those of the other checks). The 1.1 GHz grade's
 tables go to `runs/1100mhz/`, and the run ends with the power table of both
 grades. `make si-table`, run after it, writes the sign-off figures before and
-after the repair to `runs/si_signoff.txt`. It took 157
-minutes in run 024, with 8 threads (143 in run 023).
+after the repair to `runs/si_signoff.txt`. It took 80 minutes in run 025,
+with 8 threads.
 `make views` builds the hand-off views of both grades, and `make views-check`
 reads each back. `make signoff-1100mhz` and `make layout-1100mhz` build the
 1.1 GHz grade alone, and `GRADE=1100mhz` takes any other target to it, such as
 `make GRADE=1100mhz route-top`. Other targets: `make place-part`,
-`make route-top`, `make gds-top`, `make eco`, `make signoff-eco`,
-`make upf-check`, `make tb-bench`, `make images`, `make path-classes`,
+`make route-top`, `make gds-top`, `make eco-rtl`, `make bump-check`,
+`make tb-short-batches`, `make upf-check`, `make tb-bench`, `make images`, `make path-classes`,
 `make model-check`, `make crosstalk-bound`, `make power-table`, `make si-part`,
 `make si-top`, `make signoff-part-si`, `make signoff-top-si`, `make si-grid-check`,
 `make crosstalk-classes`, `make si-table`.
