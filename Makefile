@@ -354,8 +354,7 @@ signoff:
 	$(MAKE) -j 4 views-check-grade || status=1; \
 	$(if $(GRADE),,$(MAKE) views-damage || status=1;) \
 	$(MAKE) upf-check || status=1; \
-	$(if $(GRADE),,$(MAKE) upf-damage || status=1; \
-	$(MAKE) tb-short-batches || status=1;) \
+	$(if $(GRADE),,$(MAKE) upf-damage || status=1;) \
 	$(if $(GRADE),,wait; \
 	$(foreach grade,$(GRADES),echo "signoff: the $(grade) grade's run (build/signoff-$(grade).log):"; \
 	    cat build/signoff-$(grade).log; test "$$(cat build/signoff-$(grade).status 2>/dev/null)" = 0 || status=1;) \
@@ -399,20 +398,6 @@ bench-top: eco-rtl
 	signoff run signoff/vpmc.toml --only lock,design,bench,coverage,mutants --out $(PARTIAL)/vpmc-bench
 bench-part: eco-rtl
 	signoff run signoff/vpmc_part.toml --only lock,design,bench --out $(PARTIAL)/vpmc_part-bench
-# The bench's short-batch run on the patched RTL and bench, outside the
-# sign-off's runs: every port must move one word per cycle with batches of 3
-# and 4 words, which the allocator's one grant per cycle does not allow
-# (signoff/pending, short_batch_rate)
-SHORT_BATCH_BUILD = $(BUILD)/short_batches
-SHORT_BATCH_RTL = $(addprefix $(ECO_RTL_DIR)/,$(sort $(wildcard rtl/macros/*.sv)) $(TOP_RTL)) $(wildcard sim/*.sv)
-.PHONY: tb-short-batches
-tb-short-batches: eco-rtl
-	mkdir -p $(SHORT_BATCH_BUILD)
-	$(TB_VERILATOR) --top-module vpmc_tb -Mdir $(SHORT_BATCH_BUILD)/bench $(SHORT_BATCH_RTL) \
-	    $(addprefix $(ECO_RTL_DIR)/tb/,vpmc_model_pkg.sv vpmc_stimulus_pkg.sv vpmc_tb.sv) > $(SHORT_BATCH_BUILD)/build.log 2>&1
-	$(SHORT_BATCH_BUILD)/bench/Vvpmc_tb +test=short_batches +period_ns=1 > $(SHORT_BATCH_BUILD)/run.log 2>&1; \
-	grep '^FIGURE\|ERROR' $(SHORT_BATCH_BUILD)/run.log; \
-	test "$$(grep -v '^- ' $(SHORT_BATCH_BUILD)/run.log | tail -n 1)" = "BENCH PASS"
 
 early-part: $(BUILD)/vpmc_part/reports/checks.rpt
 	signoff run signoff/vpmc_part.toml --early $(BUILD)/vpmc_part/scan_stitch.def --out $(PARTIAL)/vpmc_part-early

@@ -225,12 +225,14 @@ fixed at its cause and judged by the run that the last column names.
        and ``scan_out`` have 20 bits
      - Plan check and shift simulation through every chain, run 012 (passes)
 
-Release 1.5 lets a raster port hold a second granted batch queued behind the
-one that it carries (*Specification of the viewport-array multicast unit*,
-section Batch transfer). A reading of the requirements and of the changed
-Batch transfer rules, which had no part in the change, worked short batches,
-late grants, stalled ports, credit shortage, resets and power-down through the
-rules cycle by cycle and found four cases (Q).
+Release 1.6 replaces the raster allocator: each closed batch's header is
+fetched into the top before a port takes it, each port gives one slot a cycle
+to its batch, and a batch that finds a port vacant goes to it with the fetch
+(*Specification of the viewport-array multicast unit*, section Batch transfer).
+A reading of the requirements and of the changed plan, which had no part in the
+change, worked short batches, one viewport alone, conflicting picks, stalled
+ports, credit accounting, resets and power-down through the rules cycle by
+cycle and found four cases (R).
 
 .. list-table::
    :header-rows: 1
@@ -241,44 +243,45 @@ rules cycle by cycle and found four cases (Q).
      - Severity
      - Fix
      - Covered by
-   * - Q1
-     - Read literally, the rule that starts the queued batch's credits one
-       cycle after the carried batch's last credit lets the queued batch's
-       second word reach the top in the cycle in which its held header is
-       written, so the header is lost
+   * - R1
+     - A single viewport with meshlets of one triangle closes a 3-word batch
+       every 3 cycles, but it can have one batch in flight, and its next
+       header's credit can leave only after the last word has arrived and the
+       grant has been low for a cycle, so it sends one batch every 7 cycles at
+       best
      - medium
-     - The rule states two cycles after the carried batch's last credit when
-       the header went with the grant, one cycle otherwise, and that the
-       header's credit needs two free credits, as the RTL does
-     - The bench's check of every batch word against the model, in every
-       bench run (passes)
-   * - Q2
-     - The rules still said that a granted viewport gets a credit for each
-       free FIFO entry, which a queued viewport and a carried batch past its
-       length do not, so a checker written from them flags correct RTL
+     - None in this release: a viewport would have to tell the top that
+       another batch follows, which changes the partition. With 16 viewports
+       busy, batches of 3 and 4 words keep every port busy. Listed in the
+       integration notes' Known weaknesses
+     - ``+test=short_batches``, 16 viewports (passes)
+   * - R2
+     - The plan held a viewport to its port while a batch was in that port's
+       FIFO, which leaves out the output register, so a next batch on another
+       port could leave before the last word held there by a low
+       ``rast_ready``
+     - medium
+     - The plan states the lock until the last word has moved on the port,
+       which is what the allocator counts
+     - The bench's order check of every viewport's batches, in the random
+       runs with port stalls (passes)
+   * - R3
+     - The two picks can meet on a viewport while the second has another
+       candidate, so a vacant port can wait a cycle, and a random mix of 3-
+       and 4-word batches kept the ports about 98% busy in a model of the
+       rules
      - low
-     - The credit rule states the one credit a cycle, and no more credits than
-       the header's words
+     - The plan states that the second pick assigns nothing in that cycle. A
+       second choice would need a second search in the same cycle
+     - ``+test=short_batches`` (2,824 cycles against 2,864, passes)
+   * - R4
+     - The interface stated one word per cycle at every batch length, which a
+       batch taken by a vacant port, a viewport's next batch on the same port
+       and a late assignment each break, so a checker written from it flags
+       correct behaviour
+     - medium
+     - The interface lists those cases and their idle cycles
      - Interface text
-   * - Q3
-     - With batches of 3 words a port idles a cycle after every other batch,
-       because the queued slot opens only when the carried batch's last word
-       is in, and four ports need four grants every 3 cycles where the
-       allocator gives one a cycle
-     - medium
-     - None in this release: both need a deeper queue and a second grant a
-       cycle. The limits are stated in the specification
-     - ``+test=short_batches``, 3,286 cycles against 2,864 (fails, listed in
-       ``signoff/pending``)
-   * - Q4
-     - A batch queued behind a port whose rasterizer stalls waits for that
-       port, while another port can fall idle
-     - medium
-     - None: offering the queued slot only near the carried batch's end
-       raised ``+test=short_batches`` from 3,286 to 5,617 cycles, so the slot
-       stays open behind every busy port. Listed in the integration notes'
-       Known weaknesses
-     - None
 
 Later work that changes the architecture gets the same review, and its cases
 are added to these tables.

@@ -590,37 +590,55 @@ The transfer of one viewport's batch follows these rules:
 1. The viewport raises ``bat_req[k]`` while it holds a closed batch that has not
    been sent whole. It falls in the cycle after the last word when no other
    closed batch waits.
-2. The top raises ``bat_grant[k]`` when it gives a raster port to the viewport,
-   and holds it until it has received the word with ``bat_last[k]``. It drops it
-   in the next cycle, and keeps it low for at least one cycle.
+2. The top raises ``bat_grant[k]`` with one ``bat_credit[k]`` pulse, for the
+   header, in the cycle after it sees ``bat_req[k]`` high with the grant low.
+   It holds the grant until it has received the word with ``bat_last[k]``,
+   drops it in the next cycle, and keeps it low for at least one cycle.
 3. While it holds the grant, the top sends at most one ``bat_credit[k]`` pulse
-   a cycle, each for a free entry of the port's raster FIFO. Once it has the
-   batch's header, it sends no more credits than the batch has words, and none
-   after it has received the last word.
+   a cycle, and exactly one for each word of the batch. Before the header has
+   arrived it sends at most two credits after the header's, because every
+   batch has at least one vertex word and one triangle word.
 4. The viewport counts credits only while it sees ``bat_grant[k]`` high, and
    clears its count in every cycle in which it sees the grant low. It sends one
    word for each credit, and nothing after its last word until it has seen the
    grant low.
-5. When the top drops the grant, the credits that it sent but that brought no
-   word go back to the port. Because the grant and the credits travel through
-   the same number of flops, every such credit reaches the viewport while it still
-   sees the grant high, and is cleared with the count.
-6. A viewport's next batch is granted only after its previous batch's last word
-   has left the raster port, unless both go to the same port.
-7. A port carries one batch into its FIFO at a time, and can hold one more
-   granted batch, of another viewport, queued behind it. The queued viewport
-   gets one credit with its grant when the port has two credits free, so that
-   its header is sent at once and waits in the top. Its further credits start
-   once the carried batch holds a credit for each of its words: at least two
-   cycles after the carried batch's last credit when the header went with the
-   grant, at least one cycle after it otherwise. The queued header enters the
-   FIFO in the cycle after the carried batch's last word, and the queued
-   batch's words follow it.
+5. A viewport that sees a credit with its grant high and no earlier credit
+   counted sends the word in that cycle, so the word reaches the top's capture
+   register 3 cycles after the credit pulse leaves the top. This holds for the
+   header too, which the viewport has ready while ``bat_req[k]`` is high.
+6. A viewport's batch goes to a raster port only after its previous batch's
+   last word has moved on its raster port, unless both go to the same port.
+7. Each port gives one slot a cycle to the batch that it carries, while its FIFO
+   has an entry that no slot has taken. The first slot writes the header and
+   each further slot sends a credit. A word is written into the FIFO 4 cycles
+   after its slot, the cycle in which it reaches the capture register by rule 5,
+   and the header waits in the capture register until then. A port takes the
+   next batch assigned to it in the cycle after the current batch's last slot,
+   so their words follow one another without a gap.
 
-Each raster FIFO holds 8 words, which covers the credit round trip of about 5
-cycles, so a granted port carries one word in every cycle, also from one batch
-to the next when the next is another viewport's and was queued at least 4
-cycles before the carried batch's last word.
+A batch is assigned to a port in one of two ways. Normally its header is
+fetched by rules 2 and 5 whatever the ports do, waits in the top, and the batch
+is assigned once the header has given its length. A batch whose viewport may go
+to a port that carries no batch, has none assigned and has 3 entries free goes
+to that port with the fetch: the header's credit is then the port's first
+slot, and the two credits that rule 3 allows follow in the next slots. The
+port's further slots for that batch wait for the header. Two picks a cycle
+assign batches, one among ports 0 and 1 and one among ports 2 and 3, in
+round-robin order over the viewports. When both pick the same viewport, the
+first takes it and the second assigns nothing in that cycle.
+
+Each raster FIFO holds 8 words, which covers the 4 cycles from a slot to its
+write and the output register. A port with its ready high therefore moves one
+word in every cycle from one batch to the next, at every batch length, when
+the next batch is another viewport's and was assigned before the current
+batch's last slot. A port falls idle in these cases:
+
+- A batch that finds its port vacant starts 4 cycles after its fetch, and the
+  port then writes nothing for 2 cycles after the batch's third word.
+- A viewport's next batch on the same port, with no other batch waiting,
+  starts 4 cycles after the previous batch's last word.
+- A batch fetched while no port is vacant can start 9 cycles after its
+  fetch, when the port has nothing else to carry by then.
 
 While ``rst_n`` of the partition is low, every partition output is low, the
 input FIFO is empty and the partition accepts no entry.

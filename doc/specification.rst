@@ -219,45 +219,49 @@ Batch transfer
 ~~~~~~~~~~~~~~
 
 Batch words leave a partition on credits. The top holds ``bat_grant[k]`` as a
-level for the whole batch, sends a credit for each free entry of the granted
-port's FIFO, and takes back every credit that brought no word when it drops the
-grant. The viewport clears its credit count in every cycle in which it sees the
-grant low, so an unspent credit can never be used on another port (*Design
-review*, S3). The rules are given in *Interface of the viewport-array multicast
-unit*, section Batch transfer. The credit round trip is about 5 cycles, and each
-raster FIFO has 8 words, so a granted port can carry one word in every cycle.
+level for the whole batch and sends exactly one credit for each of its words.
+The viewport clears its credit count in every cycle in which it sees the grant
+low, so a credit can never be used for another batch (*Design review*, S3). The
+rules are given in *Interface of the viewport-array multicast unit*, section
+Batch transfer.
 
-Between two batches the round trip would leave the port idle for 4 cycles: the
-next grant could only follow the last word's arrival, and the next header would
-come back 5 cycles after it. Each port therefore holds a second granted batch
-queued behind the one that it carries. The queued viewport gets one credit with
-its grant, and its header waits in the viewport's capture register in the top.
-The header tells the length of the carried batch, so the top stops that
-batch's credits at its last word and then starts the queued batch's. The
-queued header enters the FIFO right after the last word of the carried batch,
-and the queued batch's next words follow it, so the port moves a word in every
-cycle while batches of other viewports wait. Only the lengths of 3 and 4 words
-are decoded in the cycle in which a header arrives, because the credits sent
-before it can cover no longer batch; a longer length is taken from a register
-a cycle later.
+A viewport answers each credit in the cycle in which it sees it, so a word
+reaches the top's capture register 3 cycles after its credit. The top uses
+that fixed delay to keep every raster port busy. It fetches each closed
+batch's header as soon as the viewport requests, with the grant and one
+credit, whatever the ports do. The header waits in the viewport's capture
+register and gives the batch's length, ``1 + ceil(nv/8) + ceil(nt/2)`` words.
+Each port then gives one slot a cycle to the batch that it carries: the first
+slot writes the held header into the FIFO, and each further slot sends a credit
+whose word is written 4 cycles later, the cycle in which it arrives. The port
+knows the batch's last slot from its length, and takes the next batch assigned
+to it in the following cycle, so the words of two batches follow one another
+without a gap at every batch length, as long as the next batch was assigned
+in time. A port holds one assigned batch behind the one that it carries.
 
-Three cases still leave a port idle:
+Without a vacant port, a batch's words start 9 cycles after its fetch: 4 for
+the header, then its first slot and 4 more. A batch that finds a port vacant
+goes to it with the fetch, so the header's credit is the port's first slot and
+two more credits follow at once. Every batch has at least those two words
+after its header. The port's next slots wait for the header, so such a batch
+leaves a gap of 2 cycles after its third word, before its own fourth word or
+the next batch's header. A viewport's
+next batch on the same port is fetched in the cycle after its last word
+arrives, and the port is idle for 4 cycles in between when no other batch
+waits.
 
-- A viewport's next batch on the same port cannot be queued, because the
-  viewport must see its grant low between two batches. It follows after
-  4 idle cycles, as before.
-- The queued slot opens only when the carried batch's last word is in, and
-  its header then needs 4 cycles. A batch of 3 words is shorter than that, so
-  the batch after it can start a cycle late.
-- The allocator grants one batch per cycle. Four ports that carry batches of
-  3 words need four grants every 3 cycles, so together they move at most
-  3 words per cycle.
+Two picks a cycle assign batches, one among ports 0 and 1 and one among ports
+2 and 3. Each takes the viewports in round-robin order, the second from the
+top down, so that they seldom meet. When both pick the same viewport, it goes
+to the first, and the second assigns nothing in that cycle. A viewport may
+only go to the port that carries its previous batch until that batch's last
+word has moved on the port, so that its batches leave in order. Any other
+viewport goes to the pair's port with fewer batches that have not left it. Four ports that carry
+batches of 3 words need four batches every 3 cycles, which the two picks give.
 
-Batches of 4 words or more therefore keep every port busy. The bench's
-``short_batches`` test holds batches of 3 and 4 words to the full rate and
-fails (*Integration notes*, section Known weaknesses). A batch that is queued
-behind a port whose rasterizer stalls also waits for that port, even if
-another port falls idle.
+A batch assigned behind a port whose rasterizer stalls waits for that port,
+even when another port falls idle (*Integration notes*, section Known
+weaknesses).
 
 Memories
 --------

@@ -23,6 +23,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=short_batches",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=resets",
