@@ -127,7 +127,11 @@ set clock_cluster_size 32
 
 # Offset of the partitions' window from the top's registers, in ps, beyond
 # which the added buffer gives way to the builder's own first buffer
-set window_tolerance 2.0
+# The top's registers spread over about 20 ps, about the width of the
+# partitions' window, so the window must be centred on them to within a
+# picosecond: at 2 ps, eight registers of the 1.0 GHz top stood up to 0.4 ps
+# outside it after routing, and at 1 ps the 1.1 GHz grade had none.
+set window_tolerance 1.0
 
 # Candidate buffers behind the partition clock gate
 set partition_branch_buffers {}
