@@ -46,14 +46,14 @@ RTL freeze
   (*Integration notes*, section Crosstalk ECO of release 1.4), with the RTL,
   the patch, the constraints, the outline, the pins and the clock tree as
   they were.
-  Release 1.5 changes the top's function in one place: each raster port can
-  hold a second granted batch behind the one it carries, so that it takes
-  the next batch without a gap (section `Batch transfer`_). The change is a
-  second patch on the top's RTL in ``eco/``, and a third adds the workload's
-  16-way rate check to the bench, with ``rtl/`` and ``tb/`` as frozen. Both
-  grades' tops are laid out again from the patched RTL against the shipped
-  partitions, with release 1.1's pins and outline, and every bump stands on
-  one array of 50 um pitch.
+  Releases 1.5 and 1.6 change the top's function in one place, the raster
+  allocator, so that each raster port takes the next batch without a gap at
+  every batch length (section `Batch transfer`_). The change is a second
+  patch on the top's RTL in ``eco/``, and a third adds the workload's 16-way
+  rate check and the short-batch run to the bench, with ``rtl/`` and ``tb/``
+  as frozen. Both grades' tops are laid out again from the patched RTL
+  against the shipped partitions, with release 1.1's pins and outline, and
+  every bump stands on one array of 50 um pitch.
   The outline at freeze is a die of 306.45 x 187.38 um (57,423 um\ :sup:`2`),
   partitions of 133.38 x 89.64 um, a spine of 39.69 um and channels of
   8.09 um, derived as `Outline`_ shows from 54% in the partitions and 52% in
