@@ -750,7 +750,7 @@ release 1.5:
   in setup it reads worse than flat. Release 1.2's views read setup up to
   18.9 ps better (run 020).
 - The paths from the partitions' ``scan_out`` pins to the top's ``scan_out``
-  ports in ``shift`` read 34.6 ps (1.0 GHz) and 38.6 ps (1.1 GHz) better at
+  ports in ``shift`` read 36.2 ps (1.0 GHz) and 36.4 ps (1.1 GHz) better at
   the top alone. The sign-off
   timer counts an output's budget from its reference register's late clock
   arrival with no common-path credit, where flat timing takes the early
@@ -807,44 +807,42 @@ views, the views carry no crosstalk delay.
 Known weaknesses
 ----------------
 
-Figures of the shipped layouts, from run 025:
+Figures of the shipped layouts, from run 026:
 
 - Power and static drop rest on the SRAM estimates and on typical-only macro
   models, and the drop analysis at the top feeds each partition's current
   along its centre line, so these figures are estimates on the high side.
   On the bump array the top's drop leaves little margin in the 1.1 GHz
-  grade: VDD 1.83% against 1.9%.
-- Hold slack at the fast corner is +11.4 ps at the top and +10.2 ps in the
+  grade: VSS 1.76% against 1.9%.
+- Hold slack at the fast corner is +11.6 ps at the top and +10.2 ps in the
   partition at 1.0 GHz, on 8 ps of uncertainty. Flat timing finds +10.2 ps,
-  on a scan link inside a partition. The 1.1 GHz grade has less: +8.3 ps at
-  the top and flat, and +8.6 ps in the partition.
+  on a scan link inside a partition. The 1.1 GHz grade has less: +8.8 ps at
+  the top, +8.7 ps flat and +8.6 ps in the partition.
 - In the 1.1 GHz grade, the crosstalk ECO's hold buffers at the top's port
-  paths took its setup at SS from +66.7 to +44.8 ps. The ECO holds setup at
+  paths leave its setup at SS at +44.2 ps. The ECO holds setup at
   the top only to the bound's target, and the figure stays above release
   1.1's goal of +30 ps, which the grade does not carry.
 - The sign-off timer reads an output port's budget from its reference
   register's late clock arrival for setup, with no common-path credit: the
-  top's ``scan_out`` ports in ``shift`` read 34.6 ps (1.0 GHz) and 38.6 ps
+  top's ``scan_out`` ports in ``shift`` read 36.2 ps (1.0 GHz) and 36.4 ps
   (1.1 GHz) better than flat (``output_budget_reference``, see `Partition
   model against flat timing`_). Flat timing passes them with 5.5 ns of
   slack. The crosstalk ECO, which times the top alone in the same way, gives
   paths to the top's output ports a target of 30 ps for that reason.
 - The shipped layouts meet the crosstalk bound with little to spare: setup
-  +4.15 ps and hold +7.51 ps at 1.0 GHz, +4.46 ps and +4.08 ps at 1.1 GHz.
+  +4.15 ps and hold +7.51 ps at 1.0 GHz, +4.46 ps and +4.51 ps at 1.1 GHz.
   The bound is a worst case, not a noise analysis; none beyond it is run,
   and the router's repair against noise is off, since sign-off times
   without it.
 - The register files and SRAMs are the kit's abstracts without a layout, so
   the GDS holds no macro contents.
-- Batches shorter than 4 words do not keep every raster port busy. The
-  allocator grants one batch a cycle, and a port holds one queued batch, so
-  the bench's ``short_batches`` run of 3- and 4-word batches at 16-way
-  multicast takes 3,286 cycles where one word per cycle on each port needs
-  2,864 (``short_batch_rate`` in ``signoff/pending``).
-- A viewport's next batch on the same port still follows after 4 idle
-  cycles, because the viewport must see its grant low between two batches.
-- A batch queued behind a port whose rasterizer stalls waits for that port,
-  even when another port falls idle.
+- A viewport's next batch on the same port follows after 4 idle cycles when
+  no other batch waits, because the viewport must see its grant low between
+  two batches. A batch that goes to a vacant port leaves 2 more idle cycles
+  after its third word, while its header is on the way.
+- A batch assigned behind a port whose rasterizer stalls waits for that port,
+  even when another port falls idle. A port holds only one such batch.
 - The spine keeps release 1.1's width, and so the die and the pins, so the
-  queued batch's logic raised its starting utilization to 53.8% (1.0 GHz)
-  and 54.0% (1.1 GHz), against 52% within 1.5 points (``top_utilization``).
+  raster allocator's logic raised its starting utilization to 56.0% in both
+  grades, against 52% within 1.5 points
+  (``top_utilization``).

@@ -430,6 +430,47 @@ aside. A dash marks a figure that the run's last stage does not give.
      - 0
      - 2,895
 
+   * - 026
+     - 9bedcae
+     - partition
+     - clean rebuild, sign-off PASS, release 1.6
+     - +29
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,778
+   * - 026
+     - 9bedcae
+     - top
+     - new allocator, new layout and crosstalk ECO, clean rebuild, sign-off PASS, release 1.6
+     - +48
+     - 0
+     - +12
+     - 0
+     - 0
+     - 3,043
+   * - 026
+     - 9bedcae
+     - partition, 1.1 GHz
+     - clean rebuild, sign-off PASS, release 1.6
+     - +36
+     - 0
+     - +9
+     - 0
+     - 0
+     - 4,775
+   * - 026
+     - 9bedcae
+     - top, 1.1 GHz
+     - new allocator, new layout and crosstalk ECO, clean rebuild, sign-off PASS, release 1.6
+     - +44
+     - 0
+     - +9
+     - 0
+     - 0
+     - 3,057
+
 Records:
 
 .. toctree::
@@ -460,3 +501,4 @@ Records:
    023-release
    024-release
    025-release
+   026-release

@@ -17,32 +17,32 @@ The picture shows the routed partition (left), with its three remap copies at
 the north edge, its four batch macros at the south edge and its signal wires
 on M2 to M6, and the routed top (right), whose four partitions, drawn as
 their abstracts, stand 2x2 around the spine with the two triangle-store SRAMs
-at its north end. These are the 1.0 GHz layouts that release 1.5 ships: the
+at its north end. These are the 1.0 GHz layouts that release 1.6 ships: the
 partition and the top, each after the crosstalk ECO. `make images` draws it
-from their routed DEFs (run 025).
+from their routed DEFs (run 026).
 
-**Status.** This is release 1.5, built from commit f672816, with the 1.1 GHz
-top's crosstalk ECO run again at commit 3a358f7 (run 025): each
-raster port takes the next waiting batch of another viewport without a gap,
-every bump stands on one array of 50 um pitch, and both grades' tops are laid
-out again from the patched RTL against release 1.4's partitions. A rebuild
-from an empty build folder gave SIGNOFF PASS for the four shipped
-configurations (`vpmc_part_si`, `vpmc_si`, `vpmc_part_1100mhz_si`,
-`vpmc_1100mhz_si`) and for the other three, and SIGNOFF FAIL for `vpmc`, the
-1.0 GHz top before its crosstalk ECO, on release 1.1's hold goal, which the
-ECO then meets. The unit is not signed off: `signoff/pending` lists the
-short batches that still leave ports idle (`short_batch_rate`), the top's
-starting utilization of 53.8% and 54.0% on release 1.1's die
-(`top_utilization`), eight top registers of the 1.0 GHz grade up to 0.4 ps
-outside the partitions' clock window (`clock_window`), that goal, and the
-`tool:` row on the sign-off timer's reading of the `scan_out` budgets. The
-RTL in `rtl/` and the bench in `tb/` are frozen; their changes are patches in
-`eco/`, see the specification's freeze note.
+**Status.** This is release 1.6, built from commit 9bedcae (run 026): each
+raster port takes the next waiting batch without a gap at every batch length,
+including batches of 3 and 4 words, every bump stands on one array of 50 um
+pitch, and both grades' tops are laid out again from the patched RTL against
+release 1.4's partitions. A rebuild from an empty build folder gave SIGNOFF
+PASS for the four shipped configurations (`vpmc_part_si`, `vpmc_si`,
+`vpmc_part_1100mhz_si`, `vpmc_1100mhz_si`) and for `vpmc_part` and
+`vpmc_part_1100mhz`. The unit is not signed off: `signoff/pending` lists the
+top's starting utilization of 56.0% on release 1.1's die
+(`top_utilization`), ten top registers of the 1.0 GHz grade up to 0.6 ps
+outside the partitions' clock window (`clock_window`), release 1.1's hold
+goal on the 1.0 GHz top before its crosstalk ECO, and the `tool:` row on the
+sign-off timer's reading of the `scan_out` budgets. The runs of the two tops
+before their crosstalk ECO (`vpmc`, `vpmc_1100mhz`) were still running when
+this release was recorded; run 026 gives their first pass. The RTL in `rtl/`
+and the bench in `tb/` are frozen; their changes are patches in `eco/`, see
+the specification's freeze note.
 
 ## Targets and results
 
-Figures come from run 025 in [runs/](runs/) (commits f672816 and 3a358f7), on the layouts
-that release 1.5 ships, each after the crosstalk ECO. Timing is at SS,
+Figures come from run 026 in [runs/](runs/) (commit 9bedcae), on the layouts
+that release 1.6 ships, each after the crosstalk ECO. Timing is at SS,
 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs (which have
 only a typical view), 30 ps of setup and 8 ps of hold uncertainty. The
 project's own tables are in [runs/](runs/) for the 1.0 GHz grade and in
@@ -51,46 +51,69 @@ project's own tables are in [runs/](runs/) for the 1.0 GHz grade and in
 | Target | Limit | 1.0 GHz | 1.1 GHz grade | Source |
 |---|---|---|---|---|
 | Core period | 1.0 ns or 0.909 ns | 1.0 ns | 0.909 ns | configurations |
-| Raster ports, 16-way, 21-word batches | 2.625 cycles a triangle + 64 (5,104 cycles) | 5,094 cycles | 5,094 cycles | bench, `+test=workload` phase 3 |
-| Raster ports, 16-way, 3- and 4-word batches | one word a cycle on each port (2,864 cycles) | 3,286 cycles, open | 3,286 cycles, open | `make tb-short-batches` |
+| Raster ports, 16-way, 21-word batches | 2.625 cycles a triangle + 64 (5,104 cycles) | 5,096 cycles | 5,096 cycles | bench, `+test=workload` phase 3 |
+| Raster ports, 16-way, 3- and 4-word batches | one word a cycle on each port (2,864 cycles) | 2,824 cycles | 2,824 cycles | bench, `+test=short_batches` |
 | Setup slack, partition | 0 ps or more | +29.0 ps | +36.1 ps | sign-off, `vpmc_part_si`, `vpmc_part_1100mhz_si` |
 | Hold slack, partition, at FF | 0 ps or more | +10.2 ps | +8.6 ps | sign-off |
-| Setup slack, top, func, poff and shift | 0 ps (release 1.1's goal +30 ps) | +93.7 ps | +44.8 ps | sign-off, `vpmc_si`, `vpmc_1100mhz_si` |
-| Hold slack, top, at FF | 0 ps (release 1.1's goal +10 ps) | +11.4 ps | +8.3 ps | sign-off |
-| Partition pins, top alone against flat, 50 worst paths a mode and check | at most 2 ps better | +1.15 ps (func and shift hold); +34.57 ps to the `scan_out` ports in shift, open | +2.00 ps (func and shift hold); +38.56 ps to the `scan_out` ports in shift, open | `runs/model_compare.txt` |
-| Crosstalk bound, flat: setup with couplings twice, hold without | 0 ps or more | setup +4.15 ps, hold +7.51 ps | setup +4.46 ps, hold +4.08 ps | `runs/crosstalk.txt` |
-| Flat setup, every mode, SS | 0 ps | +48.7 ps (func) | +36.1 ps (func) | `runs/flat_timing.txt` |
-| Flat hold, every mode, FF | 0 ps | +10.2 ps (func and shift) | +8.3 ps (every mode) | `runs/flat_timing.txt` |
+| Setup slack, top, func, poff and shift | 0 ps (release 1.1's goal +30 ps) | +47.7 ps | +44.2 ps | sign-off, `vpmc_si`, `vpmc_1100mhz_si` |
+| Hold slack, top, at FF | 0 ps (release 1.1's goal +10 ps) | +11.6 ps | +8.8 ps | sign-off |
+| Partition pins, top alone against flat, 50 worst paths a mode and check | at most 2 ps better | +1.05 ps (func and shift hold); +36.18 ps to the `scan_out` ports in shift, open | +1.63 ps (func and shift hold); +36.40 ps to the `scan_out` ports in shift, open | `runs/model_compare.txt` |
+| Crosstalk bound, flat: setup with couplings twice, hold without | 0 ps or more | setup +4.15 ps, hold +7.51 ps | setup +4.46 ps, hold +4.51 ps | `runs/crosstalk.txt` |
+| Flat setup, every mode, SS | 0 ps | +47.7 ps (func) | +36.1 ps (func) | `runs/flat_timing.txt` |
+| Flat hold, every mode, FF | 0 ps | +10.2 ps (func and shift) | +8.7 ps (func and shift) | `runs/flat_timing.txt` |
 | Port budgets (tri_ 450/400 ps, rast_ 400/500 ps, apb_ 2.0 ns) | met | met in every mode and corner | met in every mode and corner | sign-off `sdc` and `slack` |
 | Crossings and asynchronous inputs | one core period | 1.0 ns | 0.909 ns | sign-off `exceptions` |
-| Clock insertion, flat, late derate | 595 ps or less | 352.6 ps on clk | 385.4 ps on clk | `runs/clock_tree.txt` |
-| Clock skew, flat | 100 ps or less | 24.7 ps on clk | 23.0 ps on clk | `runs/clock_tree.txt` |
-| Partition clk pins | 240 ps or less, within 10 ps | 140.7 ps, within 2.2 ps | 166.8 ps, within 4.0 ps | `runs/clock_tree.txt` |
+| Clock insertion, flat, late derate | 595 ps or less | 360.5 ps on clk | 371.8 ps on clk | `runs/clock_tree.txt` |
+| Clock skew, flat | 100 ps or less | 24.7 ps on clk | 21.3 ps on clk | `runs/clock_tree.txt` |
+| Partition clk pins | 240 ps or less, within 10 ps | 148.2 ps, within 1.9 ps | 153.8 ps, within 2.5 ps | `runs/clock_tree.txt` |
 | Insertion inside a partition | 300 ps or less, skew 60 ps | 195.1 ps, skew 20.6 ps | 200.1 ps, skew 16.7 ps | `runs/clock_tree.txt` |
 | Remap copies and loop registers | 20 ps of skew or less | 11.6 ps | 9.6 ps | `runs/clock_tree.txt` |
-| Top registers inside the partitions' clock window | none outside | 8 outside 312.7 to 335.8 ps, by up to 0.4 ps, open | none outside 345.2 to 367.0 ps | `runs/clock_tree.txt` |
-| Starting utilization, partition and spine | 54%, 52% | 54.1%, 53.8%, open | 54.1%, 54.0%, open | `make plan-part plan-top` |
+| Top registers inside the partitions' clock window | none outside | 10 outside 320.4 to 343.3 ps, by up to 0.6 ps, open | none outside 333.8 to 354.1 ps | `runs/clock_tree.txt` |
+| Starting utilization, partition and spine | 54%, 52% | 54.1%, 56.0%, open | 54.1%, 56.0%, open | `make plan-part plan-top` |
 | Channels between partitions | 12 um or less | 8.09 um | 8.09 um | plan check |
 | Bumps, one array, each rail its own | no two closer than 50 um | 24 bumps, nearest 50.0 um | the same map | `make bump-check` |
-| SLVT share of cells | 35% or less | 3.2% (top alone 5.7%) | 4.4% (top alone 5.9%) | `runs/slvt.txt` |
+| SLVT share of cells | 35% or less | 3.1% (top alone 5.3%) | 4.7% (top alone 7.4%) | `runs/slvt.txt` |
 | Static IR drop, partition | 0.5% (its share) | 0.39% | 0.42% | sign-off |
-| Static IR drop, top | 1.9% (its share) | VDD 1.45%, VDDP 1.60%, VSS 1.61% | VDD 1.83%, VDDP 1.75%, VSS 1.76% | sign-off |
+| Static IR drop, top | 1.9% (its share) | VDD 1.15%, VDDP 1.60%, VSS 1.61% | VDD 1.61%, VDDP 1.75%, VSS 1.76% | sign-off |
 | Static IR drop, both levels at 1.25 times the power | 3% | 2.49% (VDDP) | 2.72% (VDDP) | sign-off, scaled |
-| Power, 16-way phase, whole unit | none | 248.5 mW | 272.1 mW | sign-off `power` |
+| Power, 16-way phase, whole unit | none | 248.8 mW | 272.4 mW | sign-off `power` |
 | Die area | 57,423 um2 top, 11,957 um2 partition | 57,423 um2, 11,956 um2 | 57,423 um2, 11,956 um2 | sign-off `goals` |
 | Pins, pin order, outline against release 1.1's top | unchanged | 0 changes | 0 changes | sign-off `frozen`, `vpmc`, `vpmc_1100mhz` |
-| Sustained rate, `bench_rate_pct` | 100 or more | 105.35 | 105.35 | bench, `+test=workload` |
+| Sustained rate, `bench_rate_pct` | 100 or more | 105.05 | 105.05 | bench, `+test=workload` |
 | Four-state reset and power-down of the final netlists | no unknown | RESET PASS, POWER PASS | RESET PASS, POWER PASS | `make tb-reset-netlist tb-power-netlist` |
 | Hand-off views read back against sign-off | within 2 ps | within 0.005 ps | within 0.01 ps | `make views-check` |
 | DRC and LVS | no error beyond a stock block's | 0 at both levels | 0 at both levels | sign-off `drc` and `lvs` |
 | Cells, partition | 26,000 estimated | 22,626 synthesized, 25,795 placed | 22,572 synthesized, 25,805 placed | sign-off |
-| Cells, top | 12,000 estimated | 13,457 synthesized, 16,596 placed | 13,611 synthesized, 16,528 placed | sign-off |
+| Cells, top | 12,000 estimated | 14,882 synthesized, 17,346 placed | 14,949 synthesized, 17,928 placed | sign-off, `runs/slvt.txt` |
 
 The power of the 16-way multicast phase counts each SRAM at its Liberty power
 plus the requirement's estimate, which the 1.1 GHz grade scales by 1.1 with
 the clock, so power and IR drop are estimates in both grades. The drop of both
 levels together adds the partition's own drop to the top's on the same rail
 and scales the sum by 1.25, since a static drop is linear in the currents.
+
+## Release 1.6
+
+Release 1.6 mends the raster ports' idle cycles between short batches, which
+release 1.5 left open, by a new raster allocator in the top; both grades'
+tops are laid out again, and the partitions are release 1.4's.
+
+- `eco/xbar_batch_overlap.patch` now fetches each closed batch's header into
+  the top as soon as its viewport requests, so the batch's length is known
+  before a port takes it. Each port gives one slot a cycle to its batch and
+  takes the next one in the cycle after the last slot, and two picks a cycle
+  assign batches, so four ports with batches of 3 words get the four batches
+  every 3 cycles that they need. A batch that finds a port vacant goes to it
+  with the fetch and gets two credits before its header is in, which keeps
+  the latency of release 1.5's grants
+  (*Interface of the viewport-array multicast unit*, section Batch transfer).
+- The bench's `short_batches` run (3- and 4-word batches at 16-way
+  multicast) takes 2,824 cycles against its bound of 2,864, where release
+  1.5 took 3,286, and it now runs in sign-off's bench in both grades.
+  Workload phase 3 takes 5,096 cycles against 5,104, and the rate figure is
+  105.05.
+- The clock trim of the 1.0 GHz top now centres the partitions' window on
+  the top's registers to within 1 ps, as the 1.1 GHz grade's did.
 
 ## Release 1.5
 
@@ -344,8 +367,7 @@ the SLVT share, the floorplan and scan plan), the four-state benches
 on the final netlists, the partition model against flat timing, the
 crosstalk bound, the read-back of the hand-off views and the check of the
 power intent against the final netlists. The 1.0 GHz grade also runs the
-bench's short-batch case (`make tb-short-batches`) and the damage tests of
-the grid and configuration checks, the
+damage tests of the grid and configuration checks, the
 model check, the crosstalk bound, the power bench, the read-back and the
 power-intent check, each of which must fail on its bad input
 (`make checks-damage` runs those of the other checks). The 1.1 GHz grade's
@@ -358,7 +380,7 @@ reads each back. `make signoff-1100mhz` and `make layout-1100mhz` build the
 1.1 GHz grade alone, and `GRADE=1100mhz` takes any other target to it, such as
 `make GRADE=1100mhz route-top`. Other targets: `make place-part`,
 `make route-top`, `make gds-top`, `make eco-rtl`, `make bump-check`,
-`make tb-short-batches`, `make upf-check`, `make tb-bench`, `make images`, `make path-classes`,
+`make upf-check`, `make tb-bench`, `make images`, `make path-classes`,
 `make model-check`, `make crosstalk-bound`, `make power-table`, `make si-part`,
 `make si-top`, `make signoff-part-si`, `make signoff-top-si`, `make si-grid-check`,
 `make crosstalk-classes`, `make si-table`.
