@@ -115,12 +115,12 @@ layouts. The partitions' layouts are release 1.4's. Sign-off's verdicts::
   SIGNOFF PASS vpmc_part_1100mhz: 28 passed
   SIGNOFF PASS vpmc_part_1100mhz_si: 29 passed
   SIGNOFF PASS vpmc_1100mhz_si: 31 passed
+  SIGNOFF PASS vpmc_1100mhz: 31 passed
+  SIGNOFF OPEN vpmc (not signed off): 30 passed; open: goals
+          hold_slack_ns: 0.008505 (at least 0.01), listed in signoff/pending
 
-The tops before their crosstalk ECO were not finished with ``--record``
-when this record was written. In the first pass every check of ``vpmc``
-passed but ``record``, ``levels`` and release 1.1's hold goal (+8.5 ps
-against +10 ps, listed), and every check of ``vpmc_1100mhz`` but ``record``
-and ``levels``.
+The tops before their crosstalk ECO were signed off last, beside the
+project's checks.
 
 .. list-table::
    :header-rows: 1

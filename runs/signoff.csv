@@ -1,58 +1,72 @@
 name,figure,value
-vpmc,bench_multicast_cycles,5094
-vpmc,bench_multicast_cycles_per_triangle,2.653
-vpmc,bench_multicast_port0_idle_cycles,20
-vpmc,bench_multicast_port1_idle_cycles,21
+vpmc,bench_multicast_cycles,5096
+vpmc,bench_multicast_cycles_per_triangle,2.654
+vpmc,bench_multicast_port0_idle_cycles,22
+vpmc,bench_multicast_port1_idle_cycles,25
 vpmc,bench_multicast_port2_idle_cycles,22
-vpmc,bench_multicast_port3_idle_cycles,23
-vpmc,bench_multicast_rate_pct,39.39
+vpmc,bench_multicast_port3_idle_cycles,25
+vpmc,bench_multicast_rate_pct,39.84
 vpmc,bench_multicast_words,20160
-vpmc,bench_power_end_ns,13985.5
-vpmc,bench_power_start_ns,10597.5
-vpmc,bench_rate_pct,105.35
-vpmc,bench_review_b1_rate_pct,103.16
-vpmc,bench_review_strip33_rate_pct,101.1
-vpmc,bench_workload_cycles,10539
-vpmc,cell_area_um2,2869.2
+vpmc,bench_power_end_ns,14057.5
+vpmc,bench_power_start_ns,10627.5
+vpmc,bench_rate_pct,105.05
+vpmc,bench_review_b1_rate_pct,102.95
+vpmc,bench_review_strip33_rate_pct,100.97
+vpmc,bench_short_batch_cycles,2824
+vpmc,bench_short_batch_cycles_per_port_word,1.009
+vpmc,bench_short_batch_port0_idle_cycles,21
+vpmc,bench_short_batch_port1_idle_cycles,25
+vpmc,bench_short_batch_port2_idle_cycles,21
+vpmc,bench_short_batch_port3_idle_cycles,25
+vpmc,bench_short_batch_words,11200
+vpmc,bench_workload_cycles,10569
+vpmc,cell_area_um2,3020.9
 vpmc,core_area_um2,57422.6
 vpmc,die_area_um2,57422.6
 vpmc,excepted_endpoints,546
 vpmc,exceptions,26
-vpmc,hold_slack_ns,0.006634
+vpmc,hold_slack_ns,0.008505
 vpmc,max_delays_ns,1
 vpmc,period_ns,1
-vpmc,power_mw,248.519
-vpmc,setup_slack_ns,0.093675
-vpmc,synth_cells,13457
-vpmc,timed_endpoints,26698
-vpmc,wire_length_um,193100
-vpmc_1100mhz,bench_multicast_cycles,5094
-vpmc_1100mhz,bench_multicast_cycles_per_triangle,2.653
-vpmc_1100mhz,bench_multicast_port0_idle_cycles,20
-vpmc_1100mhz,bench_multicast_port1_idle_cycles,21
+vpmc,power_mw,248.748
+vpmc,setup_slack_ns,0.047523
+vpmc,synth_cells,14882
+vpmc,timed_endpoints,27649
+vpmc,wire_length_um,205960
+vpmc_1100mhz,bench_multicast_cycles,5096
+vpmc_1100mhz,bench_multicast_cycles_per_triangle,2.654
+vpmc_1100mhz,bench_multicast_port0_idle_cycles,22
+vpmc_1100mhz,bench_multicast_port1_idle_cycles,25
 vpmc_1100mhz,bench_multicast_port2_idle_cycles,22
-vpmc_1100mhz,bench_multicast_port3_idle_cycles,23
-vpmc_1100mhz,bench_multicast_rate_pct,39.39
+vpmc_1100mhz,bench_multicast_port3_idle_cycles,25
+vpmc_1100mhz,bench_multicast_rate_pct,39.84
 vpmc_1100mhz,bench_multicast_words,20160
-vpmc_1100mhz,bench_power_end_ns,12726.8
-vpmc_1100mhz,bench_power_start_ns,9643.7
-vpmc_1100mhz,bench_rate_pct,105.35
-vpmc_1100mhz,bench_review_b1_rate_pct,103.16
-vpmc_1100mhz,bench_review_strip33_rate_pct,101.1
-vpmc_1100mhz,bench_workload_cycles,10539
-vpmc_1100mhz,cell_area_um2,2885.88
+vpmc_1100mhz,bench_power_end_ns,12792.3
+vpmc_1100mhz,bench_power_start_ns,9671
+vpmc_1100mhz,bench_rate_pct,105.05
+vpmc_1100mhz,bench_review_b1_rate_pct,102.95
+vpmc_1100mhz,bench_review_strip33_rate_pct,100.97
+vpmc_1100mhz,bench_short_batch_cycles,2824
+vpmc_1100mhz,bench_short_batch_cycles_per_port_word,1.009
+vpmc_1100mhz,bench_short_batch_port0_idle_cycles,21
+vpmc_1100mhz,bench_short_batch_port1_idle_cycles,25
+vpmc_1100mhz,bench_short_batch_port2_idle_cycles,21
+vpmc_1100mhz,bench_short_batch_port3_idle_cycles,25
+vpmc_1100mhz,bench_short_batch_words,11200
+vpmc_1100mhz,bench_workload_cycles,10569
+vpmc_1100mhz,cell_area_um2,3048.68
 vpmc_1100mhz,core_area_um2,57422.6
 vpmc_1100mhz,die_area_um2,57422.6
 vpmc_1100mhz,excepted_endpoints,546
 vpmc_1100mhz,exceptions,26
-vpmc_1100mhz,hold_slack_ns,0.004092
+vpmc_1100mhz,hold_slack_ns,0.008754
 vpmc_1100mhz,max_delays_ns,0.909
 vpmc_1100mhz,period_ns,0.909
-vpmc_1100mhz,power_mw,272.057
-vpmc_1100mhz,setup_slack_ns,0.066735
-vpmc_1100mhz,synth_cells,13611
-vpmc_1100mhz,timed_endpoints,26718
-vpmc_1100mhz,wire_length_um,194838
+vpmc_1100mhz,power_mw,272.426
+vpmc_1100mhz,setup_slack_ns,0.033345
+vpmc_1100mhz,synth_cells,14949
+vpmc_1100mhz,timed_endpoints,27657
+vpmc_1100mhz,wire_length_um,199703
 vpmc_1100mhz_si,bench_multicast_cycles,5096
 vpmc_1100mhz_si,bench_multicast_cycles_per_triangle,2.654
 vpmc_1100mhz_si,bench_multicast_port0_idle_cycles,22

@@ -27,15 +27,15 @@ including batches of 3 and 4 words, every bump stands on one array of 50 um
 pitch, and both grades' tops are laid out again from the patched RTL against
 release 1.4's partitions. A rebuild from an empty build folder gave SIGNOFF
 PASS for the four shipped configurations (`vpmc_part_si`, `vpmc_si`,
-`vpmc_part_1100mhz_si`, `vpmc_1100mhz_si`) and for `vpmc_part` and
-`vpmc_part_1100mhz`. The unit is not signed off: `signoff/pending` lists the
+`vpmc_part_1100mhz_si`, `vpmc_1100mhz_si`) and for `vpmc_part`,
+`vpmc_part_1100mhz` and `vpmc_1100mhz`, and SIGNOFF OPEN for `vpmc`, the
+1.0 GHz top before its crosstalk ECO, on release 1.1's hold goal, which the
+ECO then meets. The unit is not signed off: `signoff/pending` lists the
 top's starting utilization of 56.0% on release 1.1's die
 (`top_utilization`), ten top registers of the 1.0 GHz grade up to 0.6 ps
 outside the partitions' clock window (`clock_window`), release 1.1's hold
 goal on the 1.0 GHz top before its crosstalk ECO, and the `tool:` row on the
-sign-off timer's reading of the `scan_out` budgets. The runs of the two tops
-before their crosstalk ECO (`vpmc`, `vpmc_1100mhz`) were still running when
-this release was recorded; run 026 gives their first pass. The RTL in `rtl/`
+sign-off timer's reading of the `scan_out` budgets. The RTL in `rtl/`
 and the bench in `tb/` are frozen; their changes are patches in `eco/`, see
 the specification's freeze note.
 
