@@ -24,6 +24,8 @@
     "plusargs": [
       "+test=workload",
       "+test=short_batches",
+      "+test=fourfold",
+      "+test=single_viewport",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=resets",
