@@ -108,16 +108,17 @@ $(HASH)/vpmc.rtl: FORCE
 
 SYNTH_INPUTS = tools/synth.tcl tools/synth_log_check.sh flow/kit.mk
 
-$(BUILD)/vpmc_part/synth/vpmc_part.v: $(HASH)/vpmc_part.rtl \
+# Both levels start from the RTL with the patches of eco/
+PART_SYNTH_RTL = $(addprefix $(ECO_RTL_DIR)/,$(PART_RTL))
+$(BUILD)/vpmc_part/synth/vpmc_part.v: $(HASH)/vpmc_part.rtl $(ECO_RTL_DIR)/rtl.sha256 \
 		$(call stamp,$(PART_RTL) $(SYNTH_INPUTS) $(firstword $(vpmc_part_SDC)))
 	@mkdir -p $(@D)
-	SYNTH_TOP=$(PART) SYNTH_OUT=$(@D) SYNTH_RTL="$(PART_RTL)" SYNTH_BLACKBOX= \
+	SYNTH_TOP=$(PART) SYNTH_OUT=$(@D) SYNTH_RTL="$(PART_SYNTH_RTL)" SYNTH_BLACKBOX= \
 	SYNTH_PARAMETERS="$(PART_PARAMETERS)" SYNTH_SDC=$(firstword $(vpmc_part_SDC)) THREADS=$(THREADS) \
 	$(SYNTH) 2>&1 | tee $(@D)/synth.log
 	$(SYNTH_LOG_CHECK) $(@D)/synth.log
 
 # The partition stays a black box in the top, which reads it as a hardened block.
-# The top starts from the RTL with the patches of eco/.
 TOP_SYNTH_RTL = $(addprefix $(ECO_RTL_DIR)/,$(TOP_RTL))
 $(BUILD)/vpmc/synth/vpmc.v: $(HASH)/vpmc.rtl $(ECO_RTL_DIR)/rtl.sha256 \
 		$(call stamp,$(TOP_RTL) $(SYNTH_INPUTS) $(firstword $(vpmc_SDC)))
@@ -285,7 +286,7 @@ $(BUILD)/%/scan_stitch.v: $(call stamp,flow/netlist.tcl $(FLOW_COMMON)) $(BUILD)
 	$(call on_checkpoint,$*,scan_stitch,flow/netlist.tcl,netlist,OUTPUT_NETLIST=$@)
 
 $(BUILD)/vpmc_part/equiv/passed: $(BUILD)/vpmc_part/scan_stitch.v
-	THREADS=$(THREADS) $(EQUIV_RUN) $(PART) $< $(@D) "$(PART_RTL)" "" "clk"
+	THREADS=$(THREADS) $(EQUIV_RUN) $(PART) $< $(@D) "$(PART_SYNTH_RTL)" "" "clk"
 	touch $@
 $(BUILD)/vpmc/equiv/passed: $(BUILD)/vpmc/scan_stitch.v
 	THREADS=$(THREADS) $(EQUIV_RUN) $(TOP) $< $(@D) "$(TOP_SYNTH_RTL)" "$(PART)" "clk pclk"
@@ -434,8 +435,9 @@ inspect:
 # The patches in eco/ apply, in the order of their names, to a copy of rtl/
 # and tb/ in the build folder; the copy is renewed only when its content
 # changes. eco/raster_ready.patch is release 1.1's logic change of the raster
-# ports, eco/xbar_batch_overlap.patch lets a port take its next batch without
-# a gap, and eco/multicast_rate_check.patch holds the bench to that rate.
+# ports, eco/part_batch_stream.patch and eco/xbar_batch_overlap.patch let a
+# port take its next batch without a gap, and eco/multicast_rate_check.patch
+# and eco/port_gap_check.patch hold the bench to that rate.
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 $(ECO_RTL_DIR)/rtl.sha256: FORCE
 	@rm -rf $(ECO_RTL_DIR)/patched && mkdir -p $(ECO_RTL_DIR)/patched

@@ -1,11 +1,11 @@
 {
   "top": "vpmc_part",
   "files": [
-    "rtl/common/vpmc_clock_gate.sv",
-    "rtl/common/vpmc_ram_128x64.sv",
-    "rtl/common/vpmc_ram_64x64.sv",
-    "rtl/common/vpmc_sync.sv",
-    "rtl/part/*.sv"
+    "build/eco/rtl/common/vpmc_clock_gate.sv",
+    "build/eco/rtl/common/vpmc_ram_128x64.sv",
+    "build/eco/rtl/common/vpmc_ram_64x64.sv",
+    "build/eco/rtl/common/vpmc_sync.sv",
+    "build/eco/rtl/part/*.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,11 +1,11 @@
 {
   "top": "vpmc_part",
   "files": [
-    "rtl/common/vpmc_clock_gate.sv",
-    "rtl/common/vpmc_ram_128x64.sv",
-    "rtl/common/vpmc_ram_64x64.sv",
-    "rtl/common/vpmc_sync.sv",
-    "rtl/part/*.sv"
+    "build/1100mhz/eco/rtl/common/vpmc_clock_gate.sv",
+    "build/1100mhz/eco/rtl/common/vpmc_ram_128x64.sv",
+    "build/1100mhz/eco/rtl/common/vpmc_ram_64x64.sv",
+    "build/1100mhz/eco/rtl/common/vpmc_sync.sv",
+    "build/1100mhz/eco/rtl/part/*.sv"
   ],
   "inc": [],
   "clocks": [
