@@ -152,6 +152,14 @@ foreach net [$block getNets] {
 }
 puts "si: [llength $held_insts] cells and [llength $held_nets] clock and supply nets held"
 
+# Lock the held cells in place, so that a larger size beside one cannot push it
+# aside; the legalization below restores every cell's own status
+foreach inst $held_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 remove_fillers
 global_route -start_incremental
 
