@@ -62,9 +62,10 @@ has not run yet.
        next batch on port 1 ends before its previous batch's last word leaves a
        stalled port 0, and port 0 regranted to viewport 5 overflows its FIFO
      - medium
-     - Credits are kept per port. A viewport's next batch is granted only after
-       its previous last word has left, unless it follows on the same port. The
-       raster FIFOs hold 8 words
+     - Credits are kept per port. A viewport's next batch goes to another port
+       only after its previous last word has left, unless it follows on the
+       same port. The raster FIFOs hold 8 words (5 from release 1.7, with a
+       pass-through into the output register)
      - ``+test=review``, with ``rast_ready`` low on one port during a last word
        while the same viewport's next batch is closed, an order check per
        viewport and a FIFO overflow assertion (passes)
@@ -170,7 +171,9 @@ has not run yet.
      - The grant is a level held for the whole batch. The viewport counts
        credits only while it sees the grant and clears them while the grant is
        low, and the top returns every unspent credit to the port when it drops
-       the grant
+       the grant. From release 1.7 the top never sends more credits than the
+       words of the batches that the viewport has announced, so every credit
+       meets a word and none is left in flight
      - ``+test=review``, with port stalls and regrants across viewports and a FIFO
        overflow assertion, and ``+test=random`` (passes)
    * - S4
@@ -250,11 +253,10 @@ cycle and found four cases (R).
        grant has been low for a cycle, so it sends one batch every 7 cycles at
        best
      - medium
-     - None in this release: a viewport would have to tell the top that
-       another batch follows, which changes the partition. With 16 viewports
-       busy, batches of 3 and 4 words keep every port busy. Listed in the
-       integration notes' Known weaknesses
-     - ``+test=short_batches``, 16 viewports (passes)
+     - None in release 1.6. Release 1.7 changes the partition: each closed
+       batch is announced by a pulse, and the viewport runs from one batch
+       into the next on its credits
+     - ``+test=single_viewport`` (917 cycles against 964, passes)
    * - R2
      - The plan held a viewport to its port while a batch was in that port's
        FIFO, which leaves out the output register, so a next batch on another
@@ -282,6 +284,78 @@ cycle and found four cases (R).
      - medium
      - The interface lists those cases and their idle cycles
      - Interface text
+
+Release 1.7 changes the transfer itself: each viewport announces its closed
+batches by pulses, the top counts the words that it may credit and lets a port
+run from one of a viewport's batches into the next, two picks a cycle assign
+waiting batches to any port, and words go from the partition outputs straight
+into the FIFOs (*Specification of the viewport-array multicast unit*, section
+Batch transfer). A reading of the requirements and the changed plan, which had
+no part in the change, worked one viewport alone, running into a batch of
+unknown length, two closes in one cycle, 16-way and fourfold loads, a stalling
+rasterizer, the order across ports, FIFO and credit accounting, power-down and
+a core reset through the rules and found six cases (R5 to R10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5
+     - The sequencer counted the partitions as drained only with no grant
+       held, and the grant now stays high while the clamps are open, so a
+       power-down request would never be acknowledged
+     - high
+     - The plan counts the allocator drained when no batch is announced,
+       waiting or carried in the top and no word is on its way to a FIFO,
+       which is what the allocator reports
+     - ``+test=power`` and the four-state power-down runs on RTL and netlists
+       (passes)
+   * - R6
+     - A port whose current batch is of unknown length, counted at 3 words,
+       wants a batch and takes one behind a 25-word batch while another port
+       stands vacant for 20 cycles
+     - medium
+     - A port wants a batch only when its current batch's length is known,
+       and a port that runs into its viewport's next batch wants none until
+       that length is known
+     - ``+test=fourfold`` and ``+test=single_viewport`` (passes)
+   * - R7
+     - With "vacant" undefined, a port whose counted words are spent could
+       take another viewport's header between a batch's third and fourth
+       words, or have its viewport fetched while a credit of its batch is
+       still to come
+     - medium
+     - The plan defines that a port carries its viewport until it has given a
+       slot to every word of the batch, which needs the batch's length, and
+       that a carried viewport is never fetched
+     - The bench's batch check against the model in every run (passes)
+   * - R8
+     - When both picks would take the one viewport that may go to either
+       port, the first took it although it had a viewport bound to its own
+       port, and the second port waited about 5 cycles
+     - low
+     - When the picks meet, the first takes a viewport bound to its port if
+       it has one. The two documents state the same exception to running into
+       the next batch
+     - ``+test=short_batches`` (2,844 cycles against 2,864, passes)
+   * - R9
+     - The interface's idle cases counted cycles from events that cannot be
+       seen at the pins, and one count did not add up
+     - low
+     - Each case counts from ``bat_req[k]`` on the partition's outputs to the
+       header on ``rast_data``
+     - Interface text
+   * - R10
+     - The integration notes and this table still described the grant that
+       falls between batches and the idle cycles of release 1.6
+     - low
+     - Updated with this release
+     - Document text
 
 Later work that changes the architecture gets the same review, and its cases
 are added to these tables.

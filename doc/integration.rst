@@ -836,13 +836,10 @@ Figures of the shipped layouts, from run 026:
   without it.
 - The register files and SRAMs are the kit's abstracts without a layout, so
   the GDS holds no macro contents.
-- A viewport's next batch on the same port follows after 4 idle cycles when
-  no other batch waits, because the viewport must see its grant low between
-  two batches. A batch that goes to a vacant port leaves 2 more idle cycles
-  after its third word, while its header is on the way.
-- A batch assigned behind a port whose rasterizer stalls waits for that port,
-  even when another port falls idle. A port holds only one such batch.
-- The spine keeps release 1.1's width, and so the die and the pins, so the
-  raster allocator's logic raised its starting utilization to 56.0% in both
-  grades, against 52% within 1.5 points
-  (``top_utilization``).
+- A batch that a port runs into before its header has passed, and that is
+  longer than 3 words, leaves the port idle for one cycle after its third
+  word when its viewport has announced no further batch
+  (*Interface of the viewport-array multicast unit*, section Batch transfer).
+- A batch that must follow its viewport's previous batch on a port whose
+  rasterizer stalls waits for that port, as batch order requires. Other
+  assigned batches that have not started are given back to the other ports.

@@ -522,11 +522,11 @@ credits.
    * - ``bat_req``
      - out
      - 4
-     - Bit k: local viewport k holds a closed batch that has not been sent whole
+     - Bit k: a pulse for each batch of local viewport k that closes
    * - ``bat_grant``
      - in
      - 4
-     - Bit k: local viewport k may send its oldest closed batch
+     - Bit k: local viewport k may count credits
    * - ``bat_valid``
      - out
      - 4
@@ -585,60 +585,81 @@ reset is released, spends one for each entry and regains one for each
 Batch transfer
 ~~~~~~~~~~~~~~
 
-The transfer of one viewport's batch follows these rules:
+A viewport's batches leave the partition on credits, one word for each credit,
+in the order in which they closed. The transfer follows these rules:
 
-1. The viewport raises ``bat_req[k]`` while it holds a closed batch that has not
-   been sent whole. It falls in the cycle after the last word when no other
-   closed batch waits.
-2. The top raises ``bat_grant[k]`` with one ``bat_credit[k]`` pulse, for the
-   header, in the cycle after it sees ``bat_req[k]`` high with the grant low.
-   It holds the grant until it has received the word with ``bat_last[k]``,
-   drops it in the next cycle, and keeps it low for at least one cycle.
-3. While it holds the grant, the top sends at most one ``bat_credit[k]`` pulse
-   a cycle, and exactly one for each word of the batch. Before the header has
-   arrived it sends at most two credits after the header's, because every
-   batch has at least one vertex word and one triangle word.
+1. The viewport pulses ``bat_req[k]`` high for one cycle for each batch that
+   closes, at most one pulse a cycle and in the order of closing. When two
+   batches close in one cycle, the second pulse follows in the next cycle.
+2. The top holds ``bat_grant[k]`` high while the clamps are open and low while
+   they are closed.
+3. The top sends at most one ``bat_credit[k]`` pulse a cycle, and never more
+   credits than the words of the batches that the viewport has announced. Each
+   batch counts as 3 words, its least length (a header, one vertex word and one
+   triangle word), until its header has passed the partition's outputs, and as
+   ``1 + ceil(nv/8) + ceil(nt/2)`` words from the cycle after.
 4. The viewport counts credits only while it sees ``bat_grant[k]`` high, and
-   clears its count in every cycle in which it sees the grant low. It sends one
-   word for each credit, and nothing after its last word until it has seen the
-   grant low.
+   clears its count in every cycle in which it sees the grant low. For each
+   credit it sends the next word of its oldest closed batch. After a batch's
+   last word the next credit takes the next closed batch's header.
 5. A viewport that sees a credit with its grant high and no earlier credit
-   counted sends the word in that cycle, so the word reaches the top's capture
-   register 3 cycles after the credit pulse leaves the top. This holds for the
-   header too, which the viewport has ready while ``bat_req[k]`` is high.
+   counted sends the word in that cycle, so the word is on ``bat_data[k]`` 2
+   cycles after the credit pulse is on ``bat_credit[k]``. By rule 3 the word
+   always exists, so no credit is ever counted.
 6. A viewport's batch goes to a raster port only after its previous batch's
    last word has moved on its raster port, unless both go to the same port.
-7. Each port gives one slot a cycle to the batch that it carries, while its FIFO
-   has an entry that no slot has taken. The first slot writes the header and
-   each further slot sends a credit. A word is written into the FIFO 4 cycles
-   after its slot, the cycle in which it reaches the capture register by rule 5,
-   and the header waits in the capture register until then. A port takes the
-   next batch assigned to it in the cycle after the current batch's last slot,
-   so their words follow one another without a gap.
+7. Each port gives one slot a cycle to the viewport that it carries, while its
+   FIFO has an entry that no slot has taken. A slot either writes a header
+   that the top holds or sends a credit. A word is written into the FIFO 3
+   cycles after its slot, the cycle in which it is on the partition's outputs
+   by rule 5.
 
-A batch is assigned to a port in one of two ways. Normally its header is
-fetched by rules 2 and 5 whatever the ports do, waits in the top, and the batch
-is assigned once the header has given its length. A batch whose viewport may go
-to a port that carries no batch, has none assigned and has 3 entries free goes
-to that port with the fetch: the header's credit is then the port's first
-slot, and the two credits that rule 3 allows follow in the next slots. The
-port's further slots for that batch wait for the header. Two picks a cycle
-assign batches, one among ports 0 and 1 and one among ports 2 and 3, in
-round-robin order over the viewports. When both pick the same viewport, the
-first takes it and the second assigns nothing in that cycle.
+A port carries a viewport from the first slot of one of its batches until it
+has given a slot to every word of the batch. That needs the batch's length, so
+a port that has started a batch before its header passed carries the viewport
+at least until the header has passed. A port that carries no viewport is
+vacant, and a viewport that a port carries is never fetched.
 
-Each raster FIFO holds 8 words, which covers the 4 cycles from a slot to its
-write and the output register. A port with its ready high therefore moves one
-word in every cycle from one batch to the next, at every batch length, when
-the next batch is another viewport's and was assigned before the current
-batch's last slot. A port falls idle in these cases:
+The top starts a batch in one of two ways, each with the credit for its
+header. A viewport that no port carries and that has announced a batch has
+that batch's header fetched at once. The top keeps the header's fields, and the
+batch waits for a port. A port whose viewport has announced another batch takes
+it in the slot after its last known word, unless another viewport is assigned
+to the port or a waiting header may go to it. The credits that follow count by
+rule 3, so a port can run from one of its viewport's batches into the next
+before the first one's length is known.
 
-- A batch that finds its port vacant starts 4 cycles after its fetch, and the
-  port then writes nothing for 2 cycles after the batch's third word.
-- A viewport's next batch on the same port, with no other batch waiting,
-  starts 4 cycles after the previous batch's last word.
-- A batch fetched while no port is vacant can start 9 cycles after its
-  fetch, when the port has nothing else to carry by then.
+Two picks a cycle assign waiting batches to the ports that want one, and an
+assignment takes effect in the next cycle. A port wants a batch when no batch is
+assigned behind its current one, the current batch's length is known and it is
+at most 3 slots from its end, and its rasterizer is not stalling (``rast_valid``
+high with ``rast_ready`` low in the cycle before). A vacant port wants one
+unless its rasterizer stalls. Vacant ports come first, then the port whose
+current batch has the fewest slots left. Ties go round the ports in turn. Each
+pick takes a waiting viewport in round-robin order, the second from the other
+end of the order and preferring a viewport that rule 6 binds to its port. When
+both would take the same viewport, the first takes one bound to its own port if
+it has one. A port whose rasterizer stalls gives back an assigned batch that
+has not taken a slot.
+
+Each raster FIFO holds 4 words and its output register, and a word that finds
+nothing stored goes straight into the output register. The 5 entries cover the
+slots of the 3 cycles from a slot to its write and the cycle until the word
+moves. A port with its ready high therefore moves one word in every cycle from
+one batch to the next, at every batch length, while batches are assigned to it
+or its viewport has announced more. A port falls idle in these cases, counted
+from the cycle in which ``bat_req[k]`` is high on the partition's outputs:
+
+- A batch of a viewport that a port carries, announced when the port has no
+  known words left, has its header on ``rast_data`` 5 cycles after the pulse.
+- A batch of a viewport that no port carries, with a vacant port, has its
+  header on ``rast_data`` 7 cycles after the pulse: the fetch, the pick, the
+  first slot, and the 3 cycles to the FIFO.
+- A batch that a port ran into before its header passed, and that is longer
+  than 3 words, leaves the port idle for one cycle after its third word when
+  the viewport has announced no further batch.
+- At most two batches are assigned a cycle, so when three or four ports fall
+  vacant at once, the last ones wait a cycle.
 
 While ``rst_n`` of the partition is low, every partition output is low, the
 input FIFO is empty and the partition accepts no entry.

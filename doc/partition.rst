@@ -254,8 +254,8 @@ Readout
 -------
 
 Each viewport has a readout engine that sends its oldest closed batch. It moves
-through the phases header, vertex words and triangle words, and then waits for
-the grant to fall.
+through the phases header, vertex words and triangle words. After the last word
+it starts the next closed batch at once, or waits idle until a batch closes.
 
 .. list-table:: Batch words
    :header-rows: 1
@@ -279,9 +279,9 @@ be next after the current cycle's send, so the triangle words can leave in
 consecutive cycles. The macro is read only while the engine is sending a closed
 batch.
 
-``bat_req[k]`` is registered from the closed flags. It rises one cycle after the
-slot is marked closed and falls in the cycle after the last word, when no other
-closed batch waits. The engine follows the Batch transfer rules:
+``bat_req[k]`` pulses for one cycle, from a flop, for each batch that closes.
+When two slots close in one cycle, a count holds the pulse still owed and sends
+it in the next cycle. The engine follows the Batch transfer rules:
 
 - ``bat_grant`` and ``bat_credit`` are registered at the input, and the engine
   acts on these registered copies;
@@ -289,8 +289,9 @@ closed batch waits. The engine follows the Batch transfer rules:
   count in every cycle in which it sees the grant low;
 - it sends a word in a cycle in which it sees the grant high and has a counted
   or newly seen credit, and spends one credit per word;
-- after the word with ``bat_last`` it sends nothing until it has seen the grant
-  low. It then starts the next closed batch.
+- in the cycle of a batch's last word it moves to the header of the next slot
+  when that slot is closed, with the slot's ring base, so that the next credit
+  can take that header.
 
 ``bat_data`` holds zero when no word is sent.
 

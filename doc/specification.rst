@@ -54,6 +54,13 @@ RTL freeze
   as frozen. Both grades' tops are laid out again from the patched RTL
   against the shipped partitions, with release 1.1's pins and outline, and
   every bump stands on one array of 50 um pitch.
+  Release 1.7 changes the transfer of batches between the partitions and
+  the top (section `Batch transfer`_): a patch in ``eco/`` makes each
+  viewport announce its closed batches by pulses and run from one batch into
+  the next, the top's patch replaces the raster allocator, and another adds
+  the bench's fourfold and single-viewport runs. Both levels of both grades
+  are laid out again from the patched RTL, with release 1.1's pins, outline
+  and partition ports.
   The outline at freeze is a die of 306.45 x 187.38 um (57,423 um\ :sup:`2`),
   partitions of 133.38 x 89.64 um, a spine of 39.69 um and channels of
   8.09 um, derived as `Outline`_ shows from 54% in the partitions and 52% in
@@ -129,8 +136,8 @@ Top
        Every meshlet end reaches all four partitions
    * - Allocator and crossbar
      - ``vpmc_xbar``
-     - Grants a raster port to a viewport with a closed batch, steers its words
-       and holds a FIFO of 8 words per raster port
+     - Assigns each viewport's closed batches to the raster ports, steers
+       their words and holds a FIFO of 5 words per raster port
    * - Clamps
      - ``vpmc_clamp`` (``u_clamp``)
      - One ``vpmc_clamp_cell`` (a kit AND2 cell) on every partition output
@@ -213,55 +220,58 @@ slot fills while the others drain, and they keep one 64x64 macro per viewport.
 The ring has the same 2 x ``VERTS`` x 8 flops as two separate lists.
 
 A readout engine per viewport streams the header, the vertex words and the
-triangle words of the oldest closed batch.
+triangle words of the oldest closed batch, and then those of the next one.
 
 Batch transfer
 ~~~~~~~~~~~~~~
 
-Batch words leave a partition on credits. The top holds ``bat_grant[k]`` as a
-level for the whole batch and sends exactly one credit for each of its words.
-The viewport clears its credit count in every cycle in which it sees the grant
-low, so a credit can never be used for another batch (*Design review*, S3). The
-rules are given in *Interface of the viewport-array multicast unit*, section
-Batch transfer.
+Batch words leave a partition on credits, one word for each credit. The viewport
+announces each batch that closes with a one-cycle ``bat_req[k]`` pulse and
+answers each credit in the cycle in which it sees it, so a word is on the
+partition's outputs 2 cycles after its credit. After a batch's last word the
+next credit takes the next closed batch's header, so a viewport's words run on
+from one batch into the next. The top holds ``bat_grant[k]`` high while the
+clamps are open, and the viewport clears its credit count whenever it sees the
+grant low. The rules are given in *Interface of the viewport-array multicast
+unit*, section Batch transfer.
 
-A viewport answers each credit in the cycle in which it sees it, so a word
-reaches the top's capture register 3 cycles after its credit. The top uses
-that fixed delay to keep every raster port busy. It fetches each closed
-batch's header as soon as the viewport requests, with the grant and one
-credit, whatever the ports do. The header waits in the viewport's capture
-register and gives the batch's length, ``1 + ceil(nv/8) + ceil(nt/2)`` words.
-Each port then gives one slot a cycle to the batch that it carries: the first
-slot writes the held header into the FIFO, and each further slot sends a credit
-whose word is written 4 cycles later, the cycle in which it arrives. The port
-knows the batch's last slot from its length, and takes the next batch assigned
-to it in the following cycle, so the words of two batches follow one another
-without a gap at every batch length, as long as the next batch was assigned
-in time. A port holds one assigned batch behind the one that it carries.
+The top counts each viewport's announced batches and the credits that it may
+still send. A started batch counts as 3 words, its least length, until its
+header has passed and given ``1 + ceil(nv/8) + ceil(nt/2)``. Credits never
+exceed the counted words, so the viewport always has the word that a credit asks
+for, and a port can run from a batch into the viewport's next one before the
+first one's length is known (*Design review*, S3). The top recognizes each
+header as the word after a last word and keeps its counts and sequence number.
 
-Without a vacant port, a batch's words start 9 cycles after its fetch: 4 for
-the header, then its first slot and 4 more. A batch that finds a port vacant
-goes to it with the fetch, so the header's credit is the port's first slot and
-two more credits follow at once. Every batch has at least those two words
-after its header. The port's next slots wait for the header, so such a batch
-leaves a gap of 2 cycles after its third word, before its own fourth word or
-the next batch's header. A viewport's
-next batch on the same port is fetched in the cycle after its last word
-arrives, and the port is idle for 4 cycles in between when no other batch
-waits.
+Each port gives one slot a cycle to the viewport that it carries, and every
+word goes from the clamped partition outputs straight into the FIFO 3 cycles
+after its slot. A port takes its viewport's next announced batch in the slot
+after the last known word, unless another viewport is assigned to it or a
+waiting header may go to it, so one viewport alone keeps its port busy at every
+batch length. A viewport that no port carries has its next header fetched at
+once. The batch then waits for a port with its length known, and a port that
+takes it writes the header from the kept fields, so the next viewport's header
+follows the last word of the current batch without a gap.
 
-Two picks a cycle assign batches, one among ports 0 and 1 and one among ports
-2 and 3. Each takes the viewports in round-robin order, the second from the
-top down, so that they seldom meet. When both pick the same viewport, it goes
-to the first, and the second assigns nothing in that cycle. A viewport may
-only go to the port that carries its previous batch until that batch's last
-word has moved on the port, so that its batches leave in order. Any other
-viewport goes to the pair's port with fewer batches that have not left it. Four ports that carry
-batches of 3 words need four batches every 3 cycles, which the two picks give.
+Two picks a cycle assign waiting batches to any port that wants one, in the
+next cycle. A port wants a batch when nothing is assigned behind its current
+batch, that batch's length is known and it is within 3 slots of its end, and
+its rasterizer is not stalling, so no batch waits long behind another port's.
+Vacant ports come first, then the port whose batch has the fewest slots left.
+Each pick takes the viewports in round-robin order, the second from the other
+end of the order and preferring a viewport bound to its port, so the two meet
+only on a viewport that may go to either port, and the first then takes one
+bound to its own port if it can. A viewport may only go to the port that
+carries its previous batch until that batch's last word has moved on the port,
+so that its batches leave in order. The top tags each batch with a count of the
+batches started on its port, and releases the viewport when that many have
+left. A port whose rasterizer stalls gives back an assigned batch that has not
+taken a slot, so that another port can take it. Four ports that carry batches
+of 3 words need four batches every 3 cycles, which the two picks give.
 
-A batch assigned behind a port whose rasterizer stalls waits for that port,
-even when another port falls idle (*Integration notes*, section Known
-weaknesses).
+Each raster FIFO holds 4 words and its output register. A word that finds
+nothing stored goes straight into the output register, so the 5 entries cover
+the 3 cycles from a slot to the write and the cycle until the word moves.
 
 Memories
 --------
@@ -342,6 +352,19 @@ counted as above, exceeds 2.625 cycles per triangle plus the same 64 cycles
 (5,104 cycles for its 1,920 triangles), or when a port stays idle for more than
 64 cycles with its ready high while a closed batch of a viewport that no port
 carries waits.
+
+Three further runs hold the ports to one word per cycle where few viewports
+load them. The short-batch run sends 200 strips of 1 to 4 triangles at 16-way
+multicast, so that every batch has 3 or 4 words, and is held to its words over
+the four ports plus 64 cycles. The fourfold run sends the third phase's
+meshlets at the masks 0x000F, 0x2222, 0x41A0, 0x80C4 and 0x0846 in turn, each
+pass held to its 33 input cycles a meshlet plus 64 (2,044 cycles). The
+single-viewport run sends 300 one-triangle meshlets to one viewport, whose
+3-word batches make its port the limit (900 words, held to 964 cycles), 300
+strips of 8 triangles to the same viewport (2,764 cycles, set by the input),
+and 200 strips of 1 to 4 triangles at the masks 0x0003, 0x000F and 0x1111,
+each held to the largest of its input cycles, its busiest viewport's words and
+its words over the ports it can use, plus 64 (764 cycles).
 
 Clocks, resets and modes
 ------------------------
@@ -464,9 +487,10 @@ viewport-array multicast unit*, section Power control. On the way down the
 sequencer closes the clamps, asserts the partition reset and stops the
 partition clock, in that order, before it raises ``pwr_off_ack``. It counts the
 partitions as drained when the store is empty, every distribution credit has
-returned, no grant is held and every partition reports ``part_idle``. On the way
+returned, no batch is announced, waiting or carried in the top, no word is on
+its way to a FIFO and every partition reports ``part_idle``. On the way
 up it runs the partition clock with the reset held for 8 cycles, then releases
-the reset and opens the clamps. Distribution and grants wait until the clamps
+the reset and opens the clamps. Distribution and the grants wait until the clamps
 are open.
 
 There is no time-out. A meshlet that has not ended keeps the input open until
@@ -542,7 +566,7 @@ and M8 carries power).
 
 The spine holds the two 256x64 SRAMs upright and stacked at its north end under
 the triangle input pins, with their pins toward the wider strip beside them.
-The strip on the other side holds the clamps and capture flops of the partition
+The strip on the other side holds the clamps of the partition
 that faces the SRAMs' back. Distribution sits below the SRAMs, the clamp cells
 line both sides of the spine at the partition pins, the crossbar sits at
 mid-height where the four batch buses meet, and the raster FIFOs sit at the
