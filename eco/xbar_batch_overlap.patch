@@ -68,8 +68,10 @@ into when nothing is stored.
 +
      always_ff @(posedge clk) begin
          if (reset) begin
-             put <= 3'd0;
-             get <= 3'd0;
+-            put <= 3'd0;
+-            get <= 3'd0;
++            put <= 2'd0;
++            get <= 2'd0;
              stored <= 3'd0;
          end else begin
 -            if (write_valid) begin
@@ -119,7 +121,7 @@ into when nothing is stored.
  
 --- a/rtl/top/vpmc_xbar.sv
 +++ b/rtl/top/vpmc_xbar.sv
-@@ -23,296 +23,504 @@
+@@ -23,296 +23,500 @@
      output logic              idle
  );
  
@@ -233,7 +235,6 @@ into when nothing is stored.
 +    logic [3:0][15:0]  assigned;
 +    logic [3:0][15:0]  current_next;
 +    logic [3:0]        current_valid;
-+    logic [3:0]        next_valid;
 +    logic [3:0]        assigned_any;
 +    logic [3:0][15:0]  carried;
 +    logic [3:0]        carried_valid;
@@ -296,7 +297,6 @@ into when nothing is stored.
 +    logic [15:0]       second_locked;
 +    logic [15:0]       second_candidates;
 +    logic [1:0][15:0]  pick;
-+    logic [15:0]       picked;
 +    logic [3:0]        pointer;
 +    logic [15:0]       from_pointer;
 +    logic [15:0]       first_upper;
@@ -515,7 +515,6 @@ into when nothing is stored.
 +    // follow one another without a gap.
 +    for (genvar p = 0; p < 4; p++) begin : g_slot
 +        assign current_valid[p] = (current[p] != 16'd0);
-+        assign next_valid[p] = (next[p] != 16'd0);
 +        assign assigned_any[p] = (assigned[p] != 16'd0);
 +
 +        // A vacant port takes its assignment's first slot at once
@@ -815,7 +814,6 @@ into when nothing is stored.
 +    // has one, so that both ports get a batch
 +    assign pick[0] = (((first_pick & second_pick) != 16'd0) & (first_locked != 16'd0)) ? bound_pick : first_pick;
 +    assign pick[1] = second_pick & ~pick[0];
-+    assign picked = pick[0] | pick[1];
 +    assign assigning = (first_target & {4{pick[0] != 16'd0}}) | (second_target & {4{pick[1] != 16'd0}});
 +
 +    // Start the next round after the first pick
@@ -836,7 +834,7 @@ into when nothing is stored.
              end
          end
      end
-@@ -320,12 +528,16 @@
+@@ -320,12 +524,16 @@
      // Count the batches that left
      always_ff @(posedge clk) begin
          if (reset) begin
