@@ -13,7 +13,6 @@ SHELL = /bin/bash
 
 include tools/tools.mk
 include flow/kit.mk
-include tb/sim.mk
 
 PART = vpmc_part
 TOP = vpmc
@@ -64,6 +63,13 @@ PIN_REFERENCE_DEF = flow/pins_release_1_1.def
 
 # Patched copy of the RTL and testbench that the tops and the benches read
 ECO_RTL_DIR = $(BUILD)/eco
+
+# The four-state benches run on the patched copy of the RTL
+TB_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/macros/*.sv))) \
+	$(wildcard sim/*.sv) $(addprefix $(ECO_RTL_DIR)/,$(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
+include tb/sim.mk
+$(filter $(ECO_RTL_DIR)/%,$(TB_RTL_FILES)): $(ECO_RTL_DIR)/rtl.sha256 ;
+tb-reset tb-power: eco-rtl
 
 .PHONY: all synth-part synth-top floorplan-part floorplan-top place-part place-top abstract-part \
 	plan-part plan-top plan-fault ci ci-part bench-top bench-part equiv-part equiv-top early-part early-top \
