@@ -807,33 +807,38 @@ views, the views carry no crosstalk delay.
 Known weaknesses
 ----------------
 
-Figures of the shipped layouts, from run 026:
+Figures of the shipped layouts, from run 027:
 
 - Power and static drop rest on the SRAM estimates and on typical-only macro
   models, and the drop analysis at the top feeds each partition's current
   along its centre line, so these figures are estimates on the high side.
   On the bump array the top's drop leaves little margin in the 1.1 GHz
-  grade: VSS 1.76% against 1.9%.
-- Hold slack at the fast corner is +11.6 ps at the top and +10.2 ps in the
-  partition at 1.0 GHz, on 8 ps of uncertainty. Flat timing finds +10.2 ps,
-  on a scan link inside a partition. The 1.1 GHz grade has less: +8.8 ps at
-  the top, +8.7 ps flat and +8.6 ps in the partition.
-- In the 1.1 GHz grade, the crosstalk ECO's hold buffers at the top's port
-  paths leave its setup at SS at +44.2 ps. The ECO holds setup at
-  the top only to the bound's target, and the figure stays above release
-  1.1's goal of +30 ps, which the grade does not carry.
+  grade: VSS 1.77% against 1.9%.
+- Hold slack at the fast corner is +12.0 ps at the top and +10.8 ps in the
+  partition at 1.0 GHz, on 8 ps of uncertainty. The 1.1 GHz grade has less:
+  +9.4 ps at the top, flat and in the partition.
+- The paths from the partitions' ``bat_data`` outputs into the top's raster
+  FIFOs miss the crosstalk bound, by 39.6 ps at 1.0 GHz and 59.2 ps at
+  1.1 GHz, and the top alone reads them up to 5.0 ps and 7.8 ps better than
+  flat timing. Sign-off passes them (+49.1 ps and +33.2 ps of setup at the
+  top), and so does flat timing without the doubled coupling.
+- In the 1.0 GHz netlist, the top's scan chain 16 ends on a raster FIFO
+  entry that has no reset, so ``scan_out[16]`` is unknown in functional mode
+  until that entry is written.
+- In the 1.1 GHz top, the partitions' clk pins are clocked 27.8 ps apart,
+  north pair against south pair, against the plan's 10 ps.
 - The sign-off timer reads an output port's budget from its reference
   register's late clock arrival for setup, with no common-path credit: the
-  top's ``scan_out`` ports in ``shift`` read 36.2 ps (1.0 GHz) and 36.4 ps
+  top's ``scan_out`` ports in ``shift`` read 36.2 ps (1.0 GHz) and 37.3 ps
   (1.1 GHz) better than flat (``output_budget_reference``, see `Partition
   model against flat timing`_). Flat timing passes them with 5.5 ns of
   slack. The crosstalk ECO, which times the top alone in the same way, gives
   paths to the top's output ports a target of 30 ps for that reason.
-- The shipped layouts meet the crosstalk bound with little to spare: setup
-  +4.15 ps and hold +7.51 ps at 1.0 GHz, +4.46 ps and +4.51 ps at 1.1 GHz.
-  The bound is a worst case, not a noise analysis; none beyond it is run,
-  and the router's repair against noise is off, since sign-off times
-  without it.
+- Apart from the paths into the raster FIFOs above, the shipped layouts meet
+  the crosstalk bound with little to spare: hold +6.79 ps at 1.0 GHz and
+  +4.83 ps at 1.1 GHz. The bound is a worst case, not a noise analysis; none
+  beyond it is run, and the router's repair against noise is off, since
+  sign-off times without it.
 - The register files and SRAMs are the kit's abstracts without a layout, so
   the GDS holds no macro contents.
 - A batch that a port runs into before its header has passed, and that is

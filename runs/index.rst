@@ -470,6 +470,46 @@ aside. A dash marks a figure that the run's last stage does not give.
      - 0
      - 0
      - 3,057
+   * - 027
+     - ed93f89
+     - partition
+     - announced batches, new layout and crosstalk ECO, sign-off PASS, release 1.7
+     - +26
+     - 0
+     - +11
+     - 0
+     - 0
+     - 4,822
+   * - 027
+     - ed93f89
+     - top
+     - counted allocator, new layout and crosstalk ECO, sign-off PASS, crosstalk bound and four-state power-down missed, release 1.7
+     - +49
+     - 0
+     - +12
+     - 0
+     - 0
+     - 2,824
+   * - 027
+     - ed93f89
+     - partition, 1.1 GHz
+     - announced batches, new layout and crosstalk ECO, sign-off PASS, release 1.7
+     - +23
+     - 0
+     - +9
+     - 0
+     - 0
+     - 4,835
+   * - 027
+     - ed93f89
+     - top, 1.1 GHz
+     - counted allocator, new layout and crosstalk ECO, sign-off PASS, crosstalk bound and partition clock pins missed, release 1.7
+     - +33
+     - 0
+     - +9
+     - 0
+     - 0
+     - 2,857
 
 Records:
 
@@ -502,3 +542,4 @@ Records:
    024-release
    025-release
    026-release
+   027-release

@@ -17,32 +17,37 @@ The picture shows the routed partition (left), with its three remap copies at
 the north edge, its four batch macros at the south edge and its signal wires
 on M2 to M6, and the routed top (right), whose four partitions, drawn as
 their abstracts, stand 2x2 around the spine with the two triangle-store SRAMs
-at its north end. These are the 1.0 GHz layouts that release 1.6 ships: the
+at its north end. These are the 1.0 GHz layouts that release 1.7 ships: the
 partition and the top, each after the crosstalk ECO. `make images` draws it
-from their routed DEFs (run 026).
+from their routed DEFs (run 027).
 
-**Status.** This is release 1.6, built from commit 9bedcae (run 026): each
-raster port takes the next waiting batch without a gap at every batch length,
-including batches of 3 and 4 words, every bump stands on one array of 50 um
-pitch, and both grades' tops are laid out again from the patched RTL against
-release 1.4's partitions. A rebuild from an empty build folder gave SIGNOFF
-PASS for the four shipped configurations (`vpmc_part_si`, `vpmc_si`,
-`vpmc_part_1100mhz_si`, `vpmc_1100mhz_si`) and for `vpmc_part`,
-`vpmc_part_1100mhz` and `vpmc_1100mhz`, and SIGNOFF OPEN for `vpmc`, the
-1.0 GHz top before its crosstalk ECO, on release 1.1's hold goal, which the
-ECO then meets. The unit is not signed off: `signoff/pending` lists the
-top's starting utilization of 56.0% on release 1.1's die
-(`top_utilization`), ten top registers of the 1.0 GHz grade up to 0.6 ps
-outside the partitions' clock window (`clock_window`), release 1.1's hold
-goal on the 1.0 GHz top before its crosstalk ECO, and the `tool:` row on the
-sign-off timer's reading of the `scan_out` budgets. The RTL in `rtl/`
-and the bench in `tb/` are frozen; their changes are patches in `eco/`, see
-the specification's freeze note.
+**Status.** This is release 1.7, built from commit ed93f89 (run 027). Each
+viewport announces its closed batches by pulses and the top credits the words
+that it knows of, so one viewport alone keeps its raster port busy at every
+batch length and any port takes any waiting batch; the spine starts at 53.1%
+(1.0 GHz) and 53.3% (1.1 GHz). Both levels of both grades are laid out again
+from the patched RTL. Sign-off gave SIGNOFF PASS for the four shipped
+configurations (`vpmc_part_si`, `vpmc_si`, `vpmc_part_1100mhz_si`,
+`vpmc_1100mhz_si`) and for `vpmc_part`, `vpmc_part_1100mhz` and
+`vpmc_1100mhz`, and SIGNOFF OPEN for `vpmc`, the 1.0 GHz top before its
+crosstalk ECO, on release 1.1's hold goal, which the ECO then meets. The unit
+is not signed off. `signoff/pending` lists, from the project's own checks:
+the crosstalk bound on the paths from the partitions' outputs into the raster
+FIFOs, missed by 39.6 ps and 59.2 ps (`crosstalk_bound`), the partition
+model on the same paths (`partition_model`), an unknown `scan_out` bit in
+the 1.0 GHz netlists' four-state power-down run (`power_netlist`), the
+1.1 GHz top's partition clock pins 27.8 ps apart (`partition_clock_pins`)
+and 26 registers of the 1.0 GHz top up to 0.4 ps outside the partitions'
+clock window (`clock_window`); and release 1.1's hold goal on the 1.0 GHz top
+before its crosstalk ECO and the `tool:` row on the sign-off timer's reading
+of the `scan_out` budgets. The RTL in `rtl/` and the bench in `tb/` are
+frozen; their changes are patches in `eco/`, see the specification's freeze
+note.
 
 ## Targets and results
 
-Figures come from run 026 in [runs/](runs/) (commit 9bedcae), on the layouts
-that release 1.6 ships, each after the crosstalk ECO. Timing is at SS,
+Figures come from run 027 in [runs/](runs/) (commit ed93f89), on the layouts
+that release 1.7 ships, each after the crosstalk ECO. Timing is at SS,
 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs (which have
 only a typical view), 30 ps of setup and 8 ps of hold uncertainty. The
 project's own tables are in [runs/](runs/) for the 1.0 GHz grade and in
@@ -51,46 +56,85 @@ project's own tables are in [runs/](runs/) for the 1.0 GHz grade and in
 | Target | Limit | 1.0 GHz | 1.1 GHz grade | Source |
 |---|---|---|---|---|
 | Core period | 1.0 ns or 0.909 ns | 1.0 ns | 0.909 ns | configurations |
-| Raster ports, 16-way, 21-word batches | 2.625 cycles a triangle + 64 (5,104 cycles) | 5,096 cycles | 5,096 cycles | bench, `+test=workload` phase 3 |
-| Raster ports, 16-way, 3- and 4-word batches | one word a cycle on each port (2,864 cycles) | 2,824 cycles | 2,824 cycles | bench, `+test=short_batches` |
-| Setup slack, partition | 0 ps or more | +29.0 ps | +36.1 ps | sign-off, `vpmc_part_si`, `vpmc_part_1100mhz_si` |
-| Hold slack, partition, at FF | 0 ps or more | +10.2 ps | +8.6 ps | sign-off |
-| Setup slack, top, func, poff and shift | 0 ps (release 1.1's goal +30 ps) | +47.7 ps | +44.2 ps | sign-off, `vpmc_si`, `vpmc_1100mhz_si` |
-| Hold slack, top, at FF | 0 ps (release 1.1's goal +10 ps) | +11.6 ps | +8.8 ps | sign-off |
-| Partition pins, top alone against flat, 50 worst paths a mode and check | at most 2 ps better | +1.05 ps (func and shift hold); +36.18 ps to the `scan_out` ports in shift, open | +1.63 ps (func and shift hold); +36.40 ps to the `scan_out` ports in shift, open | `runs/model_compare.txt` |
-| Crosstalk bound, flat: setup with couplings twice, hold without | 0 ps or more | setup +4.15 ps, hold +7.51 ps | setup +4.46 ps, hold +4.51 ps | `runs/crosstalk.txt` |
-| Flat setup, every mode, SS | 0 ps | +47.7 ps (func) | +36.1 ps (func) | `runs/flat_timing.txt` |
-| Flat hold, every mode, FF | 0 ps | +10.2 ps (func and shift) | +8.7 ps (func and shift) | `runs/flat_timing.txt` |
+| Raster ports, 16-way, 21-word batches | 2.625 cycles a triangle + 64 (5,104 cycles) | 5,091 cycles | 5,091 cycles | bench, `+test=workload` phase 3 |
+| Raster ports, 16-way, 3- and 4-word batches | one word a cycle on each port (2,864 cycles) | 2,844 cycles | 2,844 cycles | bench, `+test=short_batches` |
+| Fourfold multicast, five masks | 33 input cycles a meshlet + 64 (2,044 cycles) | 2,018 to 2,019 cycles | 2,018 to 2,019 cycles | bench, `+test=fourfold` |
+| One viewport, 3-word batches | one word a cycle (964 cycles) | 917 cycles | 917 cycles | bench, `+test=single_viewport` |
+| One to four viewports, strips of 1 to 8 | input or one word a cycle (2,764 and 764 cycles) | 2,723; 719 to 723 cycles | 2,723; 719 to 723 cycles | bench, `+test=single_viewport` |
+| Setup slack, partition | 0 ps or more | +25.5 ps | +22.5 ps | sign-off, `vpmc_part_si`, `vpmc_part_1100mhz_si` |
+| Hold slack, partition, at FF | 0 ps or more | +10.8 ps | +9.4 ps | sign-off |
+| Setup slack, top, func, poff and shift | 0 ps (release 1.1's goal +30 ps) | +49.1 ps | +33.2 ps | sign-off, `vpmc_si`, `vpmc_1100mhz_si` |
+| Hold slack, top, at FF | 0 ps (release 1.1's goal +10 ps) | +12.0 ps | +9.4 ps | sign-off |
+| Partition pins, top alone against flat, 50 worst paths a mode and check | at most 2 ps better | +5.02 ps to `bat_data` pins (func and shift setup), open; +36.18 ps to the `scan_out` ports in shift, open | +7.83 ps to `bat_data` pins, open; +37.31 ps to the `scan_out` ports in shift, open | `runs/model_compare.txt` |
+| Crosstalk bound, flat: setup with couplings twice, hold without | 0 ps or more | setup -39.60 ps, open; hold +6.79 ps | setup -59.16 ps, open; hold +4.83 ps | `runs/crosstalk.txt` |
+| Flat setup, every mode, SS | 0 ps | +41.8 ps (func) | +33.2 ps (func and poff) | `runs/flat_timing.txt` |
+| Flat hold, every mode, FF | 0 ps | +10.8 ps (func and shift) | +9.4 ps (func and shift) | `runs/flat_timing.txt` |
 | Port budgets (tri_ 450/400 ps, rast_ 400/500 ps, apb_ 2.0 ns) | met | met in every mode and corner | met in every mode and corner | sign-off `sdc` and `slack` |
 | Crossings and asynchronous inputs | one core period | 1.0 ns | 0.909 ns | sign-off `exceptions` |
-| Clock insertion, flat, late derate | 595 ps or less | 360.5 ps on clk | 371.8 ps on clk | `runs/clock_tree.txt` |
-| Clock skew, flat | 100 ps or less | 24.7 ps on clk | 21.3 ps on clk | `runs/clock_tree.txt` |
-| Partition clk pins | 240 ps or less, within 10 ps | 148.2 ps, within 1.9 ps | 153.8 ps, within 2.5 ps | `runs/clock_tree.txt` |
-| Insertion inside a partition | 300 ps or less, skew 60 ps | 195.1 ps, skew 20.6 ps | 200.1 ps, skew 16.7 ps | `runs/clock_tree.txt` |
-| Remap copies and loop registers | 20 ps of skew or less | 11.6 ps | 9.6 ps | `runs/clock_tree.txt` |
-| Top registers inside the partitions' clock window | none outside | 10 outside 320.4 to 343.3 ps, by up to 0.6 ps, open | none outside 333.8 to 354.1 ps | `runs/clock_tree.txt` |
-| Starting utilization, partition and spine | 54%, 52% | 54.1%, 56.0%, open | 54.1%, 56.0%, open | `make plan-part plan-top` |
+| Clock insertion, flat, late derate | 595 ps or less | 370.6 ps on clk | 380.2 ps on clk | `runs/clock_tree.txt` |
+| Clock skew, flat | 100 ps or less | 24.0 ps on clk | 47.0 ps on clk | `runs/clock_tree.txt` |
+| Partition clk pins | 240 ps or less, within 10 ps | 155.1 ps, within 2.4 ps | 160.4 ps, within 27.8 ps, open | `runs/clock_tree.txt` |
+| Insertion inside a partition | 300 ps or less, skew 60 ps | 198.0 ps, skew 20.2 ps | 201.7 ps, skew 14.4 ps | `runs/clock_tree.txt` |
+| Remap copies and loop registers | 20 ps of skew or less | 11.7 ps | 5.2 ps | `runs/clock_tree.txt` |
+| Top registers inside the partitions' clock window | none outside | 26 outside 330.5 to 353.0 ps, by up to 0.4 ps, open | none outside 317.4 to 362.1 ps | `runs/clock_tree.txt` |
+| Starting utilization, partition and spine | 54%, 52% within 1.5 | 54.2%, 53.1% | 54.3%, 53.3% | `make plan-part plan-top` |
 | Channels between partitions | 12 um or less | 8.09 um | 8.09 um | plan check |
 | Bumps, one array, each rail its own | no two closer than 50 um | 24 bumps, nearest 50.0 um | the same map | `make bump-check` |
-| SLVT share of cells | 35% or less | 3.1% (top alone 5.3%) | 4.7% (top alone 7.4%) | `runs/slvt.txt` |
-| Static IR drop, partition | 0.5% (its share) | 0.39% | 0.42% | sign-off |
-| Static IR drop, top | 1.9% (its share) | VDD 1.15%, VDDP 1.60%, VSS 1.61% | VDD 1.61%, VDDP 1.75%, VSS 1.76% | sign-off |
-| Static IR drop, both levels at 1.25 times the power | 3% | 2.49% (VDDP) | 2.72% (VDDP) | sign-off, scaled |
-| Power, 16-way phase, whole unit | none | 248.8 mW | 272.4 mW | sign-off `power` |
+| SLVT share of cells | 35% or less | 8.9% (top alone 10.4%) | 10.0% (top alone 22.7%) | `runs/slvt.txt` |
+| Static IR drop, partition | 0.5% (its share) | 0.38% | 0.42% | sign-off |
+| Static IR drop, top | 1.9% (its share) | VDD 1.14%, VDDP 1.61%, VSS 1.61% | VDD 1.11%, VDDP 1.76%, VSS 1.77% | sign-off |
+| Static IR drop, both levels at 1.25 times the power | 3% | 2.49% (VDDP) | 2.73% (VDDP) | sign-off, scaled |
+| Power, 16-way phase, whole unit | none | 248.7 mW | 272.9 mW | sign-off `power` |
 | Die area | 57,423 um2 top, 11,957 um2 partition | 57,423 um2, 11,956 um2 | 57,423 um2, 11,956 um2 | sign-off `goals` |
 | Pins, pin order, outline against release 1.1's top | unchanged | 0 changes | 0 changes | sign-off `frozen`, `vpmc`, `vpmc_1100mhz` |
-| Sustained rate, `bench_rate_pct` | 100 or more | 105.05 | 105.05 | bench, `+test=workload` |
-| Four-state reset and power-down of the final netlists | no unknown | RESET PASS, POWER PASS | RESET PASS, POWER PASS | `make tb-reset-netlist tb-power-netlist` |
-| Hand-off views read back against sign-off | within 2 ps | within 0.005 ps | within 0.01 ps | `make views-check` |
+| Sustained rate, `bench_rate_pct` | 100 or more | 105.40 | 105.40 | bench, `+test=workload` |
+| Four-state reset and power-down of the final netlists | no unknown | RESET PASS; POWER FAIL, `scan_out[16]` unknown, open | RESET PASS, POWER PASS | `make tb-reset-netlist tb-power-netlist` |
+| Hand-off views read back against sign-off | within 2 ps | within 0.01 ps | within 0.01 ps | `make views-check` |
 | DRC and LVS | no error beyond a stock block's | 0 at both levels | 0 at both levels | sign-off `drc` and `lvs` |
-| Cells, partition | 26,000 estimated | 22,626 synthesized, 25,795 placed | 22,572 synthesized, 25,805 placed | sign-off |
-| Cells, top | 12,000 estimated | 14,882 synthesized, 17,346 placed | 14,949 synthesized, 17,928 placed | sign-off, `runs/slvt.txt` |
+| Cells, partition | 26,000 estimated | 22,750 synthesized, 26,158 placed | 22,825 synthesized, 26,410 placed | sign-off |
+| Cells, top | 12,000 estimated | 16,026 synthesized, 18,747 placed | 16,099 synthesized, 18,650 placed | sign-off, `runs/slvt.txt` |
 
 The power of the 16-way multicast phase counts each SRAM at its Liberty power
 plus the requirement's estimate, which the 1.1 GHz grade scales by 1.1 with
 the clock, so power and IR drop are estimates in both grades. The drop of both
 levels together adds the partition's own drop to the top's on the same rail
 and scales the sum by 1.25, since a static drop is linear in the currents.
+
+## Release 1.7
+
+Release 1.7 changes the transfer of batches between the partitions and the
+top, so that no raster port stays idle while a batch that it may carry
+waits, and lays out both levels of both grades again.
+
+- `eco/part_batch_stream.patch` makes each viewport announce every closed
+  batch with one `bat_req` pulse and run from one batch into the next on its
+  credits, without the grant falling between them.
+- `eco/xbar_batch_overlap.patch` replaces the raster allocator. The top
+  counts each viewport's announced batches and the credits that it may send,
+  so a port runs from one of a viewport's batches into the next before the
+  first one's length is known. Two picks a cycle assign waiting batches to
+  any port that wants one, vacant ports first, and a port wants one only when
+  its current batch's length is known and near its end. Words go from the
+  partition outputs straight into the FIFOs, which hold 4 words and their
+  output registers, and the top keeps only each fetched header's fields
+  (*Interface of the viewport-array multicast unit*, section Batch transfer).
+- `eco/port_gap_check.patch` adds the bench's `fourfold` run (workload phase
+  3's meshlets at five fourfold masks) and `single_viewport` run (one, two
+  and four viewports with batches of 3 to 7 words); both fail on release
+  1.6's allocator and run in sign-off's bench in both grades.
+- The allocator needs fewer cells than release 1.6's (3,223 flops against
+  4,602), and the spine starts at 53.1% (1.0 GHz) and 53.3% (1.1 GHz) on
+  release 1.1's die, within the target of 52% within 1.5.
+- The crosstalk ECO locks the cells that it holds from the start of each
+  round, so that a resize beside a clock buffer cannot push it aside.
+
+In run 027 the four shipped configurations gave SIGNOFF PASS, but the
+project's checks found new misses, listed in `signoff/pending`: the words'
+route from the partition outputs to the FIFOs at the spine's south end misses
+the crosstalk bound and the model check, the 1.0 GHz top's scan chain 16 ends
+on a FIFO entry without a reset, which leaves `scan_out[16]` unknown in the
+four-state power-down run, and the 1.1 GHz top clocks its partitions' pins
+27.8 ps apart. Run 027 in [runs/](runs/) records the steps and figures.
 
 ## Release 1.6
 
@@ -343,7 +387,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs sign-off's lock, design and bench checks at both levels on the RTL
 and bench with the patches of `eco/`, with coverage and mutants at the top,
-the bump map's check with its damage test, the model's self-test and the four-state reset and power benches on the RTL, synthesis and the partition's layout through scan stitching
+the bump map's check with its damage test, the model's self-test and the four-state reset and power benches on the patched RTL, synthesis and the partition's layout through scan stitching
 and detailed placement with its constraint, macro and supply checks, the
 floorplan and scan plan check with its damaged-layout test, equivalence of the
 placed partition netlist with the RTL, sign-off's early checks on both
