@@ -294,7 +294,8 @@ Batch transfer). A reading of the requirements and the changed plan, which had
 no part in the change, worked one viewport alone, running into a batch of
 unknown length, two closes in one cycle, 16-way and fourfold loads, a stalling
 rasterizer, the order across ports, FIFO and credit accounting, power-down and
-a core reset through the rules and found six cases (R5 to R10).
+a core reset through the rules and found six cases (R5 to R10). Their runs
+pass on commit 3019f6c and in run 027.
 
 .. list-table::
    :header-rows: 1
