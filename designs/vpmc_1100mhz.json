@@ -26,6 +26,7 @@
       "+test=short_batches",
       "+test=fourfold",
       "+test=single_viewport",
+      "+test=mixed_strips",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=resets",
