@@ -46,8 +46,14 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 # Build, keeping the inner stages for the equivalence check
+# The top is built for area at high effort, because its spine is held to its
+# starting utilization; the default build left it 1.3% larger.
+set build_options [list -stages $out/stages]
+if {[info exists ::env(SYNTH_AREA)] && $::env(SYNTH_AREA) eq "1"} {
+    lappend build_options -effort high -goal area
+}
 puts "synthesis: building $top"
-synthesize -stages $out/stages
+synthesize {*}$build_options
 
 # Write the netlist and the reference of the RTL
 write_netlist $out/$top.v
