@@ -119,7 +119,7 @@ PART_SYNTH_RTL = $(addprefix $(ECO_RTL_DIR)/,$(PART_RTL))
 $(BUILD)/vpmc_part/synth/vpmc_part.v: $(HASH)/vpmc_part.rtl $(ECO_RTL_DIR)/rtl.sha256 \
 		$(call stamp,$(PART_RTL) $(SYNTH_INPUTS) $(firstword $(vpmc_part_SDC)))
 	@mkdir -p $(@D)
-	SYNTH_TOP=$(PART) SYNTH_OUT=$(@D) SYNTH_RTL="$(PART_SYNTH_RTL)" SYNTH_BLACKBOX= \
+	SYNTH_TOP=$(PART) SYNTH_OUT=$(@D) SYNTH_RTL="$(PART_SYNTH_RTL)" SYNTH_BLACKBOX= SYNTH_AREA= \
 	SYNTH_PARAMETERS="$(PART_PARAMETERS)" SYNTH_SDC=$(firstword $(vpmc_part_SDC)) THREADS=$(THREADS) \
 	$(SYNTH) 2>&1 | tee $(@D)/synth.log
 	$(SYNTH_LOG_CHECK) $(@D)/synth.log
@@ -129,7 +129,7 @@ TOP_SYNTH_RTL = $(addprefix $(ECO_RTL_DIR)/,$(TOP_RTL))
 $(BUILD)/vpmc/synth/vpmc.v: $(HASH)/vpmc.rtl $(ECO_RTL_DIR)/rtl.sha256 \
 		$(call stamp,$(TOP_RTL) $(SYNTH_INPUTS) $(firstword $(vpmc_SDC)))
 	@mkdir -p $(@D)
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_RTL="$(TOP_SYNTH_RTL)" SYNTH_BLACKBOX=$(PART) \
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_RTL="$(TOP_SYNTH_RTL)" SYNTH_BLACKBOX=$(PART) SYNTH_AREA=1 \
 	SYNTH_PARAMETERS= SYNTH_SDC=$(firstword $(vpmc_SDC)) THREADS=$(THREADS) \
 	$(SYNTH) 2>&1 | tee $(@D)/synth.log
 	$(SYNTH_LOG_CHECK) $(@D)/synth.log
@@ -442,8 +442,9 @@ inspect:
 # and tb/ in the build folder; the copy is renewed only when its content
 # changes. eco/raster_ready.patch is release 1.1's logic change of the raster
 # ports, eco/part_batch_stream.patch and eco/xbar_batch_overlap.patch let a
-# port take its next batch without a gap, and eco/multicast_rate_check.patch
-# and eco/port_gap_check.patch hold the bench to that rate.
+# port take its next batch without a gap, and eco/multicast_rate_check.patch,
+# eco/port_gap_check.patch and eco/port_gap_strips_check.patch hold the bench
+# to that rate.
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 $(ECO_RTL_DIR)/rtl.sha256: FORCE
 	@rm -rf $(ECO_RTL_DIR)/patched && mkdir -p $(ECO_RTL_DIR)/patched

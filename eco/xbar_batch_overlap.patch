@@ -3,13 +3,15 @@ bat_req pulses and the credits that it may still send, counting a started
 batch at its least length of three words until the header gives its length.
 A port carries a viewport's batches one after another, with the next header's
 credit in the slot after the last word's, unless another viewport is
-assigned to it; a fetched header waits in the capture register for the port
+assigned to it. A slot that had to wait for a header's length sends its
+credit around the credit register in the next cycle, so that its word comes
+in the slot where it was due. A fetched header's fields wait for the port
 that takes it. Two picks a cycle assign waiting batches to the ports that
 want one, vacant ports first and then by the slots left to their current
 batch, on any port that the viewport's last batch is not still on. A port
 wants a batch only within 3 slots of its current batch's end, and gives back
 an assignment that has not started while its rasterizer stalls. The raster
-FIFO holds five words and its output register, which a word passes straight
+FIFO holds four words and its output register, which a word passes straight
 into when nothing is stored.
 
 --- a/rtl/top/vpmc_rast_fifo.sv
@@ -121,7 +123,7 @@ into when nothing is stored.
  
 --- a/rtl/top/vpmc_xbar.sv
 +++ b/rtl/top/vpmc_xbar.sv
-@@ -23,296 +23,500 @@
+@@ -23,296 +23,530 @@
      output logic              idle
  );
  
@@ -168,6 +170,7 @@ into when nothing is stored.
 +    logic [15:0][15:0] header_sequence;
 +    logic [15:0][63:0] header_word;
 +    logic              grant;
++    logic [15:0]       sent_credit;
 +
 +    // Viewports
 +    logic [15:0][2:0]  announced;
@@ -184,7 +187,12 @@ into when nothing is stored.
 +    logic [15:0]       header_slot;
 +    logic [15:0]       arrival;
 +    logic [15:0][4:0]  extra_words;
++    logic [15:0]       long_batch;
++    logic [15:0]       extra_one;
++    logic [15:0][4:0]  extra_left;
 +    logic [15:0]       no_extra;
++    logic [15:0]       late_ready;
++    logic [15:0]       late_credit;
 +    logic [15:0]       budget_spent;
 +    logic [15:0]       words_left;
 +    logic [15:0]       budget_last;
@@ -254,6 +262,8 @@ into when nothing is stored.
 +    logic [3:0]        body_turn;
 +    logic [3:0]        chain_turn;
 +    logic [3:0]        slot;
++    logic [3:0]        late_room;
++    logic [3:0]        late_turn;
 +    logic [3:0]        advance;
 +    logic [3:0]        keep;
 +    logic [3:0]        stalled;
@@ -360,11 +370,15 @@ into when nothing is stored.
 -        assign done[p] = |(owner[p] & word_valid & word_last);
 +    always_ff @(posedge clk) begin
 +        if (reset) begin
-+            bat_credit <= 16'd0;
++            sent_credit <= 16'd0;
 +        end else begin
-+            bat_credit <= credit;
++            sent_credit <= credit;
 +        end
 +    end
++
++    // A late credit leaves in the cycle in which it is decided, so that its
++    // word arrives in the slot that waited for the header
++    assign bat_credit = sent_credit | late_credit;
 +
 +    // Grant every viewport while the partitions run
 +    // Credits are exact, so the grant only clears a viewport's count while
@@ -385,7 +399,16 @@ into when nothing is stored.
 +        // Count the words past the least length, ceil(nv / 8) + ceil(nt / 2) - 2
 +        assign extra_words[v] = 5'({1'b0, header_vertices[v][6:3]} + {4'd0, |header_vertices[v][2:0]})
 +                              + 5'({1'b0, header_triangles[v][5:1]} + {4'd0, header_triangles[v][0]}) - 5'd2;
-+        assign no_extra[v] = (extra_words[v] == 5'd0);
++        assign long_batch[v] = (extra_words[v] != 5'd0);
++        assign extra_one[v] = (extra_words[v] == 5'd1);
++
++        // A late credit already covers one of the header's further words
++        assign extra_left[v] = extra_words[v] - {4'd0, late_credit[v]};
++        assign no_extra[v] = late_credit[v] ? extra_one[v] : ~long_batch[v];
++
++        // A header that came in a cycle ago and shows further words may take
++        // the slot that its length held back
++        assign late_ready[v] = header_seen[v] & long_batch[v] & ~held[v];
  
 +        // Find the port that carries the viewport, and its slot
          always_comb begin
@@ -396,12 +419,14 @@ into when nothing is stored.
 +            header_slot[v] = 1'b0;
 +            credit[v] = fetch[v];
 +            start[v] = fetch[v];
++            late_credit[v] = 1'b0;
 +            lock_start[v] = 1'b0;
 +            start_port[v] = 2'd0;
 +            for (int p = 0; p < 4; p++) begin
 +                taken[v] = taken[v] | current[p][v] | next[p][v];
 +                header_slot[v] = header_slot[v] | (carried[p][v] & header_turn[p]);
 +                credit[v] = credit[v] | (carried[p][v] & (body_turn[p] | chain_turn[p]));
++                late_credit[v] = late_credit[v] | (carried[p][v] & late_room[p] & late_ready[v]);
 +                start[v] = start[v] | (carried[p][v] & chain_turn[p]);
 +                taken[v] = taken[v] | assigned[p][v];
 +                if (carried[p][v] & (header_turn[p] | chain_turn[p])) begin
@@ -456,7 +481,7 @@ into when nothing is stored.
 +            end else begin
 +                announced[v] <= announced[v] + {2'd0, request[v]} - {2'd0, start[v]};
 +                unknown[v] <= unknown[v] + {1'b0, start[v]} - {1'b0, arrival[v]};
-+                budget[v] <= budget[v] + (start[v] ? 5'd2 : {5{credit[v]}}) + (arrival[v] ? extra_words[v] : 5'd0);
++                budget[v] <= budget[v] + (start[v] ? 5'd2 : {5{credit[v]}}) + (arrival[v] ? extra_left[v] : 5'd0);
 +                held[v] <= (held[v] & ~header_slot[v]) | fetch[v];
 +                if (bat_valid[v]) begin
 +                    header_next[v] <= bat_last[v];
@@ -559,14 +584,21 @@ into when nothing is stored.
 -        assign returned[p] = done[p] ? outstanding[p] - 4'd1 : 4'd0;
 -        assign spent[p] = {1'b0, sent[p]} + {1'b0, first_sent[p]};
 -        assign busy_next[p] = (busy[p] & ~done[p]) | new_grant[p];
++        // Keep an entry for a late slot wherever the slot before was empty
++        assign late_room[p] = ~delay_valid[p][0] & (port_credits[p] != 3'd0);
++        assign room[p] = (port_credits[p] > {2'd0, late_room[p]});
++
 +        // Run into the viewport's next closed batch only while no waiting header
 +        // may go to the port
-+        assign room[p] = (port_credits[p] != 3'd0);
 +        assign header_turn[p] = carried_valid[p] & room[p] & carried_held[p];
 +        assign body_turn[p] = carried_valid[p] & room[p] & ~carried_held[p] & carried_budget[p];
 +        assign chain_turn[p] = carried_valid[p] & room[p] & ~carried_held[p] & ~carried_budget[p]
 +                             & carried_available[p] & (incoming[p] == 16'd0) & ~waiting_here[p];
 +        assign slot[p] = header_turn[p] | body_turn[p] | chain_turn[p];
++
++        // Send the slot that waited for a header's length without the credit
++        // register, into the delay line's free stage
++        assign late_turn[p] = ((carried[p] & late_credit) != 16'd0);
 +
 +        // Take the next viewport when the stream ends, keep this one if it may
 +        // run into its next batch, or fall vacant
@@ -603,7 +635,7 @@ into when nothing is stored.
          // synthesis's sums there
 -        assign credits_kept[p] = port_credits[p] + returned[p] - {2'd0, spent[p]};
 -        assign credits_popped[p] = credits_kept[p] + 4'd1;
-+        assign credits_kept[p] = port_credits[p] - {2'd0, slot[p]};
++        assign credits_kept[p] = port_credits[p] - {2'd0, slot[p]} - {2'd0, late_turn[p]};
 +        assign credits_popped[p] = credits_kept[p] + 3'd1;
  
          always_ff @(posedge clk) begin
@@ -632,7 +664,7 @@ into when nothing is stored.
 -                end else begin
 -                    outstanding[p] <= outstanding[p] + {2'd0, spent[p]} - {3'd0, received[p]};
 -                end
-+                delay_valid[p] <= {delay_valid[p][SLOT_DELAY-2:0], slot[p]};
++                delay_valid[p] <= {delay_valid[p][SLOT_DELAY-2:1], delay_valid[p][0] | late_turn[p], slot[p]};
 +                delay_held[p] <= {delay_held[p][SLOT_DELAY-2:0], header_turn[p]};
 +                started_count[p] <= started_count[p] + {2'd0, header_turn[p] | chain_turn[p]};
 +                left_count[p] <= left_count[p] + {2'd0, left[p]};
@@ -646,7 +678,7 @@ into when nothing is stored.
 -        for (int p = 0; p < 4; p++) begin
 -            credit_next = credit_next | (owner[p] & {16{sent[p]}});
 +        always_ff @(posedge clk) begin
-+            delay_index[p] <= {delay_index[p][SLOT_DELAY-2:0], carried_index[p]};
++            delay_index[p] <= {delay_index[p][SLOT_DELAY-2:1], late_turn[p] ? carried_index[p] : delay_index[p][0], carried_index[p]};
          end
 -        credit_next = credit_next | (pick & first_credit);
      end
@@ -834,7 +866,7 @@ into when nothing is stored.
              end
          end
      end
-@@ -320,12 +524,16 @@
+@@ -320,12 +554,16 @@
      // Count the batches that left
      always_ff @(posedge clk) begin
          if (reset) begin
