@@ -272,19 +272,28 @@ $(BUILD)/vpmc_part/reports/plan_fault.log: $(call stamp,tests/faults/plan_damage
 #   check's damage test reads it as a model whose checks carry no derate.
 PART_VIEWS = $(call part_views,$(PART_VIEW_FOLDER))
 PART_LAYOUT_VIEWS = $(call part_views,$(PART_LAYOUT_VIEW_FOLDER))
-PART_VIEW_INPUTS = $(call stamp,flow/abstract.tcl flow/measure.tcl $(FLOW_COMMON) $(vpmc_part_SDC)) $(BUILD)/vpmc_part/clock_trim.odb
+PART_SPEF = $(PART_LAYOUT_VIEW_FOLDER)/vpmc_part.spef
+PART_VIEW_INPUTS = $(call stamp,flow/abstract.tcl flow/measure.tcl $(FLOW_COMMON) $(vpmc_part_SDC)) $(BUILD)/vpmc_part/clock_trim.odb $(PART_SPEF)
+
+# Extract the routed partition as sign-off does, for every view
+$(PART_SPEF): $(call stamp,flow/si_extract.tcl) $(BUILD)/vpmc_part/final/final.log
+	@mkdir -p $(@D)
+	DEF=$(BUILD)/vpmc_part/final/vpmc_part.def SPEF=$@ BLOCK_LEFS="" \
+	openroad -no_splash -no_init -threads 1 -exit flow/si_extract.tcl > $(BUILD)/vpmc_part/logs/views_extract.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/vpmc_part/logs/views_extract.log; exit 1; }
+	$(PNR_LOG_CHECK) $(BUILD)/vpmc_part/logs/views_extract.log
 
 $(PART_LAYOUT_VIEWS) &: $(PART_VIEW_INPUTS)
 	@mkdir -p $(PART_LAYOUT_VIEW_FOLDER)
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(firstword $(vpmc_part_SDC)) > $(PART_LAYOUT_VIEW_FOLDER)/vpmc_part_view.sdc
 	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(PART),clock_trim,flow/abstract.tcl,abstract_layout_$(corner),CORNER=$(corner) \
-	    MODE_SDC=$(PART_LAYOUT_VIEW_FOLDER)/vpmc_part_view.sdc CLOCK_TREE_BUILT=1 VIEW_DIR=$(PART_LAYOUT_VIEW_FOLDER) LAYOUT_FILES=1))
+	    PART_SPEF=$(PART_SPEF) MODE_SDC=$(PART_LAYOUT_VIEW_FOLDER)/vpmc_part_view.sdc CLOCK_TREE_BUILT=1 VIEW_DIR=$(PART_LAYOUT_VIEW_FOLDER) LAYOUT_FILES=1))
 
 $(PART_VIEWS) &: $(PART_VIEW_INPUTS) $(PART_LAYOUT_VIEWS)
 	@mkdir -p $(PART_VIEW_FOLDER)
 	grep -v -e '^set_driving_cell' $(firstword $(vpmc_part_SDC)) > $(PART_VIEW_FOLDER)/vpmc_part_view.sdc
 	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(PART),clock_trim,flow/abstract.tcl,abstract_$(corner),CORNER=$(corner) \
-	    MODE_SDC=$(PART_VIEW_FOLDER)/vpmc_part_view.sdc CLOCK_TREE_BUILT=1 VIEW_DIR=$(PART_VIEW_FOLDER) LAYOUT_FILES=0))
+	    PART_SPEF=$(PART_SPEF) MODE_SDC=$(PART_VIEW_FOLDER)/vpmc_part_view.sdc CLOCK_TREE_BUILT=1 VIEW_DIR=$(PART_VIEW_FOLDER) LAYOUT_FILES=0))
 	cp $(PART_LAYOUT_VIEW_FOLDER)/vpmc_part.lef $(PART_LAYOUT_VIEW_FOLDER)/vpmc_part_clock.tcl $(PART_VIEW_FOLDER)/
 
 # Netlist of the last checkpoint that CI reaches, and its equivalence with the RTL

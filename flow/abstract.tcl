@@ -18,8 +18,17 @@ if {$corner eq "slow" && $layout_files} {
 
 # Time the routed wires of this corner alone
 # With several corners loaded, every view would take the slow corner's
-# clock-to-output and hide hold at the top.
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# clock-to-output and hide hold at the top. The parasitics come from
+# OpenROAD's extraction of the final DEF, as sign-off's and flat timing's
+# do: the layout tool's own extraction gives the vias no resistance and holds
+# about half the coupling, which made the top alone read paths from the
+# partition outputs several picoseconds better than flat timing.
+set coupling 1.0
+if {[info exists ::env(VIEW_BOUND)] && $::env(VIEW_BOUND)} {
+    source flow/si_settings.tcl
+    set coupling [expr {$corner eq "fast" ? $si_hold_coupling : $si_setup_coupling}]
+}
+read_spef -coupling_reduction_factor $coupling $::env(PART_SPEF)
 
 # Write the timing view of this corner
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

@@ -24,11 +24,15 @@ SI_PART_RUN = $(PART_RUN)_si
 SI_TOP_RUN = $(TOP_RUN)_si
 SI_CONFIGS = $(PART)_si $(TOP)_si $(foreach grade,$(GRADES),$(PART)_$(grade)_si $(TOP)_$(grade)_si)
 
-# The repaired partition's sign-off model, which the top's ECO reads
+# The repaired partition's sign-off model, and the pair that the top's ECO
+# reads (described with their rule below)
 SI_PART_VIEW_FOLDER = $(call si_dir,vpmc_part)/views
 SI_PART_VIEWS = $(call part_views,$(SI_PART_VIEW_FOLDER))
+SI_PART_LAYOUT_FOLDER = $(call si_dir,vpmc_part)/layout_views
+SI_PART_BOUND_FOLDER = $(SI_PART_VIEW_FOLDER)/bound
+SI_PART_BOUND_VIEWS = $(foreach corner,slow fast,$(SI_PART_BOUND_FOLDER)/vpmc_part_$(corner).lib)
 vpmc_part_SI_INPUTS =
-vpmc_SI_INPUTS = $(call stamp,$(filter %.lib %.lef,$(SI_PART_VIEWS)))
+vpmc_SI_INPUTS = $(call stamp,$(filter %.lib %.lef,$(SI_PART_VIEWS)) $(SI_PART_BOUND_VIEWS))
 
 # Extraction of a round's DEF, as the sign-off extracts: the top reads the
 # partition's abstract
@@ -49,7 +53,7 @@ $(call si_dir,$(1))/si.odb: $(call stamp,flow/si_eco.tcl flow/si_settings.tcl fl
 	for round in $$$$(seq 1 $$$$(($(SI_ROUNDS) + 1))); do \
 	    echo "si: $(1)$(grade_suffix) round $$$$round"; \
 	    LEVEL=$(1) STAGE=si_eco LEVEL_DIR=$(call si_dir,$(1)) THREADS=$(THREADS) INPUT_DB=$$$$input NETLIST= \
-	    SDC_FILES="$($(1)_SDC)" PART_VIEW_DIR=$(SI_PART_VIEW_FOLDER) GRADE_SETTINGS=$(call grade_settings,$(1)) \
+	    SDC_FILES="$($(1)_SDC)" PART_VIEW_DIR=$(SI_PART_BOUND_FOLDER) GRADE_SETTINGS=$(call grade_settings,$(1)) \
 	    ANALYSIS_CORNERS="slow fast" CLOCK_TREE_BUILT=1 SI_ROUND=$$$$round SI_SPEF=$$$$spef \
 	    SI_CHECK_ONLY=$$$$((round > $(SI_ROUNDS))) OUTPUT_DB=$(call si_dir,$(1))/si_$$$$round.odb \
 	    $(PNR) flow/si_eco.tcl > $(call si_dir,$(1))/logs/si_$$$$round.log 2>&1 \
@@ -100,16 +104,29 @@ $(call si_dir,vpmc)/final/gds.log: $(call si_dir,vpmc_part)/final/gds.log
 # partition's views in the Makefile): the abstract and the clock insertion
 # window from constraints without derates, then each corner's timing view in
 # a session of its own from constraints with them
-SI_PART_LAYOUT_FOLDER = $(call si_dir,vpmc_part)/layout_views
-$(SI_PART_VIEWS) &: $(call stamp,flow/abstract.tcl flow/measure.tcl $(FLOW_COMMON) $(vpmc_part_SDC)) \
-		$(call si_dir,vpmc_part)/final/final.log
-	@mkdir -p $(SI_PART_LAYOUT_FOLDER) $(SI_PART_VIEW_FOLDER)
+# The top's crosstalk ECO reads a second pair of views, written with the
+# partition's coupling counted as the bound counts it (bound/), so that it sees
+# the partition's share of each path across the boundary as flat timing does
+SI_PART_SPEF = $(SI_PART_LAYOUT_FOLDER)/vpmc_part.spef
+$(SI_PART_SPEF): $(call stamp,flow/si_extract.tcl) $(call si_dir,vpmc_part)/final/final.log
+	@mkdir -p $(@D) $(call si_dir,vpmc_part)/logs
+	DEF=$(call si_dir,vpmc_part)/final/vpmc_part.def SPEF=$@ BLOCK_LEFS="" \
+	openroad -no_splash -no_init -threads 1 -exit flow/si_extract.tcl > $(call si_dir,vpmc_part)/logs/views_extract.log 2>&1 \
+	    || { tail -n 5 $(call si_dir,vpmc_part)/logs/views_extract.log; exit 1; }
+	$(PNR_LOG_CHECK) $(call si_dir,vpmc_part)/logs/views_extract.log
+$(SI_PART_VIEWS) $(SI_PART_BOUND_VIEWS) &: $(call stamp,flow/abstract.tcl flow/measure.tcl flow/si_settings.tcl $(FLOW_COMMON) $(vpmc_part_SDC)) \
+		$(call si_dir,vpmc_part)/final/final.log $(SI_PART_SPEF)
+	@mkdir -p $(SI_PART_LAYOUT_FOLDER) $(SI_PART_VIEW_FOLDER) $(SI_PART_BOUND_FOLDER)
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(firstword $(vpmc_part_SDC)) > $(SI_PART_LAYOUT_FOLDER)/vpmc_part_view.sdc
-	$(call on_checkpoint,$(PART),final/vpmc_part,flow/abstract.tcl,abstract_layout_slow,CORNER=slow \
+	$(call on_checkpoint,$(PART),final/vpmc_part,flow/abstract.tcl,abstract_layout_slow,CORNER=slow PART_SPEF=$(SI_PART_SPEF) \
 	    MODE_SDC=$(SI_PART_LAYOUT_FOLDER)/vpmc_part_view.sdc CLOCK_TREE_BUILT=1 VIEW_DIR=$(SI_PART_LAYOUT_FOLDER) LAYOUT_FILES=1,$(call si_dir,vpmc_part))
 	grep -v -e '^set_driving_cell' $(firstword $(vpmc_part_SDC)) > $(SI_PART_VIEW_FOLDER)/vpmc_part_view.sdc
 	$(foreach corner,$(CORNERS),$(call on_checkpoint,$(PART),final/vpmc_part,flow/abstract.tcl,abstract_$(corner),CORNER=$(corner) \
-	    MODE_SDC=$(SI_PART_VIEW_FOLDER)/vpmc_part_view.sdc CLOCK_TREE_BUILT=1 VIEW_DIR=$(SI_PART_VIEW_FOLDER) LAYOUT_FILES=0,$(call si_dir,vpmc_part)))
+	    PART_SPEF=$(SI_PART_SPEF) MODE_SDC=$(SI_PART_VIEW_FOLDER)/vpmc_part_view.sdc CLOCK_TREE_BUILT=1 VIEW_DIR=$(SI_PART_VIEW_FOLDER) \
+	    LAYOUT_FILES=0,$(call si_dir,vpmc_part)))
+	$(foreach corner,slow fast,$(call on_checkpoint,$(PART),final/vpmc_part,flow/abstract.tcl,abstract_bound_$(corner),CORNER=$(corner) \
+	    PART_SPEF=$(SI_PART_SPEF) VIEW_BOUND=1 MODE_SDC=$(SI_PART_VIEW_FOLDER)/vpmc_part_view.sdc CLOCK_TREE_BUILT=1 \
+	    VIEW_DIR=$(SI_PART_BOUND_FOLDER) LAYOUT_FILES=0,$(call si_dir,vpmc_part)))
 	cp $(SI_PART_LAYOUT_FOLDER)/vpmc_part.lef $(SI_PART_LAYOUT_FOLDER)/vpmc_part_clock.tcl $(SI_PART_VIEW_FOLDER)/
 
 .PHONY: si-final-part si-final-top si-gds-part si-gds-top si-views-part
