@@ -1,18 +1,28 @@
 # Partitions' clock window at the top
 
-# Buffer behind the partition clock gate that moves the partitions' window
-# The builder balances the top's registers with the partitions' latest
-# registers, from the latency in their timing views, so the top's registers
-# usually come late in the window, and a buffer put behind the gate moves the
-# window later. Where the branch is already too slow for that, the builder's
-# own first buffer behind the gate takes the trim instead. With insert set, a
-# buffer is put there if the branch has none of its own.
-proc partition_branch_buffer {insert} {
-    global part_master partition_branch_buffers
+# Centre of some pins, in microns
+proc pin_centre {pins} {
     set block [ord::get_db_block]
-    set partition [get_full_name [lindex [get_cells -filter "ref_name == $part_master"] 0]]
-    set net [[[$block findInst $partition] findITerm clk] getNet]
-    set first ""
+    set scale [expr {double([$block getDbUnitsPerMicron]) * [llength $pins]}]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [[$block findITerm [get_full_name $pin]] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $scale}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+    }
+    list $x $y
+}
+
+# Root of the partitions' clock branch: the last held buffer on the way up
+# from a partition clk pin. Below it, buffers alone must lead to the four
+# pins, each through the same number of them.
+proc partition_clock_driver {} {
+    global part_master
+    set block [ord::get_db_block]
+    set partitions [get_cells -filter "ref_name == $part_master"]
+    set net [[[$block findInst [get_full_name [lindex $partitions 0]]] findITerm clk] getNet]
+    set root ""
     while 1 {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -20,28 +30,39 @@ proc partition_branch_buffer {insert} {
                 set driver [$iterm getInst]
             }
         }
-        if {[string match ICG* [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![$driver isDoNotTouch] || ![string match BUF* [[$driver getMaster] getName]]} {
             break
         }
-        if {[string match partition_clock_delay* [$driver getName]]} {
-            return $driver
-        }
-        set first $driver
+        set root $driver
         set net [[$driver findITerm A] getNet]
     }
-    if {!$insert} {
-        puts "clock window: [$first getName] behind [$driver getName] takes the trim"
-        return $first
+    if {$root eq ""} {
+        error "clock window: no held buffer drives the partitions' clk pins"
     }
-    insert_buffer -net [$net getName] -buffer_cell [lindex $partition_branch_buffers 0] \
-        -buffer_name partition_clock_delay -net_name partition_clock
-    foreach inst [$block getInsts] {
-        if {[string match partition_clock_delay* [$inst getName]]} {
-            set buffer $inst
+
+    # Check the branch below the root
+    set depths {}
+    set queue [list [list $root 1]]
+    while {[llength $queue]} {
+        lassign [lindex $queue end] inst depth
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                continue
+            } elseif {[[$load getMaster] getName] eq $part_master && [[$iterm getMTerm] getName] eq "clk"} {
+                lappend depths $depth
+            } elseif {[string match BUF* [[$load getMaster] getName]]} {
+                lappend queue [list $load [expr {$depth + 1}]]
+            } else {
+                error "clock window: [$root getName] also drives [$load getName]"
+            }
         }
     }
-    puts "clock window: [$buffer getName] behind [$driver getName]"
-    return $buffer
+    if {[llength $depths] != [llength $partitions] || [llength [lsort -unique $depths]] != 1} {
+        error "clock window: [$root getName] reaches [llength $depths] partition clk pins at depths [lsort -unique $depths]"
+    }
+    return $root
 }
 
 # Offset of the window's middle from the middle of the top's registers and
@@ -74,6 +95,11 @@ proc centre_partition_window {buffer candidates estimate} {
         estimate_parasitics $estimate
     }
     unset_timing_derate
+
+    # Release a held buffer for the swaps, which the database refuses on held
+    # cells, and hold it again afterwards
+    set held [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
     set best_offset 1e9
     foreach candidate $candidates {
         $buffer swapMaster [[ord::get_db] findMaster $candidate]
@@ -88,6 +114,7 @@ proc centre_partition_window {buffer candidates estimate} {
         }
     }
     $buffer swapMaster [[ord::get_db] findMaster $best]
+    $buffer setDoNotTouch $held
     if {$estimate ne ""} {
         estimate_parasitics $estimate
     }

@@ -125,18 +125,17 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
 set clock_cluster_size 32
 
-# Offset of the partitions' window from the top's registers, in ps, beyond
-# which the added buffer gives way to the builder's own first buffer
-# The top's registers spread over about 20 ps, about the width of the
-# partitions' window, so the window must be centred on them to within a
-# picosecond: at 2 ps, eight registers of the 1.0 GHz top stood up to 0.4 ps
-# outside it after routing, and at 1 ps the 1.1 GHz grade had none.
-set window_tolerance 1.0
-
-# Candidate buffers behind the partition clock gate
-set partition_branch_buffers {}
-foreach flavour {SL L} {
-    foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
-        lappend partition_branch_buffers BUFx${size}_ASAP7_75t_$flavour
+# Partitions' clock branch, built before the tree
+# The root is sized after the tree from the candidates to centre the
+# partitions' window on the top's registers, which spread over about as much
+# as the window. The builder balances the top's registers with the partitions'
+# latest registers, so the root mostly has to slow the branch, by up to 15 ps,
+# and the candidates take in the slow R flavour.
+set partition_clock_cell BUFx12f_ASAP7_75t_SL
+set partition_pair_cell BUFx12f_ASAP7_75t_SL
+set partition_clock_buffers {}
+foreach flavour {SL L R} {
+    foreach size {4f 5 6f 8 10 12 12f 16f 24} {
+        lappend partition_clock_buffers BUFx${size}_ASAP7_75t_$flavour
     }
 }
