@@ -387,7 +387,7 @@ $(addprefix layout-,$(GRADES)): layout-%:
 # Continuous integration: the partition through placement with its checks,
 # plan and equivalence, and the sign-off command's early checks of each level,
 # on the partition's placed design and on the top's netlist
-ci: ci-part equiv-part plan-part plan-fault bump-check bump-check-damage early-part early-top bench-top bench-part tb-model tb-reset tb-power ci-grades ci-si
+ci: ci-part equiv-part plan-part plan-fault chain-end-damage bump-check bump-check-damage early-part early-top bench-top bench-part tb-model tb-reset tb-power ci-grades ci-si
 
 # The configurations of release 1.4's repaired layouts are current and read
 .PHONY: ci-si

@@ -40,16 +40,17 @@ proc output_net {block iterm} {
     return $net
 }
 
-# A chain must not end on the first stage of a synchronizer
-proc keep_synchronizer_inside {flops} {
-    set last [expr {[llength $flops] - 1}]
-    for {set index $last} {$index > 0 && [string match *stage1* [[lindex $flops $index] getName]]} {incr index -1} {}
-    if {$index != $last} {
-        set moved [lindex $flops $index]
-        set flops [lreplace $flops $index $index]
-        lappend flops $moved
+# End a chain on a flop that reset defines, by moving the last such flop of the
+# order to the end. A synchronizer's first stage can go metastable, so it never
+# ends a chain.
+proc end_on_reset_flop {flops} {
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        set flop [lindex $flops $index]
+        if {[dict exists $::reset_defined $flop] && ![string match *stage1* [$flop getName]]} {
+            return [concat [lreplace $flops $index $index] [list $flop]]
+        }
     }
-    return $flops
+    error "scan stitch: none of [llength $flops] flops of a chain has a reset"
 }
 
 # Thread one chain from its input port through the flops to its output port
@@ -84,8 +85,8 @@ proc stitch {block input_name output_name flops} {
             odb::dbNet_destroy $old
         }
     }
-    puts [format "scan stitch: %s -> %s through %d flops, %.0f um of wire" $input_name $output_name \
-        [llength $flops] [chain_wire $block $input_name $output_name $flops]]
+    puts [format "scan stitch: %s -> %s through %d flops, %.0f um of wire, ending on %s" $input_name $output_name \
+        [llength $flops] [chain_wire $block $input_name $output_name $flops] [[lindex $flops end] getName]]
 }
 
 # Port side and height of a chain
@@ -142,6 +143,114 @@ proc chain_wire {block input_name output_name flops} {
     expr {$wire / double([$block getDbUnitsPerMicron])}
 }
 
+# Logic value of a pin under the case analysis in force
+proc logic_value {iterm} {
+    sta::pin_sim_logic_value [sta::db_to_sta_pin $iterm]
+}
+
+# Whether the clock reaches a flop under the case analysis in force
+# The walk passes buffers and inverters, and a clock gate only while one of its
+# enables is held high.
+proc clock_runs {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[$net getBTermCount]} {
+            return 1
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+        if {$cell eq "NULL"} {
+            return 0
+        }
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[$cell is_buffer] || [$cell is_inverter]} {
+            set net [[lindex $inputs 0] getNet]
+            continue
+        }
+        if {[[$cell find_liberty_port [[$driver getMTerm] getName]] function] ne ""} {
+            return 0
+        }
+        set clock_input NULL
+        set enabled 0
+        foreach iterm $inputs {
+            if {[get_property [get_property [sta::db_to_sta_pin $iterm] liberty_port] is_clock]} {
+                set clock_input $iterm
+            } elseif {[logic_value $iterm] eq "1"} {
+                set enabled 1
+            }
+        }
+        if {!$enabled || $clock_input eq "NULL"} {
+            return 0
+        }
+        set net [$clock_input getNet]
+    }
+    return 0
+}
+
+# Hold the reset ports, active low where the name ends in n, and return them
+proc hold_reset {block asserted} {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        if {[regexp {(rst|reset)_?n$} $name]} {
+            set_case_analysis [expr {$asserted ? 0 : 1}] [get_ports $name]
+            lappend ports $name
+        } elseif {[regexp {(rst|reset)$} $name]} {
+            set_case_analysis [expr {$asserted ? 1 : 0}] [get_ports $name]
+            lappend ports $name
+        }
+    }
+    return $ports
+}
+
+# Clock the flops until no more settle, holding the QN of each flop whose D
+# input is constant at the inverse, and return the settled flops with values
+proc settle {flops} {
+    set values [dict create]
+    while {[llength $flops]} {
+        set outputs {0 {} 1 {}}
+        set pending {}
+        foreach flop $flops {
+            set value [logic_value [$flop findITerm D]]
+            if {$value in {0 1} && [clock_runs $flop]} {
+                dict set values $flop $value
+                dict lappend outputs [expr {!$value}] [sta::db_to_sta_pin [$flop findITerm QN]]
+            } else {
+                lappend pending $flop
+            }
+        }
+        if {[llength $pending] == [llength $flops]} {
+            break
+        }
+        dict for {value pins} $outputs {
+            if {[llength $pins]} {
+                set_case_analysis $value $pins
+            }
+        }
+        set flops $pending
+    }
+    return $values
+}
+
+# Free the outputs that settling held
+proc release_outputs {flops} {
+    if {[llength $flops]} {
+        unset_case_analysis [lmap flop $flops {sta::db_to_sta_pin [$flop findITerm QN]}]
+    }
+}
+
 # Scan flops by clock
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -160,6 +269,32 @@ proc flops_of_clock {block clock} {
     return $flops
 }
 
+# Find the flops that reset defines
+# Synthesis folds some synchronous resets into the logic ahead of D and names
+# registers its own way, so the reset is read from the logic. With the reset
+# ports held asserted under the functional constraints, a flop counts when its
+# D input is constant and its clock runs. Only flops that are constant with
+# reset released too, such as the stages of a reset synchronizer, pass their
+# value on, so that registers cleared through other state (a partition's valid
+# bits) do not count.
+set reset_ports [hold_reset $block 0]
+if {![llength $reset_ports]} {
+    error "scan stitch: no reset port"
+}
+set reset_tree [dict keys [settle $scan_flops]]
+release_outputs $reset_tree
+hold_reset $block 1
+set reset_values [settle $reset_tree]
+set reset_defined [dict create]
+foreach flop $scan_flops {
+    if {[dict exists $reset_values $flop] || ([logic_value [$flop findITerm D]] in {0 1} && [clock_runs $flop])} {
+        dict set reset_defined $flop 1
+    }
+}
+release_outputs [dict keys $reset_values]
+unset_case_analysis [get_ports $reset_ports]
+puts "scan stitch: reset from [join $reset_ports {, }] defines [dict size $reset_defined] of [llength $scan_flops] scan flops"
+
 if {$level eq "vpmc_part"} {
 
     # Four chains in horizontal bands, each snaking in two strips from the pins
@@ -168,7 +303,7 @@ if {$level eq "vpmc_part"} {
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set band [lrange $sorted [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
         set from_west [port_from_west $block "scan_in\[$chain\]" $die_middle]
-        set ordered [keep_synchronizer_inside [snake $band $strips_per_chain $from_west]]
+        set ordered [end_on_reset_flop [snake $band $strips_per_chain $from_west]]
         stitch $block "scan_in\[$chain\]" "scan_out\[$chain\]" $ordered
     }
     set stitched [llength $scan_flops]
@@ -199,7 +334,7 @@ if {$level eq "vpmc_part"} {
             # Keep the strip count, up to the setting, that gives the least wire
             set best {}
             for {set strips 4} {$strips <= $strips_per_chain} {incr strips 4} {
-                set ordered [keep_synchronizer_inside [ring $band $strips $port_height]]
+                set ordered [end_on_reset_flop [ring $band $strips $port_height]]
                 set wire [chain_wire $block "scan_in\[$chain\]" "scan_out\[$chain\]" $ordered]
                 if {![llength $best] || $wire < [lindex $best 0]} {
                     set best [list $wire $strips $ordered]

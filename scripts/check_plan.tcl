@@ -386,6 +386,7 @@ proc follow_chain {input_name output_name} {
 set chained 0
 set lengths {}
 set chain_lengths [dict create]
+set chain_ends [dict create]
 foreach ports [expr {$plan_stage eq "placed" ? $chain_ports : {}}] {
     if {[catch {follow_chain {*}$ports} members]} {
         fail $members
@@ -394,12 +395,150 @@ foreach ports [expr {$plan_stage eq "placed" ? $chain_ports : {}}] {
     incr chained [llength $members]
     lappend lengths [llength $members]
     dict set chain_lengths [lindex $ports 0] [llength $members]
+    if {[llength $members]} {
+        dict set chain_ends [lindex $ports 0] [lindex $members end]
+    }
 }
 if {$plan_stage eq "placed" && [llength $lengths] == [llength $chain_ports]} {
     if {$chained != [llength $flops]} {
         fail "chains hold $chained of [llength $flops] scan flops"
     } else {
         pass "[llength $chain_ports] chains of [join $lengths {, }] flops hold every scan flop"
+    }
+}
+
+# Logic value of a pin under the case analysis in force
+proc logic_value {iterm} {
+    sta::pin_sim_logic_value [sta::db_to_sta_pin $iterm]
+}
+
+# Whether the clock reaches a flop under the case analysis in force, through
+# buffers, inverters and clock gates with an enable held high
+proc clock_runs {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[$net getBTermCount]} {
+            return 1
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+        if {$cell eq "NULL"} {
+            return 0
+        }
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[$cell is_buffer] || [$cell is_inverter]} {
+            set net [[lindex $inputs 0] getNet]
+            continue
+        }
+        if {[[$cell find_liberty_port [[$driver getMTerm] getName]] function] ne ""} {
+            return 0
+        }
+        set clock_input NULL
+        set enabled 0
+        foreach iterm $inputs {
+            if {[get_property [get_property [sta::db_to_sta_pin $iterm] liberty_port] is_clock]} {
+                set clock_input $iterm
+            } elseif {[logic_value $iterm] eq "1"} {
+                set enabled 1
+            }
+        }
+        if {!$enabled || $clock_input eq "NULL"} {
+            return 0
+        }
+        set net [$clock_input getNet]
+    }
+    return 0
+}
+
+# Hold the reset ports, active low where the name ends in n, and return them
+proc hold_reset {asserted} {
+    set ports {}
+    foreach bterm [$::block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        if {[regexp {(rst|reset)_?n$} $name]} {
+            set_case_analysis [expr {$asserted ? 0 : 1}] [get_ports $name]
+            lappend ports $name
+        } elseif {[regexp {(rst|reset)$} $name]} {
+            set_case_analysis [expr {$asserted ? 1 : 0}] [get_ports $name]
+            lappend ports $name
+        }
+    }
+    return $ports
+}
+
+# Clock the flops until no more settle, holding the QN of each flop whose D
+# input is constant at the inverse, and return the settled flops with values
+proc settle {flops} {
+    set values [dict create]
+    while {[llength $flops]} {
+        set outputs {0 {} 1 {}}
+        set pending {}
+        foreach flop $flops {
+            set value [logic_value [$flop findITerm D]]
+            if {$value in {0 1} && [clock_runs $flop]} {
+                dict set values $flop $value
+                dict lappend outputs [expr {!$value}] [sta::db_to_sta_pin [$flop findITerm QN]]
+            } else {
+                lappend pending $flop
+            }
+        }
+        if {[llength $pending] == [llength $flops]} {
+            break
+        }
+        dict for {value pins} $outputs {
+            if {[llength $pins]} {
+                set_case_analysis $value $pins
+            }
+        }
+        set flops $pending
+    }
+    return $values
+}
+
+# Chain ends
+# A chain must end on a flop that reset defines, and never on the first stage
+# of a synchronizer, so that its scan output is known from reset on in
+# functional mode. The reset is read from the logic, because synthesis folds
+# some synchronous resets into it. A flop counts when its D input is constant
+# with the reset ports held asserted and its clock runs, and only flops that
+# are constant with reset released too pass their value on.
+if {[dict size $chain_ends]} {
+    set reset_ports [hold_reset 0]
+    set reset_tree [dict keys [settle $flops]]
+    if {[llength $reset_tree]} {
+        unset_case_analysis [lmap flop $reset_tree {sta::db_to_sta_pin [$flop findITerm QN]}]
+    }
+    hold_reset 1
+    set reset_values [settle $reset_tree]
+    set bad_ends 0
+    if {![llength $reset_ports]} {
+        fail "the level has no reset port"
+        incr bad_ends
+    }
+    dict for {port end} $chain_ends {
+        set name [$end getName]
+        if {[string match *stage1* $name]} {
+            fail "chain from $port ends on $name, the first stage of a synchronizer"
+            incr bad_ends
+        } elseif {![dict exists $reset_values $end] && !([logic_value [$end findITerm D]] in {0 1} && [clock_runs $end])} {
+            fail "chain from $port ends on $name, whose value reset does not define"
+            incr bad_ends
+        }
+    }
+    if {!$bad_ends} {
+        pass "[dict size $chain_ends] chains end on flops that reset from [join $reset_ports {, }] defines"
     }
 }
 

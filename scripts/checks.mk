@@ -283,6 +283,13 @@ plan-table-damage: $(DAMAGE)/plan_floorplan.rpt
 	grep -E '^vpmc_part +utilization +61.0% +FAIL' $(DAMAGE)/floorplan.txt
 	@echo "plan-table-damage: the table fails on a utilization that the plan check failed"
 
+# The plan check must fail on a placed partition whose chain 0 ends on a flop
+# without reset, and on nothing else
+chain-end-damage: $(call stamp,tests/faults/chain_end_damage.tcl scripts/check_plan.tcl) $(BUILD)/vpmc_part/detail_place.odb
+	$(call on_checkpoint,$(PART),detail_place,tests/faults/chain_end_damage.tcl,chain_end_fault,PLAN_STAGE=placed \
+	    DAMAGE_DIR=$(DAMAGE)/chain_end)
+	@echo "chain-end-damage: the plan check fails on a chain that ends on a flop without reset"
+
 # Bump map of the top from its settings, without a layout: every bump on one
 # array at the pitch, no two closer, every pad on the die, and bumps for each
 # supply net of the power intent. The check must fail on a bump moved 25 um.
@@ -324,9 +331,9 @@ crosstalk-damage: $(DAMAGE)/no_coupling.spef
 	@echo "crosstalk-damage: the crosstalk bound fails on parasitics without coupling capacitance"
 
 .PHONY: bump-check bump-check-damage power-table model-damage crosstalk-damage crosstalk-bound $(XTALK_RUNS) model-check $(BOUNDARY_RUNS) path-classes scan-sim-part scan-sim-top clock-check flat-timing $(FLAT_RUNS) slvt-check plan-table checks \
-	scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage checks-damage
+	scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage chain-end-damage checks-damage
 checks: scan-sim-part scan-sim-top clock-check flat-timing slvt-check plan-table
-checks-damage: scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage
+checks-damage: scan-sim-damage clock-check-damage flat-timing-damage slvt-check-damage plan-table-damage chain-end-damage
 
 # Classes of what moves under the crosstalk bound on the shipped layouts:
 # every end within CLASSES_LIMIT ps of missing the bound, with the nets on its
