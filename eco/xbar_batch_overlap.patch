@@ -584,9 +584,9 @@ into when nothing is stored.
 -        assign returned[p] = done[p] ? outstanding[p] - 4'd1 : 4'd0;
 -        assign spent[p] = {1'b0, sent[p]} + {1'b0, first_sent[p]};
 -        assign busy_next[p] = (busy[p] & ~done[p]) | new_grant[p];
-+        // Keep an entry for a late slot wherever the slot before was empty
++        // Leave an entry for a late slot
 +        assign late_room[p] = ~delay_valid[p][0] & (port_credits[p] != 3'd0);
-+        assign room[p] = (port_credits[p] > {2'd0, late_room[p]});
++        assign room[p] = (port_credits[p] > {2'd0, late_turn[p]});
 +
 +        // Run into the viewport's next closed batch only while no waiting header
 +        // may go to the port
@@ -598,7 +598,7 @@ into when nothing is stored.
 +
 +        // Send the slot that waited for a header's length without the credit
 +        // register, into the delay line's free stage
-+        assign late_turn[p] = ((carried[p] & late_credit) != 16'd0);
++        assign late_turn[p] = late_room[p] & ((carried[p] & late_ready) != 16'd0);
 +
 +        // Take the next viewport when the stream ends, keep this one if it may
 +        // run into its next batch, or fall vacant
