@@ -179,7 +179,7 @@ XTALK_NETS_RUN = xtalk-func-slow
 CROSSTALK_REPORT ?= $(RUNS)/crosstalk.txt
 XTALK_SPEFS = partition-slow=$(PART_SPEF_slow) partition-fast=$(PART_SPEF_fast) top-slow=$(TOP_SPEF_slow) top-fast=$(TOP_SPEF_fast)
 
-$(XTALK_FOLDER)/coupling.txt: scripts/coupling_share.py $(ESTIMATED)
+$(XTALK_FOLDER)/coupling.txt: scripts/coupling_share.py $(ESTIMATED) $(PART_SPEF_slow) $(PART_SPEF_fast) $(TOP_SPEF_slow) $(TOP_SPEF_fast)
 	@mkdir -p $(@D)
 	python3 scripts/coupling_share.py --output $@ $(XTALK_SPEFS)
 

@@ -41,6 +41,7 @@ def scan(path):
                     raise ValueError(f"{path}: no *C_UNIT before the first net")
                 net = names.get(words[1], words[1])
                 nets += 1
+                by_net.setdefault(net, 0.0)
                 total += float(words[2]) * scale
                 section = None
             elif head == "*CAP":
