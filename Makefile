@@ -452,8 +452,8 @@ inspect:
 # changes. eco/raster_ready.patch is release 1.1's logic change of the raster
 # ports, eco/part_batch_stream.patch and eco/xbar_batch_overlap.patch let a
 # port take its next batch without a gap, and eco/multicast_rate_check.patch,
-# eco/port_gap_check.patch and eco/port_gap_strips_check.patch hold the bench
-# to that rate.
+# eco/port_gap_check.patch, eco/port_gap_strips_check.patch and
+# eco/port_stall_check.patch hold the bench to that rate.
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 $(ECO_RTL_DIR)/rtl.sha256: FORCE
 	@rm -rf $(ECO_RTL_DIR)/patched && mkdir -p $(ECO_RTL_DIR)/patched

@@ -27,6 +27,7 @@
       "+test=fourfold",
       "+test=single_viewport",
       "+test=mixed_strips",
+      "+test=stalled_port",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=resets",
