@@ -358,5 +358,61 @@ pass on commit 3019f6c and in run 027.
      - Updated with this release
      - Document text
 
+Release 1.8 adds the late credit to the transfer (*Interface of the
+viewport-array multicast unit*, section Batch transfer, rule 8). A reading of
+the requirements and the changed plan, which had no part in the change, worked
+run-into batches of 3 to 8 words with and without a further batch announced,
+credits and FIFO entries per cycle, held headers, the picks, a stalling
+rasterizer, a core reset and a power-down in the cycle of a late credit, scan,
+and the timing of a credit that comes from logic, on cycle models of one port
+built from the rules alone. It found four cases (R11 to R14). Their runs pass
+on commit 8f63838 and in run 028.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - The port kept a second free FIFO entry after every cycle without a
+       slot, also where a full FIFO had caused it, so each stall of the
+       rasterizer cost one more idle cycle once its ready was high again
+       (about 75% of the words moved with ready low one cycle in eight,
+       against 87%)
+     - medium
+     - A slot of the port's own needs the second entry only in the cycle in
+       which the port sends a late credit
+     - ``+test=stalled_port`` (1,045 cycles against 1,092; 1,215 before the
+       fix)
+   * - R12
+     - A port that ran into a batch with nothing further announced wants
+       another viewport's batch only once the length is known, and the idle
+       cycles that follow were not among the listed cases
+     - low
+     - The interface lists the case with its cycles, as measured on the RTL
+       for batches of 3, 4, 5 and 8 words
+     - Interface text. The cycles were measured once, in a directed trace of
+       the patched RTL; no bench run holds them
+   * - R13
+     - On a cycle model whose phase differed from the RTL's, the late credit
+       never fired in the mixed-strip run, so the run might not tell the
+       change from release 1.7
+     - low
+     - None needed: on the RTL the run takes 2,270 cycles without the late
+       credit and 2,121 with it
+     - ``+test=mixed_strips`` (fails on release 1.7's allocator)
+   * - R14
+     - The documents did not say that the late credit is sent only where the
+       port gave no slot, that it needs a free FIFO entry, or that
+       ``bat_credit`` now comes from a few gates after the top's flops, and
+       still stated that no combinational path crosses the boundary
+     - low
+     - Rule 8, the partition interface and the specification now state each
+     - Document text, and sign-off's timing of the ``bat_credit`` pins
+
 Later work that changes the architecture gets the same review, and its cases
 are added to these tables.

@@ -248,7 +248,7 @@ that insertion.
 The clock pin is on the north edge. ``pclk`` is on the west edge.
 
 Measured flat at SS with the late derate, on the routed netlists and
-parasitics of both levels of release 1.1 (run 015 in ``runs/``):
+parasitics of both levels of release 1.8 (run 028 in ``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -257,23 +257,26 @@ parasitics of both levels of release 1.1 (run 015 in ``runs/``):
      - Insertion, latest sink
      - Skew
      - Limit
-   * - ``clk``
-     - 352.7 ps
-     - 24.5 ps
+   * - ``clk``, 1.0 GHz
+     - 376.1 ps
+     - 21.1 ps
      - 595 ps, 100 ps
-   * - ``pclk``
-     - 142.2 ps
-     - 2.0 ps
+   * - ``clk``, 1.1 GHz
+     - 364.7 ps
+     - 26.3 ps
+     - 595 ps, 100 ps
+   * - ``pclk``, 1.0 and 1.1 GHz
+     - 131.7 and 141.5 ps
+     - 4.3 and 3.4 ps
      - 595 ps, 100 ps
 
-The partitions' ``clk`` pins are reached at 137.0 ps, within
-2.5 ps of each other, and the top's registers and SRAMs arrive
-inside the partitions' own spread of arrivals, so that paths between the top
-and a partition see no more skew than paths inside one.
-
-In the 1.1 GHz grade (run 019), ``clk`` reaches its latest sink at 361.5 ps
-with 21.2 ps of skew, the partitions' pins at 144.0 ps within 1.7 ps, and
-the top's registers lie inside the partitions' arrivals of 324.1 to 344.3 ps.
+The four partitions' ``clk`` pins hang on a branch of their own: one buffer at
+the centre of the pins drives one at the centre of each pair. They are reached
+at 162.0 ps within 1.5 ps of each other at 1.0 GHz, and at 151.3 ps within
+0.7 ps at 1.1 GHz. The top's registers and SRAMs arrive inside the
+partitions' own spread of arrivals (338.1 to 358.2 ps, and 322.3 to 347.3 ps),
+so that paths between the top and a partition see no more skew than paths
+inside one.
 
 Port timing
 -----------
@@ -612,15 +615,17 @@ partitions.
      - Flops in each
    * - 0 to 15, four in each partition
      - ``clk``
-     - 1,826, or 1,824 for chains 3, 7, 11 and 15
+     - 1,828, or 1,826 for chains 3, 7, 11 and 15
    * - 16 to 18, in the top
      - ``clk``
-     - 1,423
+     - 1,052, or 1,050 for chain 18
    * - 19, in the top
      - ``pclk``
      - 69
 
-A full load takes 1,826 shift cycles, set by the partition chains.
+A full load takes 1,828 shift cycles, set by the partition chains. Every chain
+ends on a flop that reset defines, so each ``scan_out`` port is known from
+reset in functional mode.
 
 ECO of release 1.1
 ------------------
@@ -669,13 +674,11 @@ Its configurations
 Sign-off
 --------
 
-Release 1.5 was rebuilt from an empty build folder by
-``make signoff SIGNOFF_FLAGS=--record`` (run 025 in ``runs/``), which builds
-and signs off both grades side by side: each grade's partition and its
-crosstalk ECO, the top laid out against the repaired partition's sign-off
-model, and the top's crosstalk ECO, the layouts that release 1.5 ships. It
-rebuilt the four partition DEFs of release 1.4 with their checksums
-(c6dcc45d and eb1d9996 at 1.0 GHz, 06cd9c55 and ce587a2b at 1.1 GHz).
+Release 1.8 was rebuilt by ``make signoff SIGNOFF_FLAGS=--record`` (run 028
+in ``runs/``), which builds and signs off both grades side by side: each
+grade's partition and its crosstalk ECO, the top laid out against the
+repaired partition's sign-off model, and the top's crosstalk ECO, the layouts
+that release 1.8 ships.
 
 .. list-table::
    :header-rows: 1
@@ -686,53 +689,48 @@ rebuilt the four partition DEFs of release 1.4 with their checksums
      - Hold slack, FF
    * - ``vpmc_part``
      - SIGNOFF PASS, 28 checks
-     - +29.1 ps
-     - +10.2 ps
+     - +24.6 ps
+     - +10.4 ps
    * - ``vpmc_part_si``, shipped
      - SIGNOFF PASS, 29 checks
-     - +29.0 ps
-     - +10.2 ps
+     - +24.4 ps
+     - +10.4 ps
    * - ``vpmc``, before the crosstalk ECO
-     - SIGNOFF FAIL, 30 checks passed, release 1.1's hold goal missed
-     - +93.7 ps
-     - +6.6 ps
+     - SIGNOFF FAIL, 29 checks passed, hold missed on one path from
+       ``scan_in[18]`` and release 1.1's hold goal open
+     - +32.4 ps
+     - -3.95 ps
    * - ``vpmc_si``, shipped
      - SIGNOFF PASS, 31 checks, goals included
-     - +93.7 ps
+     - +52.3 ps
      - +11.4 ps
    * - ``vpmc_part_1100mhz``
      - SIGNOFF PASS, 28 checks
-     - +35.3 ps
-     - +8.6 ps
+     - +25.9 ps
+     - +10.2 ps
    * - ``vpmc_part_1100mhz_si``, shipped
      - SIGNOFF PASS, 29 checks
-     - +36.1 ps
-     - +8.6 ps
+     - +26.0 ps
+     - +10.2 ps
    * - ``vpmc_1100mhz``, before the crosstalk ECO
      - SIGNOFF PASS, 31 checks
-     - +66.7 ps
-     - +4.1 ps
+     - +28.0 ps
+     - +6.4 ps
    * - ``vpmc_1100mhz_si``, shipped
      - SIGNOFF PASS, 31 checks
-     - +44.8 ps
-     - +8.3 ps
+     - +33.5 ps
+     - +7.4 ps
 
-The 1.1 GHz top's crosstalk ECO, its sign-off and its checks ran a second
-time on the same build, with the ECO's setup target for paths to the top's
-output ports (commit 3a358f7), after its first pass missed the crosstalk
-bound by 3.1 ps; the table gives the second pass, and the 1.0 GHz top's ECO
-gave the same DEF again. ``signoff run --release`` was not run on this
-build. The project's own checks passed on the shipped layouts of both
-grades: the scan shift through every chain, flat clock insertion and skew,
-flat timing in every mode and corner, the SLVT share, the bump map, the
-four-state reset and power-down benches on the final netlists, the crosstalk
-bound, the view read-back (within 0.01 ps of sign-off) and the power-intent
-check. These did not: the plan check of the top in both grades (starting
-utilization 53.8% and 54.0%), the 1.0 GHz grade's clock window (eight top
-registers up to 0.4 ps outside it), the bench's short-batch run, and the
-model check's rows to the ``scan_out`` ports, each listed in
-``signoff/pending``. Flat timing reads setup +48.7 ps and hold +10.2 ps at
-1.0 GHz, and setup +36.1 ps and hold +8.3 ps in the 1.1 GHz grade.
+``signoff run --release`` was not run on this build. The project's own checks
+passed on the shipped layouts of both grades: the scan shift through every
+chain, flat clock insertion and skew with the partitions' window, flat timing
+in every mode and corner, the SLVT share, the plan check, the bump map, the
+four-state reset and power-down benches on the final netlists, the partition
+model against flat timing, the crosstalk bound, the view read-back (within
+0.01 ps of sign-off) and the power-intent check. Flat timing reads setup
++44.4 ps and hold +10.3 ps at 1.0 GHz, and setup +33.4 ps and hold +7.9 ps
+in the 1.1 GHz grade. ``signoff/pending`` lists the hold path and goal of
+``vpmc`` and the sign-off timer's reading of the ``scan_out`` budgets.
 
 Partition model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -742,15 +740,17 @@ specification, section Timing models of the partition). ``make model-check``
 times every partition pin of a grade's shipped top at the top alone, as
 sign-off does, and flat on the same layout, setup at SS and hold at FF in
 every mode, and holds the top alone to at most 2 ps better than flat on the
-50 worst paths of each mode and check. In run 025, on the shipped layouts of
-release 1.5:
+50 worst paths of each mode and check. The partition's views are timed on
+OpenROAD's extraction of its final DEF, as sign-off's and flat timing's are.
+In run 028, on the shipped layouts of release 1.8:
 
 - On every other path across a partition pin the top alone reads at most
-  1.15 ps better than flat at 1.0 GHz and 2.00 ps at 1.1 GHz, both in hold;
-  in setup it reads worse than flat. Release 1.2's views read setup up to
-  18.9 ps better (run 020).
+  0.32 ps better than flat at 1.0 GHz and 0.29 ps at 1.1 GHz. Views timed
+  on the layout tool's own extraction read the paths from the partitions'
+  ``bat_data`` outputs up to 7.8 ps better (run 027), and release 1.2's views
+  read setup up to 18.9 ps better (run 020).
 - The paths from the partitions' ``scan_out`` pins to the top's ``scan_out``
-  ports in ``shift`` read 36.2 ps (1.0 GHz) and 36.4 ps (1.1 GHz) better at
+  ports in ``shift`` read 36.8 ps (1.0 GHz) and 37.5 ps (1.1 GHz) better at
   the top alone. The sign-off
   timer counts an output's budget from its reference register's late clock
   arrival with no common-path credit, where flat timing takes the early
@@ -800,6 +800,11 @@ repairs them (runs 021 and 022):
      - -16.12 ps, ``scan_in[18]``
      - +4.81 ps
 
+In run 028 the shipped layouts of release 1.8 meet the bound with setup
++5.03 ps in the partition and +15.26 ps at the top at 1.0 GHz (+5.18 and
++3.27 ps at 1.1 GHz), and hold +6.70 ps (+4.44 ps). The top's ECO times the
+partition on views written with its coupling counted as the bound counts it.
+
 The bound is the worst case of every aggressor at once, not a noise
 analysis. Where the chip's own crosstalk analysis times the unit from its
 views, the views carry no crosstalk delay.
@@ -807,43 +812,38 @@ views, the views carry no crosstalk delay.
 Known weaknesses
 ----------------
 
-Figures of the shipped layouts, from run 027:
+Figures of the shipped layouts, from run 028:
 
 - Power and static drop rest on the SRAM estimates and on typical-only macro
   models, and the drop analysis at the top feeds each partition's current
   along its centre line, so these figures are estimates on the high side.
   On the bump array the top's drop leaves little margin in the 1.1 GHz
-  grade: VSS 1.77% against 1.9%.
-- Hold slack at the fast corner is +12.0 ps at the top and +10.8 ps in the
+  grade: VDD 1.78% and VSS 1.77% against 1.9%.
+- Hold slack at the fast corner is +11.4 ps at the top and +10.4 ps in the
   partition at 1.0 GHz, on 8 ps of uncertainty. The 1.1 GHz grade has less:
-  +9.4 ps at the top, flat and in the partition.
-- The paths from the partitions' ``bat_data`` outputs into the top's raster
-  FIFOs miss the crosstalk bound, by 39.6 ps at 1.0 GHz and 59.2 ps at
-  1.1 GHz, and the top alone reads them up to 5.0 ps and 7.8 ps better than
-  flat timing. Sign-off passes them (+49.1 ps and +33.2 ps of setup at the
-  top), and so does flat timing without the doubled coupling.
-- In the 1.0 GHz netlist, the top's scan chain 16 ends on a raster FIFO
-  entry that has no reset, so ``scan_out[16]`` is unknown in functional mode
-  until that entry is written.
-- In the 1.1 GHz top, the partitions' clk pins are clocked 27.8 ps apart,
-  north pair against south pair, against the plan's 10 ps.
+  +7.4 ps at the top and +7.9 ps flat.
+- The 1.0 GHz top as laid out, before its crosstalk ECO, misses hold by
+  3.95 ps at FF on the path from ``scan_in[18]`` to the first flop of chain
+  18, because the flow reads the port budgets from another reference
+  register than sign-off does; the ECO repairs paths from input ports to
+  18 ps, and the shipped top holds +11.4 ps.
 - The sign-off timer reads an output port's budget from its reference
   register's late clock arrival for setup, with no common-path credit: the
-  top's ``scan_out`` ports in ``shift`` read 36.2 ps (1.0 GHz) and 37.3 ps
+  top's ``scan_out`` ports in ``shift`` read 36.8 ps (1.0 GHz) and 37.5 ps
   (1.1 GHz) better than flat (``output_budget_reference``, see `Partition
-  model against flat timing`_). Flat timing passes them with 5.5 ns of
+  model against flat timing`_). Flat timing passes them with 5.4 ns of
   slack. The crosstalk ECO, which times the top alone in the same way, gives
   paths to the top's output ports a target of 30 ps for that reason.
-- Apart from the paths into the raster FIFOs above, the shipped layouts meet
-  the crosstalk bound with little to spare: hold +6.79 ps at 1.0 GHz and
-  +4.83 ps at 1.1 GHz. The bound is a worst case, not a noise analysis; none
-  beyond it is run, and the router's repair against noise is off, since
-  sign-off times without it.
+- The shipped layouts meet the crosstalk bound with little to spare: setup
+  +3.27 ps at the 1.1 GHz top, hold +6.70 ps at 1.0 GHz and +4.44 ps at
+  1.1 GHz. The bound is a worst case, not a noise analysis; none beyond it
+  is run, and the router's repair against noise is off, since sign-off times
+  without it.
 - The register files and SRAMs are the kit's abstracts without a layout, so
   the GDS holds no macro contents.
-- A batch that a port runs into before its header has passed, and that is
-  longer than 3 words, leaves the port idle for one cycle after its third
-  word when its viewport has announced no further batch
+- A port that ran into a batch with nothing further announced wants another
+  viewport's batch only once that batch's length is known, and falls idle
+  for up to 3 cycles before the next viewport's header
   (*Interface of the viewport-array multicast unit*, section Batch transfer).
 - A batch that must follow its viewport's previous batch on a port whose
   rasterizer stalls waits for that port, as batch order requires. Other

@@ -461,19 +461,19 @@ inverted. The chains are:
    * - 4p+c (p, c = 0 to 3)
      - ``clk``
      - Chain c of ``u_partp``
-     - 1,826 for c = 0 to 2, 1,824 for c = 3
+     - 1,828 for c = 0 to 2, 1,826 for c = 3
    * - 16
      - ``clk``
      - The southern third of the top's ``clk`` flops, by height in the spine
-     - 1,423
+     - 1,052
    * - 17
      - ``clk``
      - The middle third
-     - 1,423
+     - 1,052
    * - 18
      - ``clk``
      - The northern third
-     - 1,423
+     - 1,050
    * - 19
      - ``pclk``
      - Every ``pclk`` flop of the top
@@ -484,9 +484,11 @@ Partition interface
 
 Each partition ``u_partp`` serves viewports 4p to 4p+3, which it calls local
 viewports 0 to 3. Every partition output is a flop inside the partition, and the
-top takes every partition output through a clamp cell into a flop. No
-combinational path crosses the boundary, and both directions of data run on
-credits.
+top takes every partition output through a clamp cell into its flops. The top
+drives ``bat_grant`` from a flop, and ``bat_credit`` from its credit flop or
+from a late credit (rule 8 of section `Batch transfer`_), which a few gates
+decide from the top's flops alone. No path runs from a partition output to a
+partition input without a flop, and both directions of data run on credits.
 
 .. list-table::
    :header-rows: 1
@@ -613,6 +615,16 @@ in the order in which they closed. The transfer follows these rules:
    that the top holds or sends a credit. A word is written into the FIFO 3
    cycles after its slot, the cycle in which it is on the partition's outputs
    by rule 5.
+8. A port that has given a slot to every counted word of the viewport that it
+   carries gives no slot while the length of a batch that it ran into is not
+   known, unless it runs into the viewport's next announced batch. When the
+   port gave no slot in the cycle in which that batch's header was on the
+   partition's outputs, and the header shows more than 3 words, the top sends
+   a late credit for the viewport in the next cycle, if a FIFO entry is free.
+   The late credit comes straight from the top's decision, not from the credit
+   register, and its word is written into the FIFO 3 cycles after the empty
+   slot. In the cycle of a late credit the port takes a slot of its own only
+   while 2 FIFO entries are free.
 
 A port carries a viewport from the first slot of one of its batches until it
 has given a slot to every word of the batch. That needs the batch's length, so
@@ -648,16 +660,24 @@ slots of the 3 cycles from a slot to its write and the cycle until the word
 moves. A port with its ready high therefore moves one word in every cycle from
 one batch to the next, at every batch length, while batches are assigned to it
 or its viewport has announced more. A port falls idle in these cases, counted
-from the cycle in which ``bat_req[k]`` is high on the partition's outputs:
+from the partition's outputs, where the ``bat_req[k]`` pulse or the header on
+``bat_data[k]`` can be seen:
 
 - A batch of a viewport that a port carries, announced when the port has no
   known words left, has its header on ``rast_data`` 5 cycles after the pulse.
 - A batch of a viewport that no port carries, with a vacant port, has its
   header on ``rast_data`` 7 cycles after the pulse: the fetch, the pick, the
   first slot, and the 3 cycles to the FIFO.
-- A batch that a port ran into before its header passed, and that is longer
-  than 3 words, leaves the port idle for one cycle after its third word when
-  the viewport has announced no further batch.
+- A port that ran into a batch of its viewport, which has announced no
+  further batch, wants another viewport's batch only once that batch's length
+  is known: from the second cycle after its header was on the partition's
+  outputs, or the third for a batch of 5 words or more. A batch that waits for
+  the port then has its header on ``rast_data`` 7 cycles after that header for
+  a run-into batch of 3 or 4 words, 8 cycles for 5 words and 9 for 8 words, so
+  the port is idle for 3, 2, 2 and 0 cycles after the run-into batch's last
+  word. A waiting batch fetched in the cycle of the run-into batch's first
+  credit is assigned earlier, and the port is then idle for 2, 1, 1 and 0
+  cycles.
 - At most two batches are assigned a cycle, so when three or four ports fall
   vacant at once, the last ones wait a cycle.
 

@@ -61,6 +61,12 @@ RTL freeze
   the bench's fourfold and single-viewport runs. Both levels of both grades
   are laid out again from the patched RTL, with release 1.1's pins, outline
   and partition ports.
+  Release 1.8 changes the top's allocator so that a slot that waited for a
+  header's length sends its credit in the next cycle, with a FIFO entry kept
+  for it (section `Batch transfer`_), and further bench patches add the
+  mixed-strip and stalled-port runs.
+  Both levels of both grades are laid out again, the partitions because
+  every scan chain now ends on a flop that reset defines.
   The outline at freeze is a die of 306.45 x 187.38 um (57,423 um\ :sup:`2`),
   partitions of 133.38 x 89.64 um, a spine of 39.69 um and channels of
   8.09 um, derived as `Outline`_ shows from 54% in the partitions and 52% in
@@ -247,8 +253,12 @@ Each port gives one slot a cycle to the viewport that it carries, and every
 word goes from the clamped partition outputs straight into the FIFO 3 cycles
 after its slot. A port takes its viewport's next announced batch in the slot
 after the last known word, unless another viewport is assigned to it or a
-waiting header may go to it, so one viewport alone keeps its port busy at every
-batch length. A viewport that no port carries has its next header fetched at
+waiting header may go to it. Such a batch's header passes in the slot after its
+third word, one cycle before the top has its length. When the header shows
+further words and a FIFO entry is free, the port sends that slot's credit in the
+next cycle, past the credit register, so the word still arrives 3 cycles after
+the slot. A slot of the port's own in the same cycle needs a second free entry.
+One viewport alone therefore keeps its port busy at every batch length. A viewport that no port carries has its next header fetched at
 once. The batch then waits for a port with its length known, and a port that
 takes it writes the header from the kept fields, so the next viewport's header
 follows the last word of the current batch without a gap.
@@ -364,7 +374,16 @@ single-viewport run sends 300 one-triangle meshlets to one viewport, whose
 strips of 8 triangles to the same viewport (2,764 cycles, set by the input),
 and 200 strips of 1 to 4 triangles at the masks 0x0003, 0x000F and 0x1111,
 each held to the largest of its input cycles, its busiest viewport's words and
-its words over the ports it can use, plus 64 (764 cycles).
+its words over the ports it can use, plus 64 (764 cycles). The mixed-strip
+run sends 600 strips of 4, 4, 1 and 1 triangles in turn to one viewport,
+whose batches of 4 and 3 words keep its port exactly as busy as the input. It
+is held to the schedule of its batches at the stated rates, with a batch that
+leaves only after it closes and four batches held a viewport, plus 64 cycles
+(2,170 cycles). The stalled-port run drives every ``rast_ready`` low in one
+cycle of eight and sends one viewport 300 one-triangle meshlets and then 300
+strips of 8 triangles. Each part is held to the larger of its input cycles and
+the cycles in which the ready pattern gives one ready-high cycle a word, plus
+64 (1,092 and 2,764 cycles).
 
 Clocks, resets and modes
 ------------------------
@@ -523,22 +542,25 @@ inverts, and a chain with an odd number of flops returns its input inverted.
 Clock gates are ICG cells whose SE pin is driven by ``scan_en`` or
 ``test_mode``.
 
-There are 20 chains. Each partition has four of 1,824 to 1,826 flops (chains
+There are 20 chains. Each partition has four of 1,826 to 1,828 flops (chains
 4p to 4p+3 of ``u_partp``), which go straight to top ports. The top has chains
 16 to 18 on ``clk`` and chain 19 on ``pclk``, so no chain crosses a clock
 domain. The longest chain sets the shift time, so no top chain may hold more
-flops than the longest partition chain. The top has 4,269 ``clk`` flops, so
-three chains are the fewest that stay within 1,826, and they are split by
-height into bands of 1,423 flops each, chain 16 to the south and chain 18 to
-the north of the spine. The 69 ``pclk`` flops form chain 19. A full load then
-takes 1,826 shift cycles.
+flops than the longest partition chain. The top's 3,154 ``clk`` flops are
+split by height into bands of 1,050 to 1,052 flops, chain 16 to the south and
+chain 18 to the north of the spine. Three chains were the fewest within the
+partition chains for release 1.1's 4,269 ``clk`` flops, and the scan ports
+keep them. The 69 ``pclk`` flops form chain 19. A full load then takes 1,828
+shift cycles.
 
 Chains are stitched by location after a first global placement, and
 ``scan_en`` gets a buffer tree. Every scan pin is on the west edge, in the
 channel between ``u_part0`` and ``u_part2``. A top chain runs north through
 the west half of its band and back south through the east half, in strips of
 rows, and is cut where the band comes nearest the pins, so it starts and ends
-at that edge of its band.
+at that edge of its band. Every chain ends on a flop whose value reset defines,
+and never on a synchronizer's first stage, so that each ``scan_out`` port is
+known from reset in functional mode.
 
 Floorplan
 ---------
@@ -684,6 +706,11 @@ Clock tree
    * - Remap copies and loop flops
      - 20 ps of skew or less, on one clock branch
 
+The four partition ``clk`` pins hang on a branch of their own behind the
+partition clock gate: one buffer at the centre of the pins drives one buffer
+at the centre of each pair, so the pins are matched by their layout, and the
+branch's root is sized to place the partitions' window around the top's flops.
+
 The levels add to (240 + 300) x 1.05 = 567 ps with the late derate, which leaves
 28 ps under the 595 ps limit. Their skews add to 60 + 10 = 70 ps, and placing
 the top's flops and SRAMs inside the partitions' window leaves 30 ps of the
@@ -781,7 +808,9 @@ partition of release 1.1 (run 015), the worst pin-to-flop path used 371 ps of
 its 400 ps and the worst flop-to-pin path 320 ps, so the inside share stays at
 400 ps. The outside share
 shrinks by the whole 91 ps. The top's own side of those paths had at least
-104 ps of slack at 1.0 GHz (run 015), which covers it. The port budgets of the unit
+104 ps of slack at 1.0 GHz (run 015), which covers it. The late credits of
+release 1.8 come from a few gates after the top's flops, and the paths into
+the ``bat_credit`` pins keep 195.6 ps of setup slack at 1.1 GHz (run 028). The port budgets of the unit
 (``tri_``, ``rast_``, ``apb_``) are absolute and unchanged, so the logic behind
 each of those ports loses 91 ps.
 
