@@ -510,6 +510,46 @@ aside. A dash marks a figure that the run's last stage does not give.
      - 0
      - 0
      - 2,857
+   * - 028
+     - 8f63838
+     - partition
+     - chains end on reset flops, new layout and crosstalk ECO, sign-off PASS, release 1.8
+     - +24
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,835
+   * - 028
+     - 8f63838
+     - top
+     - late credit, partition clock branch, new layout and crosstalk ECO, sign-off PASS, every project check passed
+     - +52
+     - 0
+     - +11
+     - 0
+     - 0
+     - 2,772
+   * - 028
+     - 8f63838
+     - partition, 1.1 GHz
+     - chains end on reset flops, new layout and crosstalk ECO, sign-off PASS, release 1.8
+     - +26
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,834
+   * - 028
+     - 8f63838
+     - top, 1.1 GHz
+     - late credit, partition clock branch, new layout and crosstalk ECO, sign-off PASS, every project check passed
+     - +33
+     - 0
+     - +7
+     - 0
+     - 0
+     - 2,986
 
 Records:
 
@@ -543,3 +583,4 @@ Records:
    025-release
    026-release
    027-release
+   028-release

@@ -17,37 +17,32 @@ The picture shows the routed partition (left), with its three remap copies at
 the north edge, its four batch macros at the south edge and its signal wires
 on M2 to M6, and the routed top (right), whose four partitions, drawn as
 their abstracts, stand 2x2 around the spine with the two triangle-store SRAMs
-at its north end. These are the 1.0 GHz layouts that release 1.7 ships: the
+at its north end. These are the 1.0 GHz layouts that release 1.8 ships: the
 partition and the top, each after the crosstalk ECO. `make images` draws it
-from their routed DEFs (run 027).
+from their routed DEFs (run 028).
 
-**Status.** This is release 1.7, built from commit ed93f89 (run 027). Each
+**Status.** This is release 1.8, built from commit 8f63838 (run 028). Each
 viewport announces its closed batches by pulses and the top credits the words
-that it knows of, so one viewport alone keeps its raster port busy at every
-batch length and any port takes any waiting batch; the spine starts at 53.1%
-(1.0 GHz) and 53.3% (1.1 GHz). Both levels of both grades are laid out again
-from the patched RTL. Sign-off gave SIGNOFF PASS for the four shipped
-configurations (`vpmc_part_si`, `vpmc_si`, `vpmc_part_1100mhz_si`,
-`vpmc_1100mhz_si`) and for `vpmc_part`, `vpmc_part_1100mhz` and
-`vpmc_1100mhz`, and SIGNOFF OPEN for `vpmc`, the 1.0 GHz top before its
-crosstalk ECO, on release 1.1's hold goal, which the ECO then meets. The unit
-is not signed off. `signoff/pending` lists, from the project's own checks:
-the crosstalk bound on the paths from the partitions' outputs into the raster
-FIFOs, missed by 39.6 ps and 59.2 ps (`crosstalk_bound`), the partition
-model on the same paths (`partition_model`), an unknown `scan_out` bit in
-the 1.0 GHz netlists' four-state power-down run (`power_netlist`), the
-1.1 GHz top's partition clock pins 27.8 ps apart (`partition_clock_pins`)
-and 26 registers of the 1.0 GHz top up to 0.4 ps outside the partitions'
-clock window (`clock_window`); and release 1.1's hold goal on the 1.0 GHz top
-before its crosstalk ECO and the `tool:` row on the sign-off timer's reading
-of the `scan_out` budgets. The RTL in `rtl/` and the bench in `tb/` are
-frozen; their changes are patches in `eco/`, see the specification's freeze
-note.
+that it knows of, sending the credit of a slot that waited for a header's
+length in the next cycle, so one viewport alone keeps its raster port busy at
+every batch length, also after its rasterizer stalls, and any port takes any
+waiting batch. The spine starts at 53.2% (1.0 GHz) and 53.3% (1.1 GHz). Both
+levels of both grades are laid out again from the patched RTL. Sign-off gave
+SIGNOFF PASS for the four shipped configurations (`vpmc_part_si`, `vpmc_si`,
+`vpmc_part_1100mhz_si`, `vpmc_1100mhz_si`) and for `vpmc_part`,
+`vpmc_part_1100mhz` and `vpmc_1100mhz`, and SIGNOFF FAIL for `vpmc`, the
+1.0 GHz top before its crosstalk ECO, on one hold path from `scan_in[18]`
+(-3.95 ps at FF) and release 1.1's hold goal, which the ECO then meets. Every
+check of the project's own passed on the shipped layouts of both grades. The
+unit is not signed off: `signoff/pending` lists the hold path and goal of
+`vpmc` and the `tool:` row on the sign-off timer's reading of the `scan_out`
+budgets. The RTL in `rtl/` and the bench in `tb/` are frozen; their changes
+are patches in `eco/`, see the specification's freeze note.
 
 ## Targets and results
 
-Figures come from run 027 in [runs/](runs/) (commit ed93f89), on the layouts
-that release 1.7 ships, each after the crosstalk ECO. Timing is at SS,
+Figures come from run 028 in [runs/](runs/) (commit 8f63838), on the layouts
+that release 1.8 ships, each after the crosstalk ECO. Timing is at SS,
 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs (which have
 only a typical view), 30 ps of setup and 8 ps of hold uncertainty. The
 project's own tables are in [runs/](runs/) for the 1.0 GHz grade and in
@@ -56,49 +51,80 @@ project's own tables are in [runs/](runs/) for the 1.0 GHz grade and in
 | Target | Limit | 1.0 GHz | 1.1 GHz grade | Source |
 |---|---|---|---|---|
 | Core period | 1.0 ns or 0.909 ns | 1.0 ns | 0.909 ns | configurations |
-| Raster ports, 16-way, 21-word batches | 2.625 cycles a triangle + 64 (5,104 cycles) | 5,091 cycles | 5,091 cycles | bench, `+test=workload` phase 3 |
+| Raster ports, 16-way, 21-word batches | 2.625 cycles a triangle + 64 (5,104 cycles) | 5,090 cycles | 5,090 cycles | bench, `+test=workload` phase 3 |
 | Raster ports, 16-way, 3- and 4-word batches | one word a cycle on each port (2,864 cycles) | 2,844 cycles | 2,844 cycles | bench, `+test=short_batches` |
 | Fourfold multicast, five masks | 33 input cycles a meshlet + 64 (2,044 cycles) | 2,018 to 2,019 cycles | 2,018 to 2,019 cycles | bench, `+test=fourfold` |
 | One viewport, 3-word batches | one word a cycle (964 cycles) | 917 cycles | 917 cycles | bench, `+test=single_viewport` |
 | One to four viewports, strips of 1 to 8 | input or one word a cycle (2,764 and 764 cycles) | 2,723; 719 to 723 cycles | 2,723; 719 to 723 cycles | bench, `+test=single_viewport` |
-| Setup slack, partition | 0 ps or more | +25.5 ps | +22.5 ps | sign-off, `vpmc_part_si`, `vpmc_part_1100mhz_si` |
-| Hold slack, partition, at FF | 0 ps or more | +10.8 ps | +9.4 ps | sign-off |
-| Setup slack, top, func, poff and shift | 0 ps (release 1.1's goal +30 ps) | +49.1 ps | +33.2 ps | sign-off, `vpmc_si`, `vpmc_1100mhz_si` |
-| Hold slack, top, at FF | 0 ps (release 1.1's goal +10 ps) | +12.0 ps | +9.4 ps | sign-off |
-| Partition pins, top alone against flat, 50 worst paths a mode and check | at most 2 ps better | +5.02 ps to `bat_data` pins (func and shift setup), open; +36.18 ps to the `scan_out` ports in shift, open | +7.83 ps to `bat_data` pins, open; +37.31 ps to the `scan_out` ports in shift, open | `runs/model_compare.txt` |
-| Crosstalk bound, flat: setup with couplings twice, hold without | 0 ps or more | setup -39.60 ps, open; hold +6.79 ps | setup -59.16 ps, open; hold +4.83 ps | `runs/crosstalk.txt` |
-| Flat setup, every mode, SS | 0 ps | +41.8 ps (func) | +33.2 ps (func and poff) | `runs/flat_timing.txt` |
-| Flat hold, every mode, FF | 0 ps | +10.8 ps (func and shift) | +9.4 ps (func and shift) | `runs/flat_timing.txt` |
+| One viewport, batches of 4 and 3 words in turn | one word a cycle (2,170 cycles) | 2,121 cycles | 2,121 cycles | bench, `+test=mixed_strips` |
+| One viewport, ready low one cycle in 8 | one word a ready cycle (1,092 and 2,764 cycles) | 1,045; 2,724 cycles | 1,045; 2,724 cycles | bench, `+test=stalled_port` |
+| Setup slack, partition | 0 ps or more | +24.4 ps | +26.0 ps | sign-off, `vpmc_part_si`, `vpmc_part_1100mhz_si` |
+| Hold slack, partition, at FF | 0 ps or more | +10.4 ps | +10.2 ps | sign-off |
+| Setup slack, top, func, poff and shift | 0 ps (release 1.1's goal +30 ps) | +52.3 ps | +33.5 ps | sign-off, `vpmc_si`, `vpmc_1100mhz_si` |
+| Hold slack, top, at FF | 0 ps (release 1.1's goal +10 ps) | +11.4 ps | +7.4 ps | sign-off |
+| Partition pins, top alone against flat, 50 worst paths a mode and check | at most 2 ps better | +0.32 ps; +36.81 ps to the `scan_out` ports in shift, open | +0.29 ps; +37.54 ps to the `scan_out` ports in shift, open | `runs/model_compare.txt` |
+| Crosstalk bound, flat: setup with couplings twice, hold without | 0 ps or more | setup +5.03 ps (partition), +15.26 ps (top); hold +6.70 ps | setup +3.27 ps (top); hold +4.44 ps | `runs/crosstalk.txt` |
+| Flat setup, every mode, SS | 0 ps | +44.4 ps (func) | +33.4 ps (func and poff) | `runs/flat_timing.txt` |
+| Flat hold, every mode, FF | 0 ps | +10.3 ps (func and shift) | +7.9 ps (every mode) | `runs/flat_timing.txt` |
 | Port budgets (tri_ 450/400 ps, rast_ 400/500 ps, apb_ 2.0 ns) | met | met in every mode and corner | met in every mode and corner | sign-off `sdc` and `slack` |
 | Crossings and asynchronous inputs | one core period | 1.0 ns | 0.909 ns | sign-off `exceptions` |
-| Clock insertion, flat, late derate | 595 ps or less | 370.6 ps on clk | 380.2 ps on clk | `runs/clock_tree.txt` |
-| Clock skew, flat | 100 ps or less | 24.0 ps on clk | 47.0 ps on clk | `runs/clock_tree.txt` |
-| Partition clk pins | 240 ps or less, within 10 ps | 155.1 ps, within 2.4 ps | 160.4 ps, within 27.8 ps, open | `runs/clock_tree.txt` |
-| Insertion inside a partition | 300 ps or less, skew 60 ps | 198.0 ps, skew 20.2 ps | 201.7 ps, skew 14.4 ps | `runs/clock_tree.txt` |
-| Remap copies and loop registers | 20 ps of skew or less | 11.7 ps | 5.2 ps | `runs/clock_tree.txt` |
-| Top registers inside the partitions' clock window | none outside | 26 outside 330.5 to 353.0 ps, by up to 0.4 ps, open | none outside 317.4 to 362.1 ps | `runs/clock_tree.txt` |
-| Starting utilization, partition and spine | 54%, 52% within 1.5 | 54.2%, 53.1% | 54.3%, 53.3% | `make plan-part plan-top` |
+| Clock insertion, flat, late derate | 595 ps or less | 376.1 ps on clk | 364.7 ps on clk | `runs/clock_tree.txt` |
+| Clock skew, flat | 100 ps or less | 21.1 ps on clk | 26.3 ps on clk | `runs/clock_tree.txt` |
+| Partition clk pins | 240 ps or less, within 10 ps | 162.0 ps, within 1.5 ps | 151.3 ps, within 0.7 ps | `runs/clock_tree.txt` |
+| Insertion inside a partition | 300 ps or less, skew 60 ps | 196.2 ps, skew 18.3 ps | 196.0 ps, skew 24.1 ps | `runs/clock_tree.txt` |
+| Remap copies and loop registers | 20 ps of skew or less | 6.2 ps | 11.8 ps | `runs/clock_tree.txt` |
+| Top registers inside the partitions' clock window | none outside | none outside 338.1 to 358.2 ps | none outside 322.3 to 347.3 ps | `runs/clock_tree.txt` |
+| Starting utilization, partition and spine | 54%, 52% within 1.5 | 54.2%, 53.2% | 54.3%, 53.3% | `make plan-part plan-top` |
 | Channels between partitions | 12 um or less | 8.09 um | 8.09 um | plan check |
 | Bumps, one array, each rail its own | no two closer than 50 um | 24 bumps, nearest 50.0 um | the same map | `make bump-check` |
-| SLVT share of cells | 35% or less | 8.9% (top alone 10.4%) | 10.0% (top alone 22.7%) | `runs/slvt.txt` |
+| SLVT share of cells | 35% or less | 7.7% (top alone 11.2%) | 15.6% (top alone 29.6%) | `runs/slvt.txt` |
 | Static IR drop, partition | 0.5% (its share) | 0.38% | 0.42% | sign-off |
-| Static IR drop, top | 1.9% (its share) | VDD 1.14%, VDDP 1.61%, VSS 1.61% | VDD 1.11%, VDDP 1.76%, VSS 1.77% | sign-off |
+| Static IR drop, top | 1.9% (its share) | VDD 1.06%, VDDP 1.61%, VSS 1.61% | VDD 1.78%, VDDP 1.76%, VSS 1.77% | sign-off |
 | Static IR drop, both levels at 1.25 times the power | 3% | 2.49% (VDDP) | 2.73% (VDDP) | sign-off, scaled |
-| Power, 16-way phase, whole unit | none | 248.7 mW | 272.9 mW | sign-off `power` |
+| Power, 16-way phase, whole unit | none | 248.8 mW | 273.0 mW | sign-off `power` |
 | Die area | 57,423 um2 top, 11,957 um2 partition | 57,423 um2, 11,956 um2 | 57,423 um2, 11,956 um2 | sign-off `goals` |
 | Pins, pin order, outline against release 1.1's top | unchanged | 0 changes | 0 changes | sign-off `frozen`, `vpmc`, `vpmc_1100mhz` |
 | Sustained rate, `bench_rate_pct` | 100 or more | 105.40 | 105.40 | bench, `+test=workload` |
-| Four-state reset and power-down of the final netlists | no unknown | RESET PASS; POWER FAIL, `scan_out[16]` unknown, open | RESET PASS, POWER PASS | `make tb-reset-netlist tb-power-netlist` |
+| Four-state reset and power-down of the final netlists | no unknown | RESET PASS, POWER PASS | RESET PASS, POWER PASS | `make tb-reset-netlist tb-power-netlist` |
 | Hand-off views read back against sign-off | within 2 ps | within 0.01 ps | within 0.01 ps | `make views-check` |
 | DRC and LVS | no error beyond a stock block's | 0 at both levels | 0 at both levels | sign-off `drc` and `lvs` |
-| Cells, partition | 26,000 estimated | 22,750 synthesized, 26,158 placed | 22,825 synthesized, 26,410 placed | sign-off |
-| Cells, top | 12,000 estimated | 16,026 synthesized, 18,747 placed | 16,099 synthesized, 18,650 placed | sign-off, `runs/slvt.txt` |
+| Cells, partition | 26,000 estimated | 22,750 synthesized, 26,292 placed | 22,825 synthesized, 26,327 placed | sign-off |
+| Cells, top | 12,000 estimated | 15,770 synthesized, 17,620 placed | 15,742 synthesized, 19,607 placed | sign-off, `runs/slvt.txt` |
 
 The power of the 16-way multicast phase counts each SRAM at its Liberty power
 plus the requirement's estimate, which the 1.1 GHz grade scales by 1.1 with
 the clock, so power and IR drop are estimates in both grades. The drop of both
 levels together adds the partition's own drop to the top's on the same rail
 and scales the sum by 1.25, since a static drop is linear in the currents.
+
+## Release 1.8
+
+Release 1.8 removes the last idle slot of a single viewport's port and the
+misses that release 1.7's layouts left in the project's own checks. Both
+levels of both grades are laid out again.
+
+- `eco/xbar_batch_overlap.patch` sends the credit of a slot that waited for a
+  header's length in the next cycle, past the credit register, so its word
+  arrives where it was due, and keeps a second FIFO entry only in the cycle of
+  such a late credit (*Interface of the viewport-array multicast unit*,
+  section Batch transfer, rule 8). The top is synthesized for area, which
+  keeps the spine at 53.2% and 53.3%.
+- `eco/port_gap_strips_check.patch` adds the bench's `mixed_strips` run
+  (batches of 4 and 3 words in turn to one viewport: 2,270 cycles on release
+  1.7, 2,121 now, against 2,170), and `eco/port_stall_check.patch` the
+  `stalled_port` run (ready low one cycle in eight), both in sign-off's bench
+  in both grades.
+- The partition's timing views are timed on OpenROAD's extraction, as
+  sign-off's, and the top's crosstalk ECO reads a pair written under the
+  crosstalk bound, so the paths from the partition outputs into the raster
+  FIFOs meet the bound and the model check.
+- Every scan chain ends on a flop that reset defines, which the plan check
+  holds, so `scan_out` is known from reset in functional mode.
+- The four partition `clk` pins hang on a clock branch of their own, whose
+  root places the partitions' window around the top's registers: the pins
+  are within 1.5 ps and 0.7 ps, and no top register lies outside the window.
+
+Run 028 in [runs/](runs/) records the steps and figures.
 
 ## Release 1.7
 
@@ -128,13 +154,8 @@ waits, and lays out both levels of both grades again.
 - The crosstalk ECO locks the cells that it holds from the start of each
   round, so that a resize beside a clock buffer cannot push it aside.
 
-In run 027 the four shipped configurations gave SIGNOFF PASS, but the
-project's checks found new misses, listed in `signoff/pending`: the words'
-route from the partition outputs to the FIFOs at the spine's south end misses
-the crosstalk bound and the model check, the 1.0 GHz top's scan chain 16 ends
-on a FIFO entry without a reset, which leaves `scan_out[16]` unknown in the
-four-state power-down run, and the 1.1 GHz top clocks its partitions' pins
-27.8 ps apart. Run 027 in [runs/](runs/) records the steps and figures.
+Run 027 in [runs/](runs/) records the steps and figures, and the misses of
+its layouts that release 1.8 mends.
 
 ## Release 1.6
 
@@ -290,7 +311,8 @@ figures at TT and FF moved, by 9 to 12 ps.
 The GPU's faster bin runs its memory fabric at 2.2 GHz, and `clk` is half the
 fabric clock so that the L2 crossings stay ratio-synchronous. The 1.1 GHz
 grade is the unit for that bin, at a core period of 909 ps. Both grades have
-the same function and RTL (with the patches of `eco/` for the top), the same
+the same function and RTL (with the patches of `eco/`, which change the
+partition and the top), the same
 outline, ports, pin shapes, pin order and bump map, and the same power
 intent, so the chip takes either grade in the same place. What differs:
 
@@ -312,11 +334,13 @@ intent, so the chip takes either grade in the same place. What differs:
 `make views` writes each grade's hand-off views to `build/handoff/1000mhz/`
 and `build/handoff/1100mhz/`. Known weaknesses of the grade:
 
-- Hold at FF is thinner than at 1.0 GHz: +8.3 ps at the top and flat in the
-  shipped layouts (run 025), against +11.4 ps and +10.2 ps. The grade's top
-  had +4.1 ps before the crosstalk ECO padded it.
-- The crosstalk ECO's hold buffers at the top's port paths took its setup at
-  SS from +66.7 to +44.8 ps; the grade carries no setup goal.
+- Hold at FF is thinner than at 1.0 GHz: +7.4 ps at the top and +7.9 ps
+  flat in the shipped layouts (run 028), against +11.4 ps and +10.3 ps. The
+  grade's top had +6.4 ps before the crosstalk ECO, which pads hold only to
+  its own target of 4 ps in this grade.
+- The crosstalk ECO added 1,264 cells to the top, 1,136 of them setup
+  buffers, and the top's VDD drop rose to 1.78% against its share of 1.9%;
+  its setup at SS is +33.5 ps, and the grade carries no setup goal.
 
 ![Routed partition and top of the 1.1 GHz grade](doc/images/final_1100mhz.png)
 
@@ -387,9 +411,11 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs sign-off's lock, design and bench checks at both levels on the RTL
 and bench with the patches of `eco/`, with coverage and mutants at the top,
-the bump map's check with its damage test, the model's self-test and the four-state reset and power benches on the patched RTL, synthesis and the partition's layout through scan stitching
-and detailed placement with its constraint, macro and supply checks, the
-floorplan and scan plan check with its damaged-layout test, equivalence of the
+the bump map's check with its damage test, the model's self-test and the
+four-state reset and power benches on the patched RTL, synthesis and the
+partition's layout through scan stitching and detailed placement with its
+constraint, macro and supply checks, the floorplan and scan plan check with
+its damaged-layout and chain-end damage tests, equivalence of the
 placed partition netlist with the RTL, sign-off's early checks on both
 levels, and for the 1.1 GHz grade a check that its generated constraints are
 current and sign-off's lock and design checks at both levels. It took 13
@@ -417,7 +443,7 @@ power-intent check, each of which must fail on its bad input
 (`make checks-damage` runs those of the other checks). The 1.1 GHz grade's
 tables go to `runs/1100mhz/`, and the run ends with the power table of both
 grades. `make si-table`, run after it, writes the sign-off figures before and
-after the repair to `runs/si_signoff.txt`. It took 80 minutes in run 025,
+after the repair to `runs/si_signoff.txt`. It took 112 minutes in run 028,
 with 8 threads.
 `make views` builds the hand-off views of both grades, and `make views-check`
 reads each back. `make signoff-1100mhz` and `make layout-1100mhz` build the
