@@ -418,8 +418,8 @@ constraint, macro and supply checks, the floorplan and scan plan check with
 its damaged-layout and chain-end damage tests, equivalence of the
 placed partition netlist with the RTL, sign-off's early checks on both
 levels, and for the 1.1 GHz grade a check that its generated constraints are
-current and sign-off's lock and design checks at both levels. It took 13
-minutes with 4 threads on a fresh clone of commit bbd16e3, beside run 025.
+current and sign-off's lock and design checks at both levels. It took 12
+minutes with 8 threads on a fresh clone of commit 9dc74c9, after run 028.
 
 `make signoff` runs both grades side by side, the 1.1 GHz grade in
 `build/1100mhz/` with its output in `build/signoff-1100mhz.log`; sign-off
